@@ -1,0 +1,35 @@
+// ============================================================================
+// fakeregfile_128x64.sv  Behavioural model of the 128x64 register file
+// ============================================================================
+
+// Pins follow the macro's LEF. Read is synchronous with one cycle of latency,
+// and a read of the address being written returns the old word.
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [0:128-1];
+
+  // ---------------------------------------------------------------- write port
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // ---------------------------------------------------------------- read port
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
