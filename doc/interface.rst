@@ -129,8 +129,8 @@ An ack is dropped, sets bit P of ``ACK_ERROR`` and changes nothing else
 when any of the following holds:
 
 - port P is disabled, or has not been enabled since the last fabric reset,
-- epoch E is not outstanding with the number E (for example an epoch 64
-  apart, or an epoch that has retired),
+- no epoch numbered E is open or closed (for example the slot holds an
+  epoch 64 apart, or epoch E has retired or has no message issued yet),
 - C is 0,
 - the agent's total for E would exceed the invalidations issued in E so far.
 
@@ -153,9 +153,11 @@ cycle.
 
 Without contention, with credits available and the window not full, a
 message accepted at ingress in cycle 0 appears on every enabled ``mcP_valid``
-by cycle 10 (6 cycles planned). A sync completes at most 8 cycles after the
-last ack that makes its epoch and every earlier one complete arrives on an
-``ackP`` port, also when that ack is for an earlier epoch than the sync's.
+by cycle 10 (6 cycles planned). Without contention, a sync completes at most
+8 cycles after the last ack that makes its epoch and every earlier one
+complete arrives on an ``ackP`` port, also when that ack is for an earlier
+epoch than the sync's. Completions leave one a cycle, so when k syncs become
+complete in one cycle the last of them completes k - 1 cycles later.
 While credits allow and the window is not full, one message a cycle is
 ordered and multicast. With agents acknowledging every epoch at the rate
 of one ack per agent port a cycle, at least 15 messages are delivered in
@@ -226,9 +228,9 @@ ingress enables are not written either), and a refused write sets
 ``WRITE_ERROR``. A write of 1 to an error bit clears it. An error bit set
 by an event in the same cycle as its clearing write stays set.
 
-Software reaches the idle state by disabling the ingress ports, sending a
-final sync, waiting for its completion, and waiting for the credits to
-return. An agent port whose agents stop acknowledging holds its epochs
+Software reaches the idle state by stopping its requesters, sending a final
+sync, disabling the ingress ports, waiting for the sync's completion, and
+waiting for the credits to return. An agent port whose agents stop acknowledging holds its epochs
 open, and only a fabric reset recovers it.
 
 7. Resets
@@ -253,9 +255,11 @@ during the fabric reset, waits and is performed after the release, on the
 reset register values, and is then acknowledged. A write acknowledged
 before the reset is lost with every other register value.
 
-The minimum assertion of ``rst_n`` is 4 ``clk`` cycles. The block accepts
-messages, acks, credits and register accesses from the third ``clk`` edge
-after the release. The fabric reset does not reset the management domain.
+The minimum assertion of ``rst_n`` is 4 ``clk`` cycles. The release is
+asynchronous, so the synchronizer takes it at the first or second ``clk``
+edge after it, and the block accepts acks and credits within four ``clk``
+edges of the release. Ingress ports accept messages once software has
+enabled them. The fabric reset does not reset the management domain.
 
 7.2 Management reset
 --------------------
@@ -266,9 +270,9 @@ two-stage synchronizer on ``mgmt_clk``. From the asserting edge onwards
 access whose request had already crossed to the fabric domain is performed
 there and its acknowledge is lost, so a write in flight at a management
 reset may or may not take effect, and software repeats it. The register
-port accepts a request from the third ``mgmt_clk`` edge after the release
-and acknowledges it once the fabric domain has finished any access that
-was in flight.
+port accepts a request within four ``mgmt_clk`` edges of the release and
+acknowledges it once the fabric domain has finished any access that was in
+flight.
 
 The minimum assertion of ``mgmt_rst_n`` is 4 ``mgmt_clk`` cycles. Both
 resets may be asserted together, in any order and overlap.

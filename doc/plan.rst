@@ -1,0 +1,768 @@
+.. ============================================================================
+.. plan.rst  Gossamer-IVH design, floorplan and verification plan
+.. ============================================================================
+
+==========================
+Gossamer-IVH specification
+==========================
+
+Gossamer-IVH (block ``ivh_hub``) is the invalidation broadcast hub of a
+128-core server processor's coherent interconnect. It puts the TLB and
+instruction-cache invalidations and syncs of every core and system MMU into
+one global order and delivers each message to 128 agents on eight agent
+ports. Agents acknowledge invalidations by epoch, and a sync completes to its
+requester once every agent has acknowledged every earlier invalidation. The
+hub is one flat ASAP7 block at 1.0 GHz with 18 SRAM macros and about 50,000
+standard cells. Its ports, registers and ordering rules are given in the
+Gossamer-IVH interface specification and are not repeated here.
+
+1. Design
+=========
+
+1.1 Data flow
+-------------
+
+Messages flow from west to east. Each ingress port takes a message into an
+input register at the west edge and then into a 64-entry buffer of two SRAMs
+with a two-entry flop head, which is bypassed while the buffer is empty. The
+arbiter grants one ingress head a cycle in round robin. The ordered queue
+writes the epoch into bits 127:120, records the source of each sync in the
+sync table and holds up to 128 messages. The queue head issues to all eight
+agent ports at once when every enabled port has a free skid entry, and each
+port drains its skid into a multicast output register at the east edge while
+its credits allow.
+
+The same issue reaches the epoch table and the eight scoreboards, which count
+the agents' acks of each epoch. The retire pointer passes every epoch that is
+closed and fully acknowledged, and its new value travels west to the
+completion unit, which sends the syncs of retired epochs and releases their
+window slots. The register port runs on ``mgmt_clk`` and reaches the
+registers, which run on ``clk``, through a handshake crossing.
+
+1.2 Units
+---------
+
+The RTL has one module per file, and section 9 lists the units with their
+flops and zones. SRAMs, clock gates and synchronizers sit behind the
+wrappers ``ivh_sram_64x64``, ``ivh_sram_128x64``, ``ivh_clock_gate``
+(ICGx1), ``ivh_sync`` (two flops) and ``ivh_reset_sync``.
+
+1.3 Memories
+------------
+
+All 18 macros are two-port register files of the ASAP7 platform, listed
+below. A read is synchronous with one cycle of latency, and a read of the
+address being written returns the old word. The kit's behavioural model has
+the wrong ports, so the project uses its own with the LEF's pins, and
+``wmask_in`` is tied high.
+
+.. table:: Memories
+
+   ===========================  ======================  =====  ============  ==========
+   Use                          Macro                   Count  Size (um)     Area (um2)
+   ===========================  ======================  =====  ============  ==========
+   ingress buffers, 64 x 128    ``fakeregfile_64x64``   8      8.36 x 28.0   1,873
+   ordered queue, 128 x 128     ``fakeregfile_128x64``  2      8.36 x 33.6   562
+   scoreboards, 64 x 16 x 4     ``fakeregfile_64x64``   8      8.36 x 28.0   1,873
+   total                                                18                   4,307
+   ===========================  ======================  =====  ============  ==========
+
+The macros have a typical Liberty view only, so they carry a 10% derate, and
+every figure that rests on them is an estimate. Clock to read data is 218 ps,
+and setup and hold are 50 ps.
+
+2. Clocks, resets and modes
+===========================
+
+``clk`` runs at 1.0 GHz, one quarter of the DDR5-8000 memory clock, and
+clocks everything but the front end of the register port. ``mgmt_clk`` runs
+at 250 MHz, asynchronous to ``clk``, and clocks the register port and its
+half of the crossing. The two modes are listed below.
+
+.. table:: Modes
+
+   =========  ======================  =====================================  ======================
+   Mode       Constraints             Clocks                                 Case analysis
+   =========  ======================  =====================================  ======================
+   ``func``   ``ivh_hub_func.sdc``    ``clk`` 1.0 ns, ``mgmt_clk`` 4.0 ns,   ``scan_en`` = 0,
+                                      asynchronous                           ``test_mode`` = 0
+   ``shift``  ``ivh_hub_shift.sdc``   both 10.0 ns from one tester source    ``test_mode`` = 1,
+                                      on the same edge                       ``scan_en`` timed
+   =========  ======================  =====================================  ======================
+
+``rst_n`` resets the fabric domain and ``mgmt_rst_n`` the management domain.
+Each passes through its own ``ivh_reset_sync``, whose two stages assert
+asynchronously and release on the domain's clock. With ``test_mode`` at 1
+the synchronizer is bypassed and the tester drives the internal reset from
+the pin. Every other register has a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. The internal reset also forces ``ingN_ready``,
+``mcP_valid``, ``cpl_valid`` and ``reg_ack`` low and blocks the acceptance of
+acks and credits, so no port accepts a transfer from the asserting edge on.
+
+Every register bank with a load enable is clocked through ``ivh_clock_gate``
+with its test enable on ``scan_en``. A gated bank with a reset value has its
+domain's synchronous reset in the gate's enable, because a gate that stays
+shut during reset would leave the bank unreset. Valid bits and control state
+run on the free clock.
+
+The register bridge crosses with a four-phase request and acknowledge, each
+synchronized by an ``ivh_sync``, while the address, write data and read data
+are held stable. A third ``ivh_sync`` lets the management side watch the
+fabric's internal reset (section 8.1). Each crossing path and each path from
+a reset pin is bounded to 1.0 ns with no hold check.
+
+3. Epochs and the window
+========================
+
+Epochs are numbered with 8 bits, and an epoch closes at a sync or at its
+15th invalidation (Gossamer-IVH interface specification, section 4.2), so it
+holds 0 to 15 invalidations, which fits the 4-bit ack counts. Each epoch
+occupies one slot, the low 6 bits of its number, in the epoch table, in every
+scoreboard and in the sync table. The arbiter holds a message that would
+open a 65th outstanding epoch, and every message behind it, until a slot is
+released. The window is 64 epochs for three reasons:
+
+- A scoreboard word holds one epoch's 16 nibbles, 64 bits, and the smallest
+  platform register file with a 64-bit word is 64 words deep.
+- At full rate an epoch opens every 16 cycles, so 64 epochs cover about
+  1,024 cycles from opening to release. The hub takes about 40 of them (15 to
+  issue the epoch, 3 from grant to ``mcP_valid``, 16 for one port's acks and
+  5 from the last ack to the release), so agents may take up to about 980
+  cycles from delivery to their last ack before the window lowers the rate.
+- The epoch number is four times the window, so an ack for an epoch 64 apart
+  from the one in its slot is dropped, not counted on the same word.
+
+4. Scoreboard and retirement
+============================
+
+4.1 Issue
+---------
+
+An issue carries the epoch and whether the message opens the epoch, closes
+it and is an invalidation. It reaches the epoch table and all eight
+scoreboards through one station, and all of them apply it at the edge that
+ends the cycle in which the station holds it. Opening moves the slot from
+free to open, stores the epoch number, clears the issued count and sets the
+slot's fresh and complete bits in every scoreboard. Each invalidation
+increments the issued count and clears the complete bits, and the closing
+message moves the slot to closed. A sync alone in its epoch opens and closes
+it at one edge and leaves it complete.
+
+4.2 Ack update
+--------------
+
+An ack spends one cycle in the ack register at the east edge, where the
+scoreboard SRAM is read at its slot, and one cycle in the update. The update
+takes the word from the bypass register if the previous cycle wrote the same
+slot, else zero if the slot's fresh bit is set, else the SRAM's read data,
+because the second of two back-to-back reads returns the word from before
+the first write. It adds the count to the agent's nibble, writes the word
+back, clears the fresh bit and loads the bypass register. Only an ack's
+write clears a fresh bit, so a retired word needs no clearing write.
+
+Acks are dropped in the cases of the Gossamer-IVH interface specification,
+section 4.3. The epoch test reads the slot's state and stored epoch number
+from the epoch table. The count test compares the count with the issued
+count and then the old nibble with the issued count less the count, because
+a 4-bit sum can wrap and pass a wrong ack. A dropped ack writes no word,
+clears no fresh bit, loads no bypass register and is never the earlier ack
+of a back-to-back pair.
+
+The complete bit is set when all 16 nibbles of the new word equal the issued
+count as it stands in the update cycle. An issue to the same epoch applied
+at the closing edge of that cycle wins over the set.
+
+4.3 Update loop timing
+----------------------
+
+The update is one cycle and cannot be pipelined, because the next ack to the
+same slot needs its result. The new nibble is therefore compared with the
+issued count less the ack's count, which is known early, in parallel with
+the add, and the other 15 nibbles straight from the read word. The budget at
+SS below uses the step estimates of the Gossamer-IVH design review, R13.
+
+.. table:: Complete-bit path at SS
+
+   ============================================  ==========  ============
+   Step                                          Plain (ps)  Planned (ps)
+   ============================================  ==========  ============
+   SRAM clock to read data, with 10% derate      240         240
+   fresh and bypass select                       55          55
+   16:1 nibble select                            170         170
+   4-bit add                                     205         0
+   compare, 16-way AND, complete select          305         305
+   setup                                         36          36
+   total                                         1,011       806
+   ============================================  ==========  ============
+
+The period less 30 ps of uncertainty and about 45 ps of OCV leaves 925 ps, so
+the planned path keeps about 120 ps in RVT. The write data still passes the
+add and reaches the SRAM after about 710 ps, ahead of its derated 55 ps
+setup. The loop may use LVT and SLVT cells within the 25% cap.
+
+4.4 Retirement and release
+--------------------------
+
+An epoch retires when its slot is closed and complete at all eight ports, a
+disabled port counting as complete, and retiring returns the slot to free.
+In one cycle the retire pointer passes every such epoch up to the first that
+is not, so a free or open slot stops it, whatever an earlier epoch of the
+slot left behind. One retirement a cycle would not do, because acks to older
+epochs may arrive last (Gossamer-IVH design review, R11).
+
+The pointer reaches the completion unit through the west-bound station. In
+each cycle the completion unit releases the retired epochs from the oldest
+not yet released up to and including the first that holds a sync, whose
+entry it reads into the completion register. Sync-less epochs are therefore
+released in passing, and syncs leave oldest first, one a cycle. A slot is
+released in the cycle in which its entry is read or passed over, so a new
+epoch can never overwrite an entry that is still to be read.
+
+5. Throughput
+=============
+
+Sustained throughput is set by the ack ports. An ack names one agent and one
+epoch, so each agent sends at least one ack for each epoch with
+invalidations, and a port carrying one ack a cycle for 16 agents needs at
+least 16 cycles an epoch. An epoch holds at most 15 invalidations, so once
+the window is full the hub orders at most 15 messages in 16 cycles, and
+exactly that while the agents keep their ack ports busy. Until the window
+fills, after 960 invalidations, it orders one message a cycle.
+
+The target is exactly 15 per 16, so every other stage must run without a
+bubble. The ingress head, the arbiter and the queue head each pass one
+message a cycle. The issue continues at one a cycle while the skids are at
+least as deep as the free-entry loop (section 7.1), and the ports drain at
+one a cycle while the credit limit covers the credit loop (section 7.3). The
+scoreboards take one ack a cycle on every port, and retirement and release
+pass several epochs a cycle. The testbench measures the figure over whole
+epochs closed by count.
+
+6. Latency
+==========
+
+The uncontended ingress path is listed below by cycle, with credits
+available and the window not full. Each row gives where the message is held
+or what happens to it in that cycle.
+
+.. table:: Ingress to multicast
+
+   =====  ==============================================================
+   Cycle  Message
+   =====  ==============================================================
+   0      on ``ingN_valid`` and ``ingN_msg``, accepted at the closing edge
+   1      ingress input register
+   2      ingress head, buffer bypassed
+   3      arbiter grant, epoch inserted, sync table written
+   4      queue head, queue bypassed, issue decision
+   5      skid entry in the centre, issue station in the east
+   6      multicast output register, ``mcP_valid`` high
+   =====  ==============================================================
+
+The bound is 10 cycles, so the path keeps four spare stations. The issue is
+applied at the end of cycle 5, before any agent sees the message, so an ack
+can never reach a scoreboard ahead of the issue it answers.
+
+The ack path is listed below for three uncontended cases: a sync that shares
+epoch E with invalidations, a sync alone in E+1 after the 15th invalidation
+closed E (Gossamer-IVH design review, R9), and epochs E1 to E10 with a sync
+closing E10 and the last ack, at cycle 0, for E1 (R11).
+
+.. table:: Ack to sync completion
+
+   =====  ==========================  ==========================  ==========================
+   Cycle  Sync shares E               Sync alone in E+1 (R9)      Oldest ack held back (R11)
+   =====  ==========================  ==========================  ==========================
+   0      last ack for E on ``ackP``  last ack for E              last ack for E1
+   1      ack register, SRAM read     ack register, SRAM read     ack register, SRAM read
+   2      word update, E complete     word update, E complete     word update, E1 complete
+   3      pointer passes E            pointer passes E and E+1    pointer passes E1 to E10
+   4      west-bound station          west-bound station          west-bound station
+   5      E released, entry read,     E passed, E+1 released,     E1 to E9 passed, E10
+          completion register         entry read                  released, entry read
+   6      ``cpl_valid``               ``cpl_valid``               ``cpl_valid``
+   =====  ==========================  ==========================  ==========================
+
+Every case reaches ``cpl_valid`` at cycle 6. The Gossamer-IVH design review,
+R9, counted the sync-alone case at cycle 7, when the pointer passed one epoch
+a cycle, and the station budget keeps that allowance, so at most one station
+may be added to this path. Syncs whose epochs retire together leave one a
+cycle, so each further sync adds a cycle.
+
+7. Skid and credits
+===================
+
+7.1 Skid depth
+--------------
+
+Each agent port has a skid of ``SKID_DEPTH`` entries beside the fan-out
+logic, so a slow port stalls the queue head only once its skid is full. The
+issue needs a free entry at every enabled port, and the free-entry loop is
+two cycles. An entry written at the issue edge can leave for the multicast
+output register at the next edge, and the issue decision sees it free in the
+cycle after. A shorter skid throttles a draining port below one message a
+cycle, so 2 is a hard lower bound on the depth, and 6 is the upper bound.
+
+Within those bounds the depth is the one whose synthesized cell count lies
+nearest 50,000. One entry more or less changes the design by 1,024 flops and
+about 700 other cells, about 1,700 cells or 430 um2. The value and the cell
+counts are set after the first synthesis, and the figures of section 9 use 4.
+
+7.2 Skid depth selection
+------------------------
+
+The chosen depth and the synthesized cell count of each depth tried are
+entered here after the first synthesis.
+
+7.3 Credit limits
+-----------------
+
+A port sends while its outstanding count is below its credit limit
+(Gossamer-IVH interface specification, section 5). The counter sits in the
+centre and the credit input register at the east edge. The credit loop is
+listed below, where T is the agent's turnaround in cycles from ``mcP_valid``
+to the ``mcP_credit`` that returns it.
+
+.. table:: Credit loop
+
+   ==========================================================  ======
+   Step                                                        Cycles
+   ==========================================================  ======
+   send decision to the multicast output register              1
+   agent turnaround                                            T
+   ``mcP_credit`` to the credit input register                 1
+   credit input register to the counter in the centre          1
+   total, the lowest limit for one message a cycle             T + 3
+   ==========================================================  ======
+
+Software must program each port's limit to at least T + 3 for full rate,
+and to no more than the agents' buffer. A lower limit gives the port limit /
+(T + 3) messages a cycle. The counter takes a send one cycle before
+``mcP_valid`` and a credit one cycle after ``mcP_credit``, so it never reads
+below the count at the port.
+
+8. Reset of one domain
+======================
+
+8.1 Fabric reset alone
+----------------------
+
+At its first clean edge a fabric reset empties every buffer, queue and skid
+and returns every epoch state, counter, flag and configuration register to
+its reset value (Gossamer-IVH interface specification, section 7.1). Data
+registers and SRAMs keep their contents, because every entry is written
+before it is read and the fresh bits mask old scoreboard words. Stale acks
+and credits need no state of their own. A port that has not been enabled
+since the reset is disabled and has sent nothing, so its acks are dropped as
+on a disabled port and its credits as credits with none outstanding.
+
+The management domain keeps its state, and an access in flight stays
+requested and is performed after the release on the reset values. The fabric
+side ignores the request for 15 ``clk`` cycles after the release, which gives
+an acknowledge that reached the management side just before the reset time to
+drop the request, so no access is performed twice. The management side
+watches the fabric reset and sends an access again if the reset came while it
+was under way, so it is acknowledged only after the release.
+
+8.2 Management reset alone
+--------------------------
+
+A management reset clears the request level, the bridge's management state
+and its synchronizers, and holds ``reg_ack`` low, while traffic and the
+fabric registers carry on. An access whose request had crossed is performed
+in the fabric, which then sees the request fall and drops its acknowledge,
+and the acknowledge is lost (Gossamer-IVH interface specification, section
+7.2). After the release the port takes a new request only once the
+synchronized acknowledge is low.
+
+8.3 Minimum reset lengths
+-------------------------
+
+Each reset must give a clean synchronous-reset edge and must carry across
+the register handshake. The lengths that the two need are listed below, and
+the minimum is the larger.
+
+.. table:: Minimum reset lengths
+
+   ==========================================  ===========  ================
+   Need                                        ``rst_n``    ``mgmt_rst_n``
+   ==========================================  ===========  ================
+   clean synchronous-reset edge                2 ``clk``    2 ``mgmt_clk``
+   reset carried across the handshake          4 ``clk``    4 ``mgmt_clk``
+   minimum length                              4 ``clk``    4 ``mgmt_clk``
+   ==========================================  ===========  ================
+
+The assertion is asynchronous and can fall just before an edge, so the first
+edge is not counted. The internal reset reaches every register and gate
+enable within the 1.0 ns bound, so the second edge is a clean reset edge.
+
+In the fabric the handshake sets the length. The management side's watch is
+a two-stage synchronizer on ``mgmt_clk``, which sees a low level reliably
+only if it lasts longer than one 4 ns period plus its sampling window. The
+internal fabric reset stays low for the assertion and one ``clk`` period
+more, until the second stage of its synchronizer releases. A 4-cycle reset
+gives 5 ns, while 3 cycles would give exactly 4 ns, which an edge can miss.
+
+In the management domain the request level falls at the clean edge, 2
+cycles after the assertion. Its fall crosses within 1.0 ns, passes the two
+stages of the request synchronizer and the fabric's handshake register in 3
+``clk`` cycles, and the acknowledge's fall crosses back within 1.0 ns, 5 ns
+in all. Two more ``mgmt_clk`` periods cover that, so after a 4-cycle reset
+the acknowledge of any access under way is low before the release, and the
+port never takes a stale acknowledge for a new one.
+
+Both domains accept transfers from the third edge of their clock after the
+release, once both reset synchronizer stages have released. The resets may
+be asserted together, in any order and overlap.
+
+9. Sizes
+========
+
+The flop estimate below is counted from the units at ``SKID_DEPTH`` 4, with
+the zone that holds each group.
+
+.. table:: Flop estimate
+
+   ==================================  ======  =================  ============================================
+   Unit                                Flops   Zone               Main registers
+   ==================================  ======  =================  ============================================
+   ``ivh_ingress``, 4 copies           1,620   west edge, west    input register, two-entry head, pointers
+   ``ivh_arbiter``                     4       centre west        round-robin pointer
+   ``ivh_order_queue``                 420     centre west        input register, two-entry head, epoch counter
+   ``ivh_completion``                  610     centre west, edge  sync table (64 x 9), station, output register
+   ``ivh_fanout``                      40      centre, east       issue decision, issue station
+   ``ivh_agent_port``, 8 copies        5,260   centre, east edge  skid, credit counter, edge registers
+   ``ivh_regs``, ``ivh_mgmt_bridge``   300     centre             configuration, status, both crossing halves
+   ``ivh_epoch_table``                 384     east               64 x (state, issued count)
+   ``ivh_scoreboard``, 8 copies        1,864   east               ack and update registers, bypass, bits
+   ``ivh_retire``                      20      east               retire pointer
+   reset synchronizers                 4       south centre       out of the scan chains
+   total                               10,526
+   ==================================  ======  =================  ============================================
+
+The count is within 2% of the first estimate of 10,700 flops, which the
+outline keeps. The outline follows from 46% starting utilization at an
+aspect ratio of 2.5, as derived below, with flops at the size of their scan
+twin, SDFHx1 at 0.36 um2.
+
+.. table:: Outline from the first estimate
+
+   ===================================  ========  ==========
+   Item                                 Count     Area (um2)
+   ===================================  ========  ==========
+   flops at 0.36 um2                    10,700    3,852
+   other cells at 0.09 um2              40,000    3,600
+   macros                               18        4,307
+   total                                          11,759
+   core at 46%                                    25,563
+   ===================================  ========  ==========
+
+At 2.5:1 that core is 252.8 x 101.1 um. The flow rounds the height to steps
+of 2.16 um, a multiple of the row height and the M4 pitch, and the width to
+steps of eight sites, which gives a core of 251.9 x 101.5 um at 46.0% and a
+die of 256.2 x 105.8 um with a 2.16 um margin. The macros take 16.8% of the
+core. Until RTL freeze the flow derives the outline from each synthesis at
+46%. At RTL freeze the outline is fixed from the scan-inserted netlist and
+joins the locked sign-off limits.
+
+10. Floorplan
+=============
+
+10.1 Zones
+----------
+
+The floorplan follows the data flow from west to east. The zones are listed
+below.
+
+.. table:: Zones
+
+   ======================  ==================================================================
+   Zone (share of width)   Contents
+   ======================  ==================================================================
+   west edge band, 10 um   ingress input registers, completion output register
+   west, 0 to 30%          8 ingress SRAMs, ports 0 and 1 flush with the north core edge and
+                           3 and 2 flush with the south, each port's pair facing across a
+                           channel that holds its buffer logic
+   centre west, 30 to 50%  arbiter, ordered queue with its SRAMs as a facing pair in the
+                           middle band, sync table, completion unit
+   centre, 50 to 70%       issue logic, the eight skids and credit counters, registers and
+                           bridge above the register pins
+   east, 70 to 100%        8 scoreboard SRAMs, ports 0 to 3 flush north and 4 to 7 flush
+                           south, epoch table, retire pointer, and in the east edge band the
+                           multicast output, credit and ack registers
+   ======================  ==================================================================
+
+The skids hold about 40% of the flops, so they sit in the centre, where the
+queue head reaches them locally (Gossamer-IVH design review, R7). Each zone's
+standard cells must stay under 60% of its free area at placement, the area of
+the rows that the macros and their halos leave. The estimate below counts
+other cells from each unit's logic, about 23,000 before buffering, and as an
+upper figure scales them to the first estimate's 40,000 in the same
+proportions.
+
+.. table:: Zone density estimate
+
+   =============  ==========  ======  ================  ==========
+   Zone           Free (um2)  Flops   Cells (um2)       Density
+   =============  ==========  ======  ================  ==========
+   west           4,943       1,637   859 to 1,061      17 to 21%
+   centre west    3,945       1,017   703 to 954        18 to 24%
+   centre         5,114       4,544   2,129 to 2,497    42 to 49%
+   east           4,704       3,320   2,158 to 2,876    46 to 61%
+   =============  ==========  ======  ================  ==========
+
+The east zone is the densest, because each scoreboard needs about 1,150
+cells for its reads of the epoch table, its bit updates and its compares,
+and its upper figure is just over the limit. The placement run's per-zone
+density report decides. If it puts the east zone over 60%, the zone
+boundaries move to 30%, 45% and 65% of the width, which gives the east zone
+5,983 um2 at 36 to 48% and the centre west 2,667 um2 at 26 to 36%.
+
+10.2 Macros
+-----------
+
+Macros keep their pins on a vertical edge, in R0 or MY and never rotated,
+sit on the manufacturing grid and keep a 2 um halo. Each pair faces across a
+14 um channel, which leaves 10 um between the halos in front of the pin
+edges for hold buffers, and pairs stand 4 um apart. The channels carry soft
+placement blockages. The ingress pairs end, with their halo, at 79.5 um,
+4 um into the centre west zone in the north and south rows only, and the
+scoreboard pairs end about 6 um short of the core's east edge. The macros
+block M1 to M4, so signals cross them on M5 to M7.
+
+10.3 Pins
+---------
+
+Pins are placed by script in the order below, alternating between two
+layers on each edge.
+
+.. table:: Pin order
+
+   =====  ===================================================  =====  ======  ===========
+   Edge   Order                                                Pins   Layers  Mean pitch
+   =====  ===================================================  =====  ======  ===========
+   west   north to south: ing0, ing1, completion, ing2, ing3   537    M4, M6  0.18 um
+   east   north to south: one slice a port, mc0 to mc7, each   1,176  M4, M6  0.08 um
+          with its message, valid, credit and ack pins
+   south  west to east from the middle of the core: register   105    M5, M7  0.2, 0.4 um
+          port, clocks and resets, test ports
+   =====  ===================================================  =====  ======  ===========
+
+The east edge drives the floorplan. A slice holds 129 multicast pins, the
+credit and 17 ack pins, 147 in all, and eight slices make 1,176, about 1,200.
+The die edge is 105.8 um high, so with 2 um free at each corner a slice is
+12.7 um, or 11.7 um after the 1 um gap between slices. That gives a pitch of
+80 nm, one pin on each layer every 160 nm, which is every 3.3 M4 tracks of
+48 nm and every 2.5 M6 tracks of 64 nm. This agrees with the plan of about
+147 pins in 12.5 um, and it holds only while the core stays about 100 um
+high. The scoreboards of ports 0 to 3 sit behind the northern slices and
+those of 4 to 7 behind the southern ones, so no ack crosses another port.
+
+10.4 Buses
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. Every west-east
+bus has one station at its far end: the order queue input for the ingress
+heads, the skid entry for the queue head, the multicast output register for
+the eight multicast buses, the issue station, the credit input register, the
+west-bound station for the retire pointer and the completion register. The
+bus plan gives each bus's width, stations, layers and repeater spacing, with
+each segment's slack from flat timing of the routed design.
+
+About 1,080 signals cross into the east zone. The scoreboard rows block M4
+over 60 um of the 101.5 um height, which leaves about 865 M4 tracks in the
+middle band and about 1,360 M6 tracks over the whole height after the
+straps, so the buses take about half of the horizontal tracks there.
+
+11. Power grid
+==============
+
+The grid is listed below by layer. The block's supply pins are on M9, and
+the macros' M4 supply pins join the M5 straps in a macro grid. The via
+arrays between the M6, M7 and M8 straps keep a cut pitch that meets the V6
+and V8 spacing.
+
+.. table:: Power grid
+
+   =====  ============  ==========  ==========  ===================
+   Layer  Use           Width (um)  Pitch (um)  Signal tracks taken
+   =====  ============  ==========  ==========  ===================
+   M1     cell rails    0.018       0.54        rail tracks only
+   M2     cell rails    0.018       0.54        rail tracks only
+   M5     straps        0.12        5.4         7%
+   M6     straps        0.288       5.4         14%
+   M7     straps        0.544       10.8        14%
+   M8     straps        1.6         21.6        power only
+   M9     straps, pins  1.6         21.6        power only
+   =====  ============  ==========  ==========  ===================
+
+Static IR drop is at most 3% of the supply on each rail, at the workload's
+activity with 2 mW added for each SRAM. The 18 SRAMs draw 36 mW, about
+2.9 mA each at 0.7 V, through their M4 pins and the macro grid. The block is
+flat, so the whole 3% belongs to it.
+
+12. Clock structure
+===================
+
+``clk`` enters on the south edge at 58.5% of the core width, near the centre
+and beside the register and test pins. Its tree is routed on M5 to M7 and
+drives about 10,500 flops, the clock gates and the 36 SRAM clock pins
+(``rclk`` and ``wclk``, about 25 fF each). Each macro gets its own leaf
+buffer on the register tree, a BUFx16f or a BUFx12 for each pin, because a
+smaller driver misses the 60 ps clock-pin slew at typical (Gossamer-IVH
+design review, R12). The tree is built to meet that limit at the slow
+corner, and the clock slew script reads the slew at every pin of the tree at
+each corner and mode. Skew at the port registers stays within sign-off's
+window. ``mgmt_clk`` enters beside ``clk`` and drives a small tree for the
+management half of the bridge, about 100 flops beside the register pins.
+
+13. Scan
+========
+
+Full scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
+stitched by location after the first global placement and balanced within
+1%. A chain holds about 1,315 flops, so chains may differ by 13, and a load
+takes 1,315 shift cycles, 13.2 us at 100 MHz. The chain that holds the
+management-domain flops starts with them and crosses into the fabric domain
+once, through one DLLx1 lockup latch clocked by ``mgmt_clk``, which holds
+the bit for half a shift period against the skew between the two trees.
+Only the four reset synchronizer stages stay out of the chains, because
+they have asynchronous resets. No chain ends on the first stage of an
+``ivh_sync``, which should drive only its second stage over a short wire to
+keep its full settling time. ``scan_en`` gets its own buffer tree.
+
+14. Verification
+================
+
+14.1 Reference model and testbench
+----------------------------------
+
+The specification and a cycle-level reference model in SystemVerilog come
+before the RTL. The self-checking top-level testbench is written from the
+specification by someone other than the RTL's author. It runs agent models
+with their own credit and ack timing and compares what every agent port
+receives with the reference model. The order between ingress ports is free,
+so every agent port must see the order of the first, with each ingress
+port's own order kept. Latency and throughput are also checked by the
+testbench's own assertions, so the netlist runs measure them too. The runs
+are listed below.
+
+.. table:: Testbench runs
+
+   ========================  ====================================================  ========================================
+   Run                       Stimulus                                              Checks and figures
+   ========================  ====================================================  ========================================
+   ``+test=workload``        all ports busy, one ack per port a cycle, credit      ``FIGURE messages_per_16_cycles`` at
+                             limits for full rate                                  least 15, activity for power
+   ``+test=latency``         no contention: a sync sharing its epoch, the          ``FIGURE ingress_latency_cycles`` at
+                             sync-alone case (R9), the oldest ack held back (R11)  most 10, ``FIGURE sync_latency_cycles``
+                                                                                   at most 8
+   ``+test=reset_fabric``    ``rst_n`` alone at 4 cycles in mid-traffic, from a    ports quiet from the asserting edge,
+                             random start and in each cycle of an access, then a   pending access performed after the
+                             message and an access at the first accepting edge,    release, reset values
+                             then stale acks and credits (S2)
+   ``+test=reset_mgmt``      ``mgmt_rst_n`` alone at 4 cycles in each cycle of an  traffic unchanged, next access correct
+                             access, with traffic
+   ``+test=reset_both``      both resets at their minimum, in every order and      as for each reset alone
+                             overlap, from a random start
+   ``+test=errors``          wrong acks in traffic, credits with none              error flags, correct traffic unchanged
+                             outstanding, clearing writes in an event's cycle      (R5)
+   ``+test=credits``         limits from 1 to full rate, slow agents, credits      never more than the limit outstanding,
+                             while disabled, limit writes with credits out (S1)    full rate at T + 3
+   ``+test=window``          over 256 epochs with wrap, idle, traffic behind a     order and completions (R1, R4)
+                             port without credits, a full window with a sync
+                             held at an ingress port
+   ``+test=races``           ack and issue to one epoch in one cycle, acks racing  completions wait for every ack (R2,
+                             the closing invalidation, back-to-back acks, acks to  R3), bypass
+                             one epoch on several ports
+   ``+test=enables``         enable changes after a final sync, writes while an    refusals and ``WRITE_ERROR`` (R10, S1)
+                             epoch is open or credits are out, ingress enables
+                             in traffic
+   ========================  ====================================================  ========================================
+
+The runs stay under 40 seconds together, because sign-off repeats them on
+both netlists and for every mutant.
+
+14.2 Protocol models
+--------------------
+
+Ordering, epochs and completion are the block's main job, so two Murphi
+models check the protocol ahead of the RTL. ``make model`` runs both with
+Rumur outside CI. Each model has switches that turn one fix off, and with
+each switch it must fail on the property named for that fix.
+
+The message model has two ingress ports, two agent ports, epochs closed at
+2 invalidations and a window of 2 epochs numbered modulo 4, and its agents
+acknowledge in any epoch order and in partial counts. It checks per-port and
+global order, epochs, that a sync completes to its requester, in order, only
+after every earlier invalidation is acknowledged, that no sync entry is
+overwritten, that the window holds, and that every sync completes. It leaves
+out cycle timing, credits, resets, wrong acks and enables.
+
+The scoreboard pipeline model follows one agent port with two agents cycle
+by cycle through the ack register, the SRAM read, the bypass register, the
+fresh and complete bits, the epoch table, the retire pointer, the west-bound
+station and the completion unit, with the same epoch sizes and ack counts up
+to 3, so that wrong acks can overrun. It checks that only closed and fully
+acknowledged epochs retire, that the complete bits and words match the acks
+taken, that each drop decision matches the reference and that a sync
+completes within its bound. The decisions below were taken in the models and
+are part of this specification:
+
+- the drop test compares the old nibble with the issued count less the
+  ack's count (section 4.2),
+- the epoch table keeps each slot's epoch number for the drop test,
+- sync-less epochs are released in passing (section 4.4),
+- a slot is released at the read of its sync entry, never at retirement.
+
+14.3 Protocol model results
+---------------------------
+
+The results of both models follow here once they have run.
+
+14.4 Project checks
+-------------------
+
+The sign-off command covers the testbench on the RTL and both netlists,
+coverage, mutants, equivalence, crossings, timing, the layout and IR drop.
+The project's own scripts cover the rest: a scan shift simulation through
+every chain, a short four-state simulation in which no control output is
+unknown after reset, the SLVT share, the clock slew at every pin of the
+tree, the floorplan and scan rules on the placed design, and the bus plan
+against the routed design. Each script is seen to fail once on a bad input
+from ``tests/cases``.
+
+15. Sign-off targets
+====================
+
+The targets below come from the requirements and the locked sign-off
+limits. Timing is signed off at SS, 0.63 V and 100 C with 5% OCV, hold also
+at FF, with the 10% derate on the SRAMs.
+
+.. table:: Sign-off targets
+
+   ====================  ======================================================  ====================================
+   Target                Value                                                   Judged by
+   ====================  ======================================================  ====================================
+   fabric clock          1.0 GHz, setup uncertainty 30 ps, hold 8 ps             sign-off timing
+   management clock      250 MHz, setup uncertainty 100 ps, hold 8 ps            sign-off timing
+   scan shift            100 MHz on both clock pins, ports at 30% of the period  sign-off timing, ``shift``
+   ingress ports         500 ps in, 500 ps out for ``ingN_ready``                sign-off timing
+   ack returns           450 ps in                                               sign-off timing
+   multicast ports       550 ps out, 500 ps in for ``mcP_credit``                sign-off timing
+   sync completion       400 ps out                                              sign-off timing
+   register port         1.6 ns in and out, on ``mgmt_clk``                      sign-off timing
+   port drive and load   BUFx2_ASAP7_75t_R, 5 fF                                 sign-off timing
+   crossings             at most 1.0 ns, no hold check                           sign-off timing
+   clock-pin slew        60 ps at typical, the tree built to it at SS            sign-off clocks, clock slew script
+   SLVT cells            at most 25% of cells, for the server power budget       SLVT share script
+   static IR drop        at most 3% of the supply per rail, 2 mW for each SRAM   sign-off IR
+   routing               signals on M1 to M7, M8 and M9 power only               sign-off routing, floorplan check
+   size                  about 50,000 cells, synthesized cells at most 1.5       sign-off
+                         times the locked size of 100,000
+   throughput            at least 15 messages in 16 cycles                       ``bench_messages_per_16_cycles``
+   ingress latency       at most 10 cycles                                       ``bench_max_ingress_latency_cycles``
+   sync latency          at most 8 cycles                                        ``bench_max_sync_latency_cycles``
+   utilization           46% at RTL freeze, each zone under 60% at placement     floorplan check
+   scan                  eight chains within 1%, one lockup latch                floorplan check, scan simulation
+   ====================  ======================================================  ====================================
