@@ -24,6 +24,22 @@ module ivh_reset_sync (
     end
   end
 
-  assign reset_out_n = test_mode ? reset_in_n : stage_second;
+  // The bypass is built from kit cells, so that case analysis on test_mode
+  // blocks the raw reset in functional mode. A synthesized mux took a form
+  // that the timer could not block, which left the raw reset timed to ports.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_R u_mode (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_in_n),
+    .B1 (functional_mode),
+    .B2 (stage_second),
+    .Y  (reset_out_n)
+  );
 
 endmodule

@@ -38,3 +38,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ---------------------------------------------------------------- scan ports, functional mode
+# Scan data pins keep the shift budget's share of the fabric period, since
+# the specification gives them no functional budget
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]

@@ -1,0 +1,137 @@
+# ============================================================================
+# settings.tcl  Layout settings of the hub by stage
+# ============================================================================
+
+# ---------------------------------------------------------------- design
+
+set flow(top)                  ivh_hub
+set flow(site)                 asap7sc7p5t
+set flow(small_macro)          fakeregfile_64x64
+set flow(large_macro)          fakeregfile_128x64
+
+# Repair keeps registers and clock gates out of SLVT, clock gates at ICGx1,
+# and leaves out the platform's smallest cells
+set flow(dont_use) {
+  *x1p*_ASAP7_75t_*  *xp*_ASAP7_75t_*
+  DFFHQx4_*          DFFLQx4_*
+  SDF*_ASAP7_75t_SL  DFF*_ASAP7_75t_SL
+  DLL*_ASAP7_75t_SL  DHL*_ASAP7_75t_SL
+  ICGx2*             ICGx3*             ICGx4*
+  ICGx5*             ICGx6*             ICGx8*
+  ICG*_ASAP7_75t_SL
+}
+
+# ---------------------------------------------------------------- routing
+
+set flow(signal_layers)        M2-M7
+set flow(clock_layers)         M5-M7
+set flow(top_signal_layer)     M7
+set flow(supply_layers)        {M8 M9}
+set flow(route_adjustment)     0.25
+
+# ---------------------------------------------------------------- floorplan
+
+# Width over height, and the core from the scan netlist's cells and macros
+set flow(aspect_ratio)         2.5
+set flow(utilization)          0.46
+set flow(utilization_margin)   0.01
+set flow(core_margin)          2.16
+
+# Zones from the west edge, as shares of the core width
+set flow(zone_west)            0.30
+set flow(zone_centre_west)     0.50
+set flow(zone_centre)          0.70
+set flow(zone_density)         0.60
+set flow(edge_band)            10.0
+
+# Macro keep-outs in um
+set flow(macro_halo)           2.0
+set flow(pin_clearance)        10.0
+set flow(macro_channel)        12.0
+set flow(macro_gap)            4.0
+
+# ---------------------------------------------------------------- pins
+
+set flow(pins_west_east)       {M4 M6}
+set flow(pins_south)           {M5 M7}
+set flow(pin_group_gap)        1.0
+set flow(pin_corner_space)     2.0
+
+# South edge groups: start of each as a share of the core width
+set flow(pins_register_at)     0.50
+set flow(pins_clock_at)        0.585
+set flow(pins_test_at)         0.61
+
+# ---------------------------------------------------------------- taps
+
+set flow(tap_cell)             TAPCELL_ASAP7_75t_R
+set flow(tap_distance)         25
+
+# ---------------------------------------------------------------- power grid
+
+# Layer        width  spacing  pitch  offset
+set flow(grid_M1) {0.018  0      0.54   0}
+set flow(grid_M2) {0.018  0      0.54   0}
+set flow(grid_M5) {0.12   0.072  5.4    0.3}
+set flow(grid_M6) {0.288  0.096  5.4    0.513}
+set flow(grid_M7) {0.544  0.352  10.8   1.0}
+set flow(grid_M8) {1.6    1.0    21.6   2.0}
+set flow(grid_M9) {1.6    1.0    21.6   2.0}
+
+# Via arrays between straps keep the cut spacing of V6 and V8
+set flow(cut_pitch_M6_M7)      0.078
+set flow(cut_pitch_M7_M8)      0.078
+set flow(cut_pitch_M8_M9)      0.114
+
+# The platform gives M8 and M9 no resistance; values from the extraction rules
+set flow(resistance_M8)        8.4e-3
+set flow(resistance_M9)        8.9e-3
+
+# ---------------------------------------------------------------- placement
+
+set flow(place_density)        0.55
+set flow(place_padding)        1
+
+# ---------------------------------------------------------------- scan
+
+set flow(scan_chains)          8
+set flow(scan_balance)         0.01
+set flow(scan_band)            2.16
+set flow(lockup_cell)          DLLx1_ASAP7_75t_R
+set flow(port_buffer)          BUFx2_ASAP7_75t_R
+set flow(scan_enable_buffer)   BUFx4_ASAP7_75t_R
+set flow(scan_enable_fanout)   24
+
+# ---------------------------------------------------------------- clock tree
+
+set flow(clock_buffers)        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set flow(clock_root_buffer)    BUFx16f_ASAP7_75t_L
+set flow(clock_wire_layer)     M5
+set flow(clock_max_skew)       40
+set flow(clock_max_slew)       60
+
+# Each register file gets one strong buffer for both of its clock pins,
+# tapped from the register tree where the arrival plus its own delay meets
+# the registers' mean; the search looks for taps within this radius.
+set flow(macro_clock_buffer)   BUFx16f_ASAP7_75t_L
+set flow(macro_clock_delay)    25
+set flow(macro_tap_radius)     40.0
+
+# ---------------------------------------------------------------- spare cells
+
+# Cluster centres as shares of the core width and height, clear of macros
+set flow(spare_sites)          {{0.15 0.50} {0.40 0.22} {0.40 0.80} {0.62 0.30} {0.62 0.70} {0.86 0.50}}
+set flow(spare_gates)          {NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2}
+set flow(spare_flop)           SDFHx1_ASAP7_75t_R
+set flow(spare_flops)          1
+set flow(spare_tie)            TIELOx1_ASAP7_75t_R
+
+# ---------------------------------------------------------------- timing repair
+
+set flow(setup_margin)         5
+set flow(hold_margin)          15
+set flow(slvt_stop)            0.20
+
+# ---------------------------------------------------------------- reports
+
+set flow(report_paths)         20
