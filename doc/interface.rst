@@ -135,7 +135,11 @@ when any of the following holds:
 - the agent's total for E would exceed the invalidations issued in E so far.
 
 A dropped ack is never counted, not even as the earlier of two acks to one
-epoch in consecutive cycles.
+epoch in consecutive cycles. An invalidation counts as issued from about
+the cycle in which it leaves the ordered queue, which is before its
+``mcP_valid`` and can be well before it while the port's skid holds it. An
+ack that arrives ahead of its invalidation's delivery can therefore be
+counted, and agents must never send one.
 
 4.4 Retirement and sync completion
 ----------------------------------
@@ -252,8 +256,15 @@ dropped and flagged.
 
 A register access that is pending when ``rst_n`` asserts, or is presented
 during the fabric reset, waits and is performed after the release, on the
-reset register values, and is then acknowledged. A write acknowledged
-before the reset is lost with every other register value.
+reset register values, and is then acknowledged. The fabric side takes no
+access in the first 16 ``clk`` cycles after the release. A write
+acknowledged before the reset is lost with every other register value.
+
+The acknowledge reaches ``mgmt_clk`` through a synchronizer, so an access
+can be acknowledged up to 3 ``mgmt_clk`` cycles after ``rst_n`` asserts.
+Such an access is performed again after the release, so a write so
+acknowledged takes effect, a read returns the value from before the reset,
+and the access may be performed twice.
 
 The minimum assertion of ``rst_n`` is 4 ``clk`` cycles. The release is
 asynchronous, so the synchronizer takes it at the first or second ``clk``

@@ -1,0 +1,168 @@
+// ============================================================================
+// ivh_agent_port.sv  Agent port skid, credit counter and edge registers
+// ============================================================================
+
+module ivh_agent_port
+  import ivh_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset_n,
+  input  logic                    scan_en,
+
+  // skid write from the fanout
+  input  logic                    skid_write,
+  input  logic [MESSAGE_BITS-1:0] skid_message,
+  output logic                    skid_release,
+
+  // credits
+  input  logic [CREDIT_BITS-1:0]  credit_limit,
+  output logic [CREDIT_BITS-1:0]  credit_outstanding,
+  output logic                    credit_error,
+  output logic                    port_busy,
+
+  // multicast port
+  output logic                    multicast_valid,
+  output logic [MESSAGE_BITS-1:0] multicast_message,
+  input  logic                    multicast_credit
+);
+
+  localparam int INDEX_BITS = (SKID_DEPTH > 1) ? $clog2(SKID_DEPTH) : 1;
+  localparam int HELD_BITS  = $clog2(SKID_DEPTH + 1);
+
+  logic [MESSAGE_BITS-1:0] entry [SKID_DEPTH];
+  logic [INDEX_BITS-1:0]   write_index;
+  logic [INDEX_BITS-1:0]   read_index;
+  logic [HELD_BITS-1:0]    held;
+  logic                    send;
+
+  logic                    output_clk;
+  logic                    output_valid;
+  logic                    credit_q;
+  logic                    credit_taken;
+  logic [CREDIT_BITS-1:0]  outstanding_next;
+  logic                    below_limit;
+  logic                    none_outstanding;
+  logic                    one_outstanding;
+
+  // ---------------------------------------------------------------- skid entries
+  // The skid sits beside the fanout, and its free-entry loop of two cycles
+  // sets the lower bound of 2 on SKID_DEPTH (upper bound 6).
+  for (genvar slot = 0; slot < SKID_DEPTH; slot++) begin : g_entry
+    logic                    entry_clk;
+    logic [MESSAGE_BITS-1:0] value;
+
+    ivh_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (skid_write && (write_index == INDEX_BITS'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= skid_message;
+    end
+
+    assign entry[slot] = value;
+  end
+
+  // ---------------------------------------------------------------- skid pointers
+  assign send         = (held != '0) && below_limit;
+  assign skid_release = send;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+      held        <= '0;
+    end else begin
+      if (skid_write) begin
+        write_index <= (write_index == INDEX_BITS'(SKID_DEPTH - 1)) ? '0 : write_index + 1'b1;
+      end
+      if (send) begin
+        read_index <= (read_index == INDEX_BITS'(SKID_DEPTH - 1)) ? '0 : read_index + 1'b1;
+      end
+      if (skid_write && !send) begin
+        held <= held + 1'b1;
+      end else if (send && !skid_write) begin
+        held <= held - 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- multicast output register
+  // This register and the credit register below are placed at the east edge.
+  ivh_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    multicast_message <= entry[read_index];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      output_valid <= 1'b0;
+    end else begin
+      output_valid <= send;
+    end
+  end
+
+  assign multicast_valid = output_valid && reset_n;
+
+  // ---------------------------------------------------------------- credit input register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_q <= 1'b0;
+    end else begin
+      credit_q <= multicast_credit;
+    end
+  end
+
+  // ---------------------------------------------------------------- credit counter
+  // The counter runs one cycle ahead on sends and one behind on credits. A
+  // credit is judged against the count at the port in its own cycle, which
+  // leaves out the message now in the output register.
+  assign credit_taken = credit_q && !(none_outstanding || (one_outstanding && output_valid));
+  assign credit_error = credit_q && !credit_taken;
+
+  always_comb begin
+    if (send && !credit_taken) begin
+      outstanding_next = credit_outstanding + 1'b1;
+    end else if (credit_taken && !send) begin
+      outstanding_next = credit_outstanding - 1'b1;
+    end else begin
+      outstanding_next = credit_outstanding;
+    end
+  end
+
+  // The compares are registered from the next count, so send and the credit
+  // test start from flops. The limit changes only while the port is disabled
+  // and its skid is empty, so a compare one cycle old is never used.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_outstanding <= '0;
+      below_limit        <= 1'b0;
+      none_outstanding   <= 1'b1;
+      one_outstanding    <= 1'b0;
+    end else begin
+      credit_outstanding <= outstanding_next;
+      below_limit        <= (outstanding_next < credit_limit);
+      none_outstanding   <= (outstanding_next == '0);
+      one_outstanding    <= (outstanding_next == CREDIT_BITS'(1));
+    end
+  end
+
+  assign port_busy = (held != '0) || output_valid;
+
+  // ---------------------------------------------------------------- checks
+  always @(posedge clk) begin
+    if (reset_n) begin
+      assert (!skid_write || (held != HELD_BITS'(SKID_DEPTH)) || send)
+        else $error("skid written while full");
+    end
+  end
+
+endmodule
