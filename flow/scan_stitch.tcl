@@ -202,7 +202,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # ---------------------------------------------------------------- stitch
 
 set lockup_master [$db findMaster $flow(lockup_cell)]
-set buffer_master [$db findMaster $flow(port_buffer)]
+set gate_master   [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
 
 proc new_net {name} {
   odb::dbNet_create [ord::get_db_block] $name
@@ -239,20 +240,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr position
   }
 
-  # The port's tied driver gives way to the last flop of the chain
+  # The port's tied driver gives way to an AND with scan_en on the last
+  # flop, so that scan_out stays at its functional 0 outside shift. Most
+  # chains end on data registers that no reset clears.
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set driver   [driver_of $port_net]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    [[$driver getInst] findITerm A] connect $link
-  } else {
-    if {$driver ne "NULL"} {
-      $driver disconnect
+  if {$driver ne "NULL"} {
+    set old_driver [$driver getInst]
+    $driver disconnect
+    if {[string match BUF* [[$old_driver getMaster] getName]]} {
+      odb::dbInst_destroy $old_driver
     }
-    set buffer [odb::dbInst_create $block $buffer_master scan_chain_${chain}_out]
-    [$buffer findITerm A] connect $link
-    [$buffer findITerm Y] connect $port_net
-    place_at $buffer {*}[centre $previous]
   }
+  set gate [odb::dbInst_create $block $gate_master scan_chain_${chain}_out]
+  [$gate findITerm A] connect $link
+  [$gate findITerm B] connect $scan_enable_net
+  [$gate findITerm Y] connect $port_net
+  place_at $gate {*}[centre $previous]
 }
 
 # Tie cells left without loads go
