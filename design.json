@@ -35,7 +35,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 12,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=latency",

@@ -176,7 +176,11 @@ credit limit. Each message raises the outstanding count by one, and each
 cycle with ``mcP_credit`` high lowers it by one. A credit that arrives with
 no credit outstanding is dropped and sets bit P of ``CREDIT_ERROR``.
 Credits are accepted while a port is disabled, so that messages sent
-before the port was disabled can return theirs.
+before the port was disabled can return theirs. A disabled port sends
+nothing and takes no part in the issue decision. An enabled port with a
+credit limit of 0 holds the head once its skid is full, and then only a
+fabric reset recovers it, because its enable can change only while the hub
+holds no message.
 
 A port whose skid is full stalls the queue head, and so every port, until
 it has room again. A slow port therefore holds back the others only once
@@ -193,8 +197,9 @@ The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_ack`` is high. ``reg_rdata`` is valid in that cycle. The requester may
 present the next request in the cycle after ``reg_ack``. An access takes
 about 3 ``clk`` cycles and 6 ``mgmt_clk`` cycles. Every register is 32 bits
-wide at a byte address that is a multiple of 4. Reads of unlisted
-addresses return 0, and writes to them are ignored.
+wide at a byte address that is a multiple of 4, and the full 16-bit address is decoded.
+Reads of unlisted addresses return 0. Writes to unlisted addresses and to
+read-only registers are ignored and set no error bit.
 
 6.2 Register map
 ----------------
@@ -247,8 +252,9 @@ open, and only a fabric reset recovers it.
 synchronizer. From the asserting edge onwards ``ingN_ready``,
 ``mcP_valid`` and ``cpl_valid`` are low and acks and credits are ignored.
 A fabric reset empties every buffer and queue, drops every message and
-epoch in flight, clears every register to 0 (all ports disabled, credit
-limits 0, no credit outstanding, error bits clear) and restarts epoch
+epoch in flight, returns every register to its reset value (all ports
+disabled, credit limits 0, no credit outstanding, error bits clear, and
+``STATUS.idle`` at 1) and restarts epoch
 numbering at 0. Agents keep their own state, so after a fabric reset their
 interfaces must be reset or drained before any agent port is enabled.
 Acks and credits on a port that has not been enabled since the reset are
