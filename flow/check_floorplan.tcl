@@ -294,7 +294,8 @@ verdict pins $faults "$placed_pins pins on their edges in order, west and east o
 # ---------------------------------------------------------------- chains
 
 # The next scan element behind a net: a scan input, a lockup latch or a
-# scan output port, through repeaters that repair may have added
+# scan output port, through repeaters that repair may have added and the
+# AND with scan_en in front of each scan output
 proc scan_next {net} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -313,7 +314,7 @@ proc scan_next {net} {
       lappend found [list flop $inst]
     } elseif {[string match DLL* $master] && $pin eq "D"} {
       lappend found [list lockup $inst]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|HB)} $master] || ([regexp {^AND2x} $master] && $pin eq "A")} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set found [concat $found [scan_next [$output getNet]]]
