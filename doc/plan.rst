@@ -311,8 +311,26 @@ counts are set after the first synthesis, and the figures of section 9 use 4.
 7.2 Skid depth selection
 ------------------------
 
-The chosen depth and the synthesized cell count of each depth tried are
-entered here after the first synthesis.
+The first synthesis of the full RTL was run at three depths. Every depth
+from 2 to 6 keeps the free-entry loop of 2 cycles covered, so the cell
+count alone decided. The counts below come from the synthesis step of the
+flow (``make synth``) on the RTL of 23 December 2026, buffers included.
+
+.. table:: Synthesized size by skid depth
+
+   ==========  ==========  ==============
+   Depth       Cells       Registers
+   ==========  ==========  ==============
+   2           32,223      not recorded
+   4           36,853      10,980
+   6           38,514      13,067
+   ==========  ==========  ==============
+
+No depth within the bound reaches the planned 50,000 cells, and depth 6
+comes nearest, so ``SKID_DEPTH`` is 6. The estimate of 50,000 counted
+repair and clock buffers and scan, which the placed design adds: the
+placed netlist at depth 6 holds about 48,900 instances with taps, and the
+routed one about 50,100 cells without them.
 
 7.3 Credit limits
 -----------------
@@ -718,7 +736,38 @@ are part of this specification:
 14.3 Protocol model results
 ---------------------------
 
-The results of both models follow here once they have run.
+Both models pass under ``make model`` (rumur 2025.02.02, four threads).
+The message model explores 2,815,104 states in about 63 s, and the
+scoreboard pipeline model 1,108,206 states in about 26 s. The sizes are
+the smallest at which requests collide: two requesters on two ingress
+ports, one agent on each of two agent ports, an epoch closed at 2
+invalidations and a window of 2 epochs with epoch numbers wrapping at 4.
+The pipeline model covers one agent port with two agents and at most one
+wrong ack a run. Neither model covers credits, port enables, the register
+port or resets. The pipeline model checks deadlock, the complete bits and
+the latency bound, but not the liveness of every sync, whose pass alone
+took 180 s of a 208 s run.
+
+``make model-bugs`` turns each review fix off in turn (R1, R2, R3, R4, R5
+twice, R11 and serial completion) and requires the named property to fail,
+and all eight do. The models settled the following points, which this
+specification states in its sections on the scoreboard and completion.
+
+- Completion releases every retired epoch up to and including the first
+  that holds a sync in one cycle. Handling one epoch a cycle made a sync
+  behind k epochs without syncs k - 1 cycles late.
+- With that completion the sync-alone case of design review R9 completes
+  in the same cycle as a sync that shares its epoch, one cycle inside the
+  plan's budget.
+- The epoch table keeps the upper bits of each slot's epoch number, since
+  otherwise an ack for epoch e + 64 is counted against epoch e.
+- The fresh bit is read in the update cycle, not with the SRAM read, and
+  the drop test never uses the 4-bit sum, which wraps.
+- Pointers carry one bit more than the slot index, because a whole window
+  can retire in one cycle.
+- An ack that breaks an agent's own count but passes the drop rules is
+  counted, and its epoch then never completes. Only a fabric reset
+  recovers the hub, which the interface specification states.
 
 14.4 Project checks
 -------------------
