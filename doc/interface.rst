@@ -329,7 +329,7 @@ statement that the order is free.
    Credit limit write while the port is enabled          refused, ``WRITE_ERROR`` set
    Error event and clearing write in one cycle           the bit stays set
    Fabric reset during a register access                 access performed after the release, then acknowledged
-   Management reset during a register access            acknowledge lost, write may or may not take effect
+   Management reset during a register access             acknowledge lost, write may or may not take effect
    Message presented during a fabric reset               not accepted (``ingN_ready`` low)
-   Window of 64 epochs full and a message to open another  held at the arbiter until a slot is released
+   Full window and a message that opens an epoch         held at the arbiter until a slot is released
    ===================================================  ==========================================================

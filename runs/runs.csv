@@ -1,0 +1,12 @@
+# runs.csv  Layout runs of ivh_hub; written by hand from each run's stage logs
+run,date_utc,commit_or_state,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,router_violations,std_cell_area_um2,note
+placement-1,2026-12-23 22:50,RTL depth 4 before reset bypass fix,detail_place,-723.8,n/a,n/a,none,n/a,7149.5,raw reset timed to reg_ack (record 01)
+placement-2,2026-12-23 22:40,RTL depth 4 with kit-cell bypass,detail_place,3.6,0.0,n/a,none,n/a,7149.5,ideal clocks
+route-1,2026-12-23 23:14,RTL depth 4,detail_route,50.7,0.0,8.8,none,302,n/a,violations at the 128x64 pin edge (record 03)
+route-2,2026-12-23 23:32,RTL depth 4 with M5 pin-edge blockage,final,42.2,0.0,8.3,none,0,n/a,first clean route
+route-3,2026-12-23 23:59,d170e34 (depth 6),final,110.0,0.0,6.5,none,0,n/a,signoff slack and clocks passed on it
+route-4,2026-12-24 00:12,cbb2b31,final,46.2,0.0,8.3,none,0,n/a,route hold margin 10 ps
+placement-3,2026-12-24 00:22,035bf92 (edge regions 10 um),detail_place,13.3,0.0,n/a,n/a,n/a,n/a,placed timing better
+route-5,2026-12-24 00:28,035bf92 (edge regions 10 um),global_route,50.3,0.0,9.1,GRT-0116 up to 156%,n/a,n/a,failed (record 05)
+route-6,2026-12-24 00:40,edge regions 30 um,global_route,n/a,n/a,n/a,GRT-0116 up to 237%,n/a,n/a,failed (record 05)
+route-7,2026-12-24 00:30,1253497 placement (no regions),final,23.7,0.0,7.6,none,0,n/a,basis after the regions were taken out
