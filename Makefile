@@ -31,12 +31,14 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth floorplan place report picture ci ci-flow check-floorplan check-floorplan-bad check-flow-bad equiv clean-flow FORCE
-all: place
+.PHONY: all synth floorplan place cts route eco final gds handoff signoff report picture ci ci-flow \
+  check-floorplan check-floorplan-bad check-flow-bad equiv clean-flow FORCE
+all: final
 
 include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
+-include tests/checks.mk
 
 # ---------------------------------------------------------------- content stamps
 
@@ -75,7 +77,7 @@ $(BUILD)/$(1).odb $(3) &: $(BUILD)/$(1).md5
 	@mkdir -p $(BUILD)/logs
 	$$(LAYOUT_RUN) -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null 2>&1 || \
 	  { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
-	@grep -h -E '^(floorplan|taps|grid|scan|placement|timing):' $(BUILD)/logs/$(1).log || true
+	@grep -h -E '^(floorplan|taps|grid|scan|placement|timing|clocks|route|eco|finish):' $(BUILD)/logs/$(1).log || true
 endef
 
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth.v $(SDC_FUNC)))
@@ -86,8 +88,99 @@ $(eval $(call layout_stage,global_place,$(BUILD)/scan_swap.odb $(SDC_FUNC)))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/global_place.odb $(SDC_FUNC),$(BUILD)/scan_stitch.v $(BUILD)/scan_stitch.def))
 $(eval $(call layout_stage,detail_place,$(BUILD)/scan_stitch.odb $(SDC_FUNC),$(BUILD)/detail_place.def))
 
+$(eval $(call layout_stage,cts,$(BUILD)/detail_place.odb $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call layout_stage,route,$(BUILD)/cts.odb $(SDC_FUNC) $(SDC_SHIFT),$(BUILD)/route.def))
+$(eval $(call layout_stage,eco,$(BUILD)/route.odb $(SDC_FUNC) $(SDC_SHIFT)))
+
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/detail_place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+
+# ---------------------------------------------------------------- final layout
+
+# The final database, DEF and netlist come from the ECO stage's database;
+# the DEF is written before any extraction touches the wires.
+FINAL := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v
+
+$(BUILD)/finish.md5: flow/finish.tcl $(FLOW_COMMON) $(BUILD)/eco.odb FORCE
+	$(stamp)
+
+$(FINAL) &: $(BUILD)/finish.md5
+	@mkdir -p $(BUILD)/logs
+	$(LAYOUT_RUN) -log $(BUILD)/logs/finish.log flow/finish.tcl > /dev/null 2>&1 || \
+	  { tail -30 $(BUILD)/logs/finish.log; exit 1; }
+	@grep -h -E '^(timing|clocks|finish):' $(BUILD)/logs/finish.log || true
+
+# The GDS merges the kit's cell layouts into the routed DEF. The register
+# files ship no layout and stay empty cells.
+PYTHON_EXE   ?= /opt/eda/bin/python3
+GDS_CELLS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY    := fakeregfile_.*
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/stream_gds.py
+	GDS_DEF=$< GDS_OUT=$@ GDS_CELLS="$(GDS_CELLS)" GDS_EMPTY='$(GDS_EMPTY)' \
+	  GDS_LEFS="$(GDS_LEFS)" $(PYTHON_EXE) flow/stream_gds.py > $(BUILD)/logs/gds.log 2>&1 || \
+	  { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@grep -h -E '^gds:' $(BUILD)/logs/gds.log || true
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	  > $(BUILD)/logs/final_picture.log 2>&1 || { tail -20 $(BUILD)/logs/final_picture.log; exit 1; }
+
+final: $(FINAL) $(BUILD)/final.gds $(BUILD)/final.png
+gds: $(BUILD)/final.gds
+
+# ---------------------------------------------------------------- hand-off views
+
+# Each corner's timing view and parasitics come from a session of their own,
+# so that no corner's delays leak into another's view.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_VIEWS   := $(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).v \
+                   $(HANDOFF)/$(DESIGN_TOP)_func.sdc $(HANDOFF)/$(DESIGN_TOP)_shift.sdc
+HANDOFF_TIMING  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_TOP)_$(corner).lib $(HANDOFF)/$(DESIGN_TOP)_$(corner).spef)
+
+# The timing views are written from the functional constraints without
+# the input driver, which the view would else count into every arc.
+$(HANDOFF)/model.sdc: $(SDC_FUNC)
+	@mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_VIEWS) &: $(FINAL) flow/handoff_views.tcl $(FLOW_COMMON)
+	@mkdir -p $(HANDOFF) $(BUILD)/logs
+	HANDOFF_DIR=$(HANDOFF) $(LAYOUT_RUN) -log $(BUILD)/logs/handoff_views.log flow/handoff_views.tcl > /dev/null 2>&1 || \
+	  { tail -30 $(BUILD)/logs/handoff_views.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN_TOP)_%.lib $(HANDOFF)/$(DESIGN_TOP)_%.spef: $(FINAL) $(HANDOFF)/model.sdc flow/handoff_timing.tcl $(FLOW_COMMON)
+	@mkdir -p $(HANDOFF) $(BUILD)/logs
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF)/model.sdc \
+	  $(LAYOUT_RUN) -log $(BUILD)/logs/handoff_$*.log flow/handoff_timing.tcl > /dev/null 2>&1 || \
+	  { tail -30 $(BUILD)/logs/handoff_$*.log; exit 1; }
+	@grep -h -E '^handoff:' $(BUILD)/logs/handoff_$*.log || true
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(BUILD)/final.gds
+	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN_TOP).gds
+
+# ---------------------------------------------------------------- sign-off
+
+# A clean rebuild to GDS, the ECO included, then the sign-off command and
+# the project's own scripts, each of which must exit 0
+SIGNOFF_CONFIG  ?= signoff/$(DESIGN_TOP).toml
+SIGNOFF_SCRIPTS ?=
+
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) final handoff
+	signoff run $(SIGNOFF_CONFIG)
+	@for script in $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff: $$script"; $$script || exit 1; \
+	done
 
 # ---------------------------------------------------------------- reports
 
@@ -154,3 +247,41 @@ ci-flow: $(BUILD)/scan_stitch.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------- bus plan
+
+# The bus plan against the routed design, its figures rewritten from it,
+# and a wrong copy of its tables that the check must fail on each fault
+.PHONY: check-bus-plan check-bus-plan-bad bus-plan-table
+
+BUS_PLAN_DB      ?= $(BUILD)/final.odb
+BUS_PLAN_DOC     := doc/bus_plan.rst
+BUS_PLAN_BAD     := tests/cases/bus_plan_bad
+BUS_PLAN_TIMEOUT := 900
+
+# $(call bus_plan_run,MODE,DOCUMENT,LOG)
+bus_plan_run = BUS_PLAN_MODE=$(1) BUS_PLAN_DOC=$(2) BUS_PLAN_DB=$(BUS_PLAN_DB) \
+  timeout $(BUS_PLAN_TIMEOUT) $(LAYOUT_RUN) -log $(3) checks/bus_plan.tcl > /dev/null 2>&1
+
+check-bus-plan: $(BUS_PLAN_DB)
+	@mkdir -p $(BUILD)/logs
+	@$(call bus_plan_run,check,$(BUS_PLAN_DOC),$(BUILD)/logs/bus_plan.log) || \
+	  { grep -h -E '^(bus-plan:|Error)' $(BUILD)/logs/bus_plan.log; echo "check-bus-plan: failed"; exit 1; }
+	@grep -h '^bus-plan:' $(BUILD)/logs/bus_plan.log
+
+bus-plan-table: $(BUS_PLAN_DB)
+	@mkdir -p $(BUILD)/logs
+	@$(call bus_plan_run,table,$(BUS_PLAN_DOC),$(BUILD)/logs/bus_plan_table.log) || \
+	  { grep -h -E '^(bus-plan:|Error)' $(BUILD)/logs/bus_plan_table.log; echo "bus-plan-table: failed"; exit 1; }
+	@grep -h '^bus-plan:' $(BUILD)/logs/bus_plan_table.log
+
+check-bus-plan-bad: $(BUS_PLAN_DB)
+	@mkdir -p $(BUILD)/logs
+	@if $(call bus_plan_run,check,$(BUS_PLAN_BAD)/bus_plan.rst,$(BUILD)/logs/bus_plan_bad.log); then \
+	  echo "check-bus-plan-bad: the check passed a wrong bus plan"; exit 1; \
+	fi
+	@grep -v '^#' $(BUS_PLAN_BAD)/expected.txt | while read -r expected; do \
+	  grep -q -F -- "$$expected" $(BUILD)/logs/bus_plan_bad.log || \
+	    { echo "check-bus-plan-bad: no fault '$$expected'"; exit 1; }; \
+	done
+	@echo "check-bus-plan-bad: failed as expected"

@@ -7,6 +7,7 @@ source [file dirname [info script]]/common.tcl
 open_stage detail_place
 read_corner_setup
 set_wire_rc -clock -layer $flow(clock_wire_layer)
+check_constraints
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -22,6 +23,34 @@ proc pin_centre {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+
+# ---------------------------------------------------------------- port buffers
+
+# Every output port is driven by a buffer of its own, which sign-off asks
+# of each port that switches. Where a gate drives the port, a buffer goes
+# in behind it, and dont_touch keeps it through the repairs.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+    }
+  }
+  if {$driver eq "" || [string match BUF* [$driver getName]]} {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set buffer [insert_buffer -buffer_cell $flow(port_buffer) -net [$net getName] \
+    -buffer_name port_buffer_$name -net_name port_net_$name]
+  set_dont_touch [get_name $buffer]
+  incr port_buffers
+}
+puts "clocks: $port_buffers output ports given a buffer"
 
 # ---------------------------------------------------------------- spare cells
 
@@ -100,8 +129,7 @@ estimate_parasitics -placement
 
 # ---------------------------------------------------------------- macro leaf buffers
 
-# Tree buffers of the fabric clock ahead of any clock gate, with the
-# arrival at their outputs at the slow corner
+# Tree buffers of the fabric clock ahead of any clock gate
 proc register_tree {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -110,32 +138,28 @@ proc register_tree {net} {
     }
     set inst [$iterm getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
-      set output [$inst findITerm Y]
-      lappend found [list $inst [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
-      set found [concat $found [register_tree [$output getNet]]]
+      lappend found $inst
+      set found [concat $found [register_tree [[$inst findITerm Y] getNet]]]
     }
   }
   return $found
 }
 
-set ::clock_tree_built 1
-set target [expr {[mean_clock_arrival clk slow] - $flow(macro_clock_delay)}]
-set taps   [register_tree $clock_net]
-set radius [expr {round($flow(macro_tap_radius) * $dbu)}]
-set index  0
-
-foreach macro $macros {
+# The tap whose arrival at the slow corner, plus the leaf buffer's own
+# delay and its wire, comes nearest the target
+proc best_tap {macro delay} {
+  global taps radius dbu target flow
   lassign [pin_centre [$macro findITerm rclk]] pin_x pin_y
   set best ""
   set best_cost ""
-  foreach tap $taps {
-    lassign $tap inst arrival
+  foreach {inst arrival} $taps {
     lassign [pin_centre [$inst findITerm Y]] tap_x tap_y
     set distance [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]
     if {$distance > $radius} {
       continue
     }
-    set cost [expr {abs($arrival - $target) + 0.5 * $distance / double($dbu)}]
+    set wire [expr {$flow(macro_tap_wire) * $distance / double($dbu)}]
+    set cost [expr {abs($arrival + $wire + $delay - $target) + $wire}]
     if {$best eq "" || $cost < $best_cost} {
       set best $inst
       set best_cost $cost
@@ -144,16 +168,36 @@ foreach macro $macros {
   if {$best eq ""} {
     error "no register tree buffer within $flow(macro_tap_radius) um of [$macro getName]"
   }
+  return $best
+}
 
-  # The buffer stands in front of the pin edge, at the height of the pins
-  set name clkbuf_macro_$index
+proc tap_distance {tap macro} {
+  global dbu
+  lassign [pin_centre [$macro findITerm rclk]] pin_x pin_y
+  lassign [pin_centre [$tap findITerm Y]] tap_x tap_y
+  expr {(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / double($dbu)}
+}
+
+set ::clock_tree_built 1
+set target [expr {[mean_clock_arrival clk slow] - $flow(macro_clock_lead)}]
+set radius [expr {round($flow(macro_tap_radius) * $dbu)}]
+set taps   {}
+foreach inst [register_tree $clock_net] {
+  lappend taps $inst [clock_arrival [get_pins [$inst getName]/Y] slow clk]
+}
+
+# The buffer stands in front of the pin edge, at the height of the pins
+set index 0
+foreach macro $macros {
+  set name   clkbuf_macro_$index
   set buffer [odb::dbInst_create $block [$db findMaster $flow(macro_clock_buffer)] $name]
-  set leaf [odb::dbNet_create $block ${name}_net]
-  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+  set leaf   [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm Y] connect $leaf
   foreach pin {rclk wclk} {
     [$macro findITerm $pin] connect $leaf
   }
+  [$buffer findITerm A] connect [[[best_tap $macro $flow(macro_clock_delay)] findITerm Y] getNet]
+  lassign [pin_centre [$macro findITerm rclk]] pin_x pin_y
   set box [$macro getBBox]
   set gap [expr {round(($flow(macro_halo) + 1.0) * $dbu)}]
   if {[$macro getOrient] eq "MY"} {
@@ -162,46 +206,42 @@ foreach macro $macros {
     set x [expr {[$box xMin] - $gap - [[$buffer getMaster] getWidth] / 2}]
   }
   place_near $buffer $x $pin_y
+  set macro_buffer($macro) $buffer
   incr index
 }
 connect_supplies
 detailed_placement
+estimate_parasitics -placement
+
+# Later passes take each buffer's own delay as placed, less the wire
+# that its tap reaches it by
+for {set pass 1} {$pass < $flow(macro_tap_passes)} {incr pass} {
+  foreach macro $macros {
+    set buffer $macro_buffer($macro)
+    set tap    [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+    set delay  [expr {[clock_arrival [get_pins [$macro getName]/rclk] slow clk] -
+                      [clock_arrival [get_pins [$tap getName]/Y] slow clk] -
+                      $flow(macro_tap_wire) * [tap_distance $tap $macro]}]
+    set tap [best_tap $macro $delay]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
+  }
+  estimate_parasitics -placement
+}
 
 # ---------------------------------------------------------------- timing repair
 
 # Port budgets count from the mean clock arrival, so the constraints are
 # read again now that the tree stands.
-read_constraints $::env(SDC_FUNC)
+read_modes
 estimate_parasitics -placement
-
-proc report_stage {label} {
-  global block
-  set cells 0
-  set slvt  0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} {
-      continue
-    }
-    incr cells
-    if {[string match *_ASAP7_75t_SL $master]} {
-      incr slvt
-    }
-  }
-  puts [format "timing: %s, setup WNS %.1f ps TNS %.1f ps (slow), hold WNS %.1f ps (fast), %d cells, SLVT %.1f%%" \
-    $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] $cells [expr {100.0 * $slvt / $cells}]]
-  return [expr {double($slvt) / $cells}]
-}
-
-report_stage "clock tree, before repair"
+report_timing_summary "clock tree, before repair"
 
 repair_timing -setup -setup_margin $flow(setup_margin)
-report_stage "setup repaired"
+report_timing_summary "setup repaired"
 
 repair_timing -hold -hold_margin $flow(hold_margin)
-report_stage "hold repaired"
+report_timing_summary "hold repaired"
 
 detailed_placement
 check_placement
@@ -210,12 +250,15 @@ connect_supplies
 # ---------------------------------------------------------------- reports
 
 estimate_parasitics -placement
-set share [report_stage "clock tree"]
-foreach row [cts::measure -by_clock] {
-  lassign $row clock first last skew slew
-  puts [format "clocks: %s latency %.1f to %.1f ps, skew %.1f ps, largest slew %.1f ps (slow)" $clock $first $last $skew $slew]
+report_timing_summary "clock tree"
+report_clock_spread
+set mean [mean_clock_arrival clk slow]
+foreach macro $macros {
+  set arrival [clock_arrival [get_pins [$macro getName]/rclk] slow clk]
+  puts [format "clocks: [plain_name $macro] at %.1f ps, %+.1f ps from the registers' mean" $arrival [expr {$arrival - $mean}]]
 }
-report_clock_skew
-report_clock_latency
+report_port_skew
+check_slvt
 
 save_stage cts
+report_run_time clocks

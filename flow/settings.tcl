@@ -111,11 +111,15 @@ set flow(clock_max_skew)       40
 set flow(clock_max_slew)       60
 
 # Each register file gets one strong buffer for both of its clock pins,
-# tapped from the register tree where the arrival plus its own delay meets
-# the registers' mean; the search looks for taps within this radius.
+# tapped from the register tree where the arrival plus its own delay comes
+# a little ahead of the registers' mean, which eases the macros' 50 ps
+# hold. Taps are sought within a radius, their wire priced in ps a um.
 set flow(macro_clock_buffer)   BUFx16f_ASAP7_75t_L
 set flow(macro_clock_delay)    25
-set flow(macro_tap_radius)     40.0
+set flow(macro_clock_lead)     10
+set flow(macro_tap_radius)     80.0
+set flow(macro_tap_wire)       0.5
+set flow(macro_tap_passes)     3
 
 # ---------------------------------------------------------------- spare cells
 
@@ -128,9 +132,32 @@ set flow(spare_tie)            TIELOx1_ASAP7_75t_R
 
 # ---------------------------------------------------------------- timing repair
 
+# The platform bars the delay cells with the other small ones. They hold
+# two to three times a BUFx2's delay at the fast corner, which cuts the
+# number of hold cells in front of the register files and on scan links.
+set flow(hold_cells)           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 set flow(setup_margin)         5
-set flow(hold_margin)          15
+set flow(hold_margin)          10
 set flow(slvt_stop)            0.20
+
+# ---------------------------------------------------------------- routing stages
+
+# Plain fillers only, of each threshold flavour, since a gap takes the
+# flavour of its neighbours; they carry no metal but the rails, so they
+# can go in after the wires without a new look at spacing.
+set flow(fill_cells)           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+                                FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set flow(route_setup_margin)   0
+set flow(route_hold_margin)    10
+set flow(route_iterations)     64
+set flow(route_start_slack)    -20
+
+# Half width of the M5 blockage along the 128x64 files' pin edge, um
+set flow(pin_edge_block)       0.2
+
+# An end with less slack than this, in ps, is mended by the ECO stage
+set flow(eco_slack)            0
 
 # ---------------------------------------------------------------- reports
 
