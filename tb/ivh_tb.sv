@@ -11,6 +11,7 @@ module ivh_tb;
   localparam int INGRESS = 4;
   localparam int PORTS   = 8;
   localparam int AGENTS  = 16;
+  localparam int BUFFER  = 64;
 
   localparam real MGMT_PERIOD_NS = 4.0;
 
@@ -175,6 +176,7 @@ module ivh_tb;
   int             gap [INGRESS];
   int             gap_rate;
   int             gap_max;
+  logic [3:0]     ingress_settling;
 
   // fabric reset
   bit             fabric_in_reset;
@@ -326,6 +328,13 @@ module ivh_tb;
       if (ing_ready[i] === 1'b1 && !model.ingress_enable[i] && !model.ingress_pending[i]
           && now > model.ingress_change + 3) begin
         fail($sformatf("ing%0d_ready high while the port is disabled", i));
+      end
+
+      // Messages accepted and not yet delivered bound what the buffer holds.
+      // A port holding a few fewer than its 64 entries must take one more.
+      if (ing_ready[i] === 1'b0 && model.ingress_enable[i] && !ingress_settling[i]
+          && now > model.ingress_change + 3 && model.ingress_message[i].size() < BUFFER - 4) begin
+        fail($sformatf("ing%0d_ready low with %0d messages held", i, model.ingress_message[i].size()));
       end
     end
 
@@ -553,9 +562,13 @@ module ivh_tb;
     longint                  finish;
     bit                      aborted;
     ivh_ref_model::verdict_t verdict;
-    if (address == CTRL) model.ingress_pending = data[3:0] & ~model.ingress_enable;
+    if (address == CTRL) begin
+      model.ingress_pending = data[3:0] & ~model.ingress_enable;
+      ingress_settling      = data[3:0] ^ model.ingress_enable;
+    end
     reg_access(1'b1, address, data, read_data, done, aborted, start, finish);
     model.ingress_pending = '0;
+    ingress_settling      = '0;
     if (!done) begin
       if (aborted) model.write_lost(address, data);
       return;
@@ -724,6 +737,16 @@ module ivh_tb;
     for (int n = 0; n < count; n++) send_queue[port].push_back(make_message(1'b0, 8'(random32())));
   endfunction
 
+  // invalidations that carry their ingress port in the reserved field
+  function automatic void push_tagged(int port, int count);
+    for (int n = 0; n < count; n++) begin
+      logic [127:0] message;
+      message          = make_message(1'b0, 8'(random32()));
+      message[113:112] = 2'(port);
+      send_queue[port].push_back(message);
+    end
+  endfunction
+
   function automatic void push_sync(int port, logic [7:0] source);
     send_queue[port].push_back(make_message(1'b1, source));
   endfunction
@@ -860,6 +883,47 @@ module ivh_tb;
   // Test: sustained workload
   // --------------------------------------------------------------------------
 
+  // With all four ports requesting, each port is granted once in every four
+  // grants. A window of four ordered messages is judged while every port
+  // still has more messages to send than its buffer holds.
+  function automatic void check_round_robin(int per_port);
+    int granted [INGRESS];
+    int windows;
+    int wrong;
+    int first_wrong;
+    for (int i = 0; i < INGRESS; i++) granted[i] = 0;
+    windows     = 0;
+    wrong       = 0;
+    first_wrong = -1;
+    for (int n = 0; n + INGRESS <= model.order_message.size(); n++) begin
+      logic [INGRESS-1:0] ports;
+      bit                 requesting;
+      ports = '0;
+      for (int k = 0; k < INGRESS; k++) ports[model.order_message[n + k][113:112]] = 1'b1;
+      if (n == 0) begin
+        for (int k = 0; k < INGRESS; k++) granted[model.order_message[k][113:112]]++;
+      end else begin
+        granted[model.order_message[n + INGRESS - 1][113:112]]++;
+      end
+      requesting = 1'b1;
+      for (int i = 0; i < INGRESS; i++) begin
+        if (per_port - granted[i] <= BUFFER + 4) requesting = 1'b0;
+      end
+      if (requesting) begin
+        windows++;
+        if (ports != '1) begin
+          wrong++;
+          if (first_wrong < 0) first_wrong = n;
+        end
+      end
+    end
+    if (wrong != 0) begin
+      fail($sformatf("round robin: %0d of %0d windows of four grants miss a port, the first at message %0d", wrong,
+                     windows, first_wrong));
+    end
+    if (windows < per_port) fail($sformatf("round robin: only %0d windows with every port requesting", windows));
+  endfunction
+
   task automatic test_workload();
     int  first;
     int  last;
@@ -869,7 +933,7 @@ module ivh_tb;
     set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 0, 0, 1, 2);
     configure(4'hF, 8'hFF, 48);
     gap_rate = 0;
-    for (int i = 0; i < INGRESS; i++) push_invalidations(i, 1200);
+    for (int i = 0; i < INGRESS; i++) push_tagged(i, 1200);
 
     // acks held until the window is full, so the ack ports set the rate from there on
     for (int p = 0; p < PORTS; p++) agent[p].ack_hold = 1'b1;
@@ -891,6 +955,7 @@ module ivh_tb;
     final_sync(0, 8'h5A);
     wait_done(8000, "workload");
     check_registers();
+    check_round_robin(1200);
     $display("FIGURE messages_per_16_cycles %0.3f", rate);
     assert (rate >= 15.0)
     else fail($sformatf("throughput %0.3f messages per 16 cycles, below 15", rate));
@@ -1256,7 +1321,136 @@ module ivh_tb;
     write_register(ACK_ERROR, 32'hFF);
     push_random(60, 10, 4'hF);
     final_sync(1, 8'hE1);
+    wait_done(2000, "errors, traffic");
+    check_registers();
+
+    // every drop rule on every port, then after a fabric reset
+    cycles(50);
+    drop_sweep();
+    cycles(50);
+    error_bits_hold();
+    stale_window_sweep();
+    set_agents(ivh_agent_model::ACK_PARTIAL, 0, 6, 30, 1, 3);
+    push_random(100, 10, 4'hF);
+    final_sync(2, 8'hE2);
     wait_done(2000, "errors, end");
+    check_registers();
+  endtask
+
+  // one kind of wrong ack has gone out on every port
+  task automatic expect_every_port_flagged(string what);
+    logic [31:0] data;
+    cycles(20);
+    read_register(ACK_ERROR, data);
+    if (data[7:0] != 8'hFF) fail($sformatf("%s: ACK_ERROR read %02h, every port expected", what, data[7:0]));
+    write_register(ACK_ERROR, 32'hFF);
+  endtask
+
+  // each drop rule alone, on every port, against a closed epoch of two
+  // invalidations that no agent has acknowledged yet
+  task automatic drop_sweep();
+    int target_epoch;
+    set_agents(ivh_agent_model::ACK_MANUAL, 0, 0, 0, 1, 3);
+    configure(4'hF, 8'hFF, 16);
+    push_invalidations(1, 2);
+    push_sync(1, 8'hD1);
+    wait_delivered(200, "drops, target epoch");
+    target_epoch = model.next_epoch - 1;
+    cycles(10);
+
+    // count 0
+    for (int p = 0; p < PORTS; p++) agent[p].inject(p, 8'(target_epoch), 0, now, 1'b1);
+    expect_every_port_flagged("count 0");
+
+    // the slot's epoch number 64 apart, either way
+    for (int p = 0; p < PORTS; p++) agent[p].inject(p, 8'(target_epoch + 64), 1, now, 1'b1);
+    expect_every_port_flagged("epoch 64 ahead");
+    for (int p = 0; p < PORTS; p++) agent[p].inject(p, 8'(target_epoch - 64), 1, now, 1'b1);
+    expect_every_port_flagged("epoch 64 behind");
+
+    // retired epoch and epoch not opened yet
+    for (int p = 0; p < PORTS; p++) agent[p].inject(15 - p, 8'(target_epoch - 1), 1, now, 1'b1);
+    expect_every_port_flagged("retired epoch");
+    for (int p = 0; p < PORTS; p++) agent[p].inject(15 - p, 8'(target_epoch + 1), 1, now, 1'b1);
+    expect_every_port_flagged("epoch not opened");
+
+    // more than issued, at once and on a second ack
+    for (int p = 0; p < PORTS; p++) agent[p].inject(2 * p, 8'(target_epoch), 3, now, 1'b1);
+    expect_every_port_flagged("count above the issued");
+    for (int p = 0; p < PORTS; p++) begin
+      agent[p].queue_ack(2 * p + 1, target_epoch, 1, now);
+      agent[p].inject(2 * p + 1, 8'(target_epoch), 2, now, 1'b0);
+    end
+    expect_every_port_flagged("total above the issued");
+
+    // a wrong ack right ahead of a correct one to the same agent
+    for (int p = 0; p < PORTS; p++) begin
+      agent[p].inject(2 * p, 8'(target_epoch), 3, now, 1'b0);
+      agent[p].queue_ack(2 * p, target_epoch, 2, now);
+    end
+    expect_every_port_flagged("wrong ack ahead of a correct one");
+    ack_epoch_everywhere(target_epoch, now);
+    wait_done(400, "drops, target epoch");
+    check_registers();
+  endtask
+
+  // Every error bit set, then written over by ones at read-only and unlisted
+  // addresses, which must leave them set; each bit clears only by its own 1.
+  task automatic error_bits_hold();
+    logic [15:0] addresses [$];
+    for (int p = 0; p < PORTS; p++) begin
+      agent[p].stray_credits = 1;
+      agent[p].inject(p, 8'(random32()), 0, now, 1'b1);
+    end
+    write_register(CREDIT_LIMIT + 16'd4, 32'd5, REFUSE);
+    cycles(20);
+    check_registers();
+    addresses = '{STATUS, EPOCH, QUEUE_LEVEL, INGRESS_LEVEL, WRITE_ERROR + 16'd1, ACK_ERROR + 16'd2,
+                  CREDIT_ERROR + 16'd3, 16'h0060, 16'h0100, 16'hFFFC};
+    for (int p = 0; p < PORTS; p++) addresses.push_back(CREDIT_OUT + 16'(4 * p));
+    foreach (addresses[n]) write_register(addresses[n], 32'hFFFF_FFFF);
+    check_registers();
+
+    // half the bits, then the other half
+    write_register(WRITE_ERROR, 32'hFFFF_FFFE);
+    check_register(WRITE_ERROR);
+    write_register(ACK_ERROR, 32'h0000_0055);
+    check_register(ACK_ERROR);
+    write_register(CREDIT_ERROR, 32'h0000_0055);
+    check_register(CREDIT_ERROR);
+    write_register(WRITE_ERROR, 32'h0000_0001);
+    check_register(WRITE_ERROR);
+    write_register(ACK_ERROR, 32'h0000_00AA);
+    check_register(ACK_ERROR);
+    write_register(CREDIT_ERROR, 32'h0000_00AA);
+    check_register(CREDIT_ERROR);
+  endtask
+
+  // A fabric reset drops every epoch, so acks for a window from before it
+  // are dropped on every port. Each slot is checked on each port alone,
+  // since one flag bit covers a whole port.
+  task automatic stale_window_sweep();
+    int base;
+    set_agents(ivh_agent_model::ACK_MANUAL, 0, 0, 0, 1, 3);
+    configure(4'hF, 8'hFF, 16);
+    base = model.next_epoch;
+    for (int n = 0; n < 64; n++) begin
+      push_invalidations(0, 2);
+      push_sync(0, 8'(n));
+    end
+    wait_delivered(1000, "drops, full window");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int n = 0; n < 64; n++) agent[p].queue_ack(0, base + n, 1, now);
+    end
+    wait_acks_sent(400);
+    cycles(20);
+    fabric_reset(4.0 * period_ns);
+    wait_fabric_ready();
+    configure(4'hF, 8'hFF, 16);
+    for (int round = 0; round < 64; round++) begin
+      for (int p = 0; p < PORTS; p++) agent[p].inject(1, 8'(base + (round + 8 * p) % 64), 1, now, 1'b1);
+      expect_every_port_flagged($sformatf("window before the reset, round %0d", round));
+    end
     check_registers();
   endtask
 
@@ -1365,6 +1559,37 @@ module ivh_tb;
   // Test: epoch window and its wrap
   // --------------------------------------------------------------------------
 
+  // A full window from slot 63 holds two epochs of one invalidation, the
+  // oldest and the one at stop_slot, and syncs alone between them. The
+  // oldest acked lets every epoch up to stop_slot retire at once, past the
+  // wrap of the slot numbers, and the epoch at stop_slot must hold its sync.
+  task automatic retire_past_wrap(int stop_slot, int port);
+    int oldest;
+    int held;
+    int expected;
+    oldest   = model.next_epoch;
+    held     = oldest + stop_slot + 1;
+    expected = model.sync_epochs.size() + stop_slot + 1;
+    if (oldest % 64 != 63) fail($sformatf("window sweep starts at slot %0d, not 63", oldest % 64));
+    push_invalidations(port, 1);
+    push_sync(port, 8'h3F);
+    for (int n = 0; n < stop_slot; n++) push_sync(port, 8'(n));
+    push_invalidations(port, 1);
+    push_sync(port, 8'(stop_slot));
+    for (int n = stop_slot + 1; n < 63; n++) push_sync(port, 8'(n));
+    wait_delivered(600, "window, retire past the wrap");
+    cycles(10);
+    ack_epoch_everywhere(oldest, now);
+    for (int waited = 0; waited < 300 && model.syncs_completed < expected; waited++) cycles(1);
+    cycles(20);
+    if (model.syncs_completed != expected) begin
+      fail($sformatf("window from epoch %0d held at slot %0d: %0d syncs completed, expected %0d", oldest, stop_slot,
+                     model.syncs_completed - (expected - stop_slot - 1), stop_slot + 1));
+    end
+    ack_epoch_everywhere(held, now);
+    wait_done(400, "window, retire past the wrap");
+  endtask
+
   task automatic test_window();
     int          base;
     logic [31:0] data;
@@ -1431,6 +1656,16 @@ module ivh_tb;
     wait_delivered(400, "window, second fill");
     ack_epoch_everywhere(base + 65, now);
     wait_done(600, "window, second fill");
+
+    // most of a window retires at once, stopped in each group of four slots
+    for (int n = (63 - model.next_epoch % 64 + 64) % 64; n > 0; n--) push_sync(0, 8'h3E);
+    wait_done(400, "window, to slot 63");
+    for (int group = 0; group < 16; group++) begin
+      int stop_slot;
+      stop_slot = 4 * group + group % 4;
+      if (stop_slot > 62) stop_slot = 62;
+      retire_past_wrap(stop_slot, group % 4);
+    end
     set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 6, 20, 1, 2);
     push_random(200, 10, 4'hF);
     final_sync(0, 8'hEE);
@@ -1564,14 +1799,41 @@ module ivh_tb;
   // Test: agent and ingress enables
   // --------------------------------------------------------------------------
 
+  // acks on every disabled port for an open epoch that the enabled ports count
+  task automatic ack_disabled_ports(int port);
+    int open_epoch;
+    push_invalidations(port, 3);
+    wait_delivered(200, "enables, open epoch for disabled ports");
+    if (!model.epoch_open) begin
+      push_invalidations(port, 1);
+      wait_delivered(200, "enables, open epoch for disabled ports");
+    end
+    open_epoch = model.next_epoch - 1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!model.port_enable[p]) agent[p].inject(p, 8'(open_epoch), 1, now, 1'b0);
+    end
+  endtask
+
+  task automatic check_disabled_flagged();
+    logic [31:0] data;
+    read_register(ACK_ERROR, data);
+    if ((data[7:0] | model.port_enable) != 8'hFF) begin
+      fail($sformatf("ACK_ERROR read %02h with ports %02h enabled, every disabled port expected", data[7:0],
+                     model.port_enable));
+    end
+    write_register(ACK_ERROR, 32'hFF);
+  endtask
+
   task automatic test_enables();
     power_up(1'b0);
     wait_fabric_ready();
     set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 4, 0, 1, 3);
     configure(4'hF, 8'h0F, 16);
     push_random(100, 10, 4'hF);
+    ack_disabled_ports(0);
     final_sync(0, 8'h01);
     wait_done(2000, "enables, ports 0 to 3");
+    check_disabled_flagged();
     cycles(50);
     check_register(STATUS);
 
@@ -1579,12 +1841,10 @@ module ivh_tb;
     write_register(CTRL, 32'h0000_F00F, ACCEPT);
     check_register(CTRL);
     push_random(100, 10, 4'hF);
+    ack_disabled_ports(3);
     final_sync(1, 8'h02);
-    cycles(40);
-    agent[0].inject(3, 8'(model.next_epoch - 1), 1, now, 1'b0);
     wait_done(2000, "enables, ports 4 to 7");
-    check_register(ACK_ERROR);
-    write_register(ACK_ERROR, 32'hFF);
+    check_disabled_flagged();
 
     // refused with an epoch open
     push_invalidations(2, 3);
@@ -1723,6 +1983,7 @@ module ivh_tb;
     for (int i = 0; i < INGRESS; i++) gap[i] = 0;
     gap_rate            = 0;
     gap_max             = 1;
+    ingress_settling    = '0;
     bench_errors        = 0;
     now                 = 0;
     fabric_resets       = 0;
