@@ -170,17 +170,52 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(BUILD)/final.gds
 # ---------------------------------------------------------------- sign-off
 
 # A clean rebuild to GDS, the ECO included, then the sign-off command and
-# the project's own scripts, each of which must exit 0
+# the project's own scripts. Every script runs whatever the command found,
+# and the target fails if either failed.
 SIGNOFF_CONFIG  ?= signoff/$(DESIGN_TOP).toml
-SIGNOFF_SCRIPTS ?=
+SIGNOFF_SCRIPTS ?= check-scan check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad \
+                   check-floorplan check-floorplan-bad check-bus-plan check-bus-plan-bad
 
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final handoff
-	signoff run $(SIGNOFF_CONFIG)
-	@for script in $(SIGNOFF_SCRIPTS); do \
-	  echo "signoff: $$script"; $$script || exit 1; \
-	done
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff: $$target"; \
+	  $(MAKE) $$target CHECK_RESET_NETLISTS="$(BUILD)/synth.v $(BUILD)/scan_stitch.v $(BUILD)/final.v" \
+	    SLVT_DEF=$(BUILD)/final.def || status=1; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------- continuous integration
+
+# The sign-off groups that need no layout, the flow through global
+# placement with its checks and the equivalence proof, the placed design's
+# own checks, and the early sign-off on the placed DEF
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) ci-flow
+	$(MAKE) place
+	$(MAKE) check-slvt check-slvt-bad SLVT_DEF=$(BUILD)/detail_place.def
+	$(MAKE) check-scan check-scan-bad check-reset-x check-reset-x-bad
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/detail_place.def
+
+# ---------------------------------------------------------------- SLVT share
+
+SLVT_DEF ?= $(BUILD)/final.def
+SLVT_BAD := tests/cases/slvt_over.def
+
+.PHONY: check-slvt check-slvt-bad
+
+check-slvt: $(SLVT_DEF)
+	$(PYTHON) checks/slvt_share.py $(SLVT_DEF)
+
+check-slvt-bad:
+	@if $(PYTHON) checks/slvt_share.py $(SLVT_BAD) > /dev/null; then \
+	  echo "check-slvt-bad: the check passed a design over the limit"; exit 1; \
+	fi
+	@echo "check-slvt-bad: failed as expected"
 
 # ---------------------------------------------------------------- reports
 
@@ -237,8 +272,6 @@ check-flow-bad: $(BUILD)/synth.v
 equiv: $(BUILD)/equiv/pass
 
 # The continuous integration run
-ci: ci-flow
-
 ci-flow: $(BUILD)/scan_stitch.odb
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/scan_stitch.odb
 	$(MAKE) check-floorplan-bad CHECK_DB=$(BUILD)/scan_stitch.odb

@@ -225,7 +225,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set latch [odb::dbInst_create $block $lockup_master scan_chain_${chain}_lockup]
       [$latch findITerm D] connect $link
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-      set link [new_net scan_chain_${chain}_lockup]
+      set link [new_net scan_chain_${chain}_lockup_q]
       [$latch findITerm Q] connect $link
       place_at $latch {*}[centre $previous]
     }
@@ -340,7 +340,7 @@ proc buffer_tree {port} {
       set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / [llength $group]}]
       set buffer [odb::dbInst_create $block $master ${port}_tree_${level}_$count]
-      set branch [new_net ${port}_tree_${level}_$count]
+      set branch [new_net ${port}_tree_${level}_${count}_net]
       foreach pin $group {
         [lindex $pin 0] connect $branch
       }

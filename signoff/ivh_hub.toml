@@ -48,3 +48,69 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.300]
 output_ns = [0.0, 0.300]
+
+# ---------------------------------------------------------------- structure
+
+[[allow]]
+what   = "latch"
+names  = ["scan_chain_*_lockup"]
+reason = "lockup latch where the chain of management flops enters the fabric domain"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+          "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+          "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register has bits above 15"
+
+# ---------------------------------------------------------------- crossings, functional mode
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+reason = "fabric reset pin, asserted asynchronously and released through ivh_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["mgmt_rst_n"]
+reason = "management reset pin, asserted asynchronously and released through ivh_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_reset_sync.stage_second"]
+reason = "the synchronized fabric reset, watched by the management side through ivh_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["u_mgmt_bridge.request_q", "u_mgmt_bridge.acknowledge_q"]
+reason = "four-phase request and acknowledge of the register port"
+
+[[crossing]]
+scheme = "qualified"
+modes  = ["func"]
+from   = ["u_mgmt_bridge.held_write", "u_mgmt_bridge.held_address", "u_mgmt_bridge.held_data"]
+reason = "held while the request is high; captured once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+modes  = ["func"]
+from   = ["u_mgmt_bridge.read_hold"]
+reason = "held while the acknowledge is high; taken once the synchronized acknowledge arrives"
+
+# ---------------------------------------------------------------- crossings, scan shift
+# Both clocks come from one tester source in shift mode and the resets
+# bypass their synchronizers, so these paths are timed as synchronous
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "mgmt_rst_n",
+          "u_mgmt_bridge.request_q", "u_mgmt_bridge.acknowledge_q",
+          "u_mgmt_bridge.held_write", "u_mgmt_bridge.held_address", "u_mgmt_bridge.held_data",
+          "u_mgmt_bridge.read_hold"]
+reason = "one tester clock source for both clocks and reset bypass in test mode; timed by the shift constraints"
