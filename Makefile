@@ -134,6 +134,14 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
 	  > $(BUILD)/logs/final_picture.log 2>&1 || { tail -20 $(BUILD)/logs/final_picture.log; exit 1; }
 
 final: $(FINAL) $(BUILD)/final.gds $(BUILD)/final.png
+
+# The README's picture, committed, comes from this target
+doc/layout.png: $(BUILD)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
+	  > $(BUILD)/logs/readme_picture.log 2>&1 || { tail -20 $(BUILD)/logs/readme_picture.log; exit 1; }
+
+readme-picture: doc/layout.png
 gds: $(BUILD)/final.gds
 
 # ---------------------------------------------------------------- hand-off views
@@ -173,6 +181,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(BUILD)/final.gds
 # the project's own scripts. Every script runs whatever the command found,
 # and the target fails if either failed.
 SIGNOFF_CONFIG  ?= signoff/$(DESIGN_TOP).toml
+SIGNOFF_ARGS    ?=
 SIGNOFF_SCRIPTS ?= check-scan check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad \
                    check-floorplan check-floorplan-bad check-bus-plan check-bus-plan-bad
 
@@ -180,7 +189,7 @@ signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  echo "signoff: $$target"; \
 	  $(MAKE) $$target CHECK_RESET_NETLISTS="$(BUILD)/synth.v $(BUILD)/scan_stitch.v $(BUILD)/final.v" \

@@ -44,7 +44,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $flow(cut_pitch_M8_M9)
 # The register files have their supply pins on M4 across their width; M5
 # straps over each macro take them up to the core grid's M6.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 MY} -halo $flow(macro_halo)
-add_straps macros M5
+lassign $flow(grid_macro_M5) width spacing pitch offset
+add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

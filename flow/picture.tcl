@@ -13,5 +13,11 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(PICTURE_DEF)
 
 
-# Supply straps would hide the cells
-save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)
+# Supply straps would hide the cells, and a small picture shows only
+# cells, macros and pins
+set width   [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2000}]
+set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+if {$width < 1200} {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+save_image -width $width {*}$options $::env(PICTURE_FILE)

@@ -78,6 +78,11 @@ set flow(grid_M7) {0.544  0.352  10.8   1.0}
 set flow(grid_M8) {1.6    1.0    21.6   2.0}
 set flow(grid_M9) {1.6    1.0    21.6   2.0}
 
+# Over the register files the M5 pitch is a quarter of the core's. At the
+# core pitch each file's M4 rails met only one or two straps a net, and its
+# 2 mW drew the block's worst static drop.
+set flow(grid_macro_M5) {0.12   0.072  1.512  1.0}
+
 # Via arrays between straps keep the cut spacing of V6 and V8
 set flow(cut_pitch_M6_M7)      0.078
 set flow(cut_pitch_M7_M8)      0.078

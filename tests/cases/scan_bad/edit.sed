@@ -8,4 +8,4 @@ s/\(scan_in\[5\]\)/(scan_in[2])/g
 s/\(scan_in_swap\)/(scan_in[5])/g
 
 # the driver of scan_out[6] loses its chain
-s/\.A\([^)]*\)(,\s*\.Y\(scan_out\[6\]\))/.A(1'b0)\1/
+s/\.A\([^)]*\)(,\s*\.B\([^)]*\),\s*\.Y\(scan_out\[6\]\))/.A(1'b0)\1/
