@@ -137,9 +137,10 @@ final: $(FINAL) $(BUILD)/final.gds $(BUILD)/final.png
 
 # The README's picture, committed, comes from this target
 doc/layout.png: $(BUILD)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(BUILD)/cells.png PICTURE_CELLS_ONLY=1 \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
 	  > $(BUILD)/logs/readme_picture.log 2>&1 || { tail -20 $(BUILD)/logs/readme_picture.log; exit 1; }
+	convert $(BUILD)/cells.png -resize 900x -colors 64 $@
 
 readme-picture: doc/layout.png
 gds: $(BUILD)/final.gds

@@ -13,11 +13,10 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(PICTURE_DEF)
 
 
-# Supply straps would hide the cells, and a small picture shows only
-# cells, macros and pins
-set width   [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2000}]
+# Supply straps would hide the cells. A picture without signal wires shows
+# the placement alone.
 set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
-if {$width < 1200} {
+if {[info exists ::env(PICTURE_CELLS_ONLY)]} {
   lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
 }
-save_image -width $width {*}$options $::env(PICTURE_FILE)
+save_image -width 2000 {*}$options $::env(PICTURE_FILE)
