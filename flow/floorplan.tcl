@@ -55,6 +55,12 @@ set site_width  0.054
 set core_height [expr {$row_step * round(sqrt($core_area / $flow(aspect_ratio)) / $row_step)}]
 set core_width  [expr {$site_width * 8 * round($core_area / $core_height / ($site_width * 8))}]
 
+# The outline is frozen with the RTL; the derivation above stays as the
+# check that the frozen outline still gives the starting utilization
+if {[llength $flow(core_outline)] == 2} {
+  lassign $flow(core_outline) core_width core_height
+}
+
 set margin $flow(core_margin)
 set core_lx $margin
 set core_ly $margin

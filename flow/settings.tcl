@@ -33,6 +33,10 @@ set flow(route_adjustment)     0.25
 
 # Width over height, and the core from the scan netlist's cells and macros
 set flow(aspect_ratio)         2.5
+
+# Core outline in um, width by height, frozen at RTL freeze from the
+# scan-inserted netlist at 46% starting utilization and 2.5:1
+set flow(core_outline)         {252.288 99.360}
 set flow(utilization)          0.46
 set flow(utilization_margin)   0.01
 set flow(core_margin)          2.16

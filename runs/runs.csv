@@ -10,3 +10,5 @@ placement-3,2026-12-24 00:22,035bf92 (edge regions 10 um),detail_place,13.3,0.0,
 route-5,2026-12-24 00:28,035bf92 (edge regions 10 um),global_route,50.3,0.0,9.1,GRT-0116 up to 156%,n/a,n/a,failed (record 05)
 route-6,2026-12-24 00:40,edge regions 30 um,global_route,n/a,n/a,n/a,GRT-0116 up to 237%,n/a,n/a,failed (record 05)
 route-7,2026-12-24 00:30,1253497 placement (no regions),final,23.7,0.0,7.6,none,0,n/a,basis after the regions were taken out
+signoff-1,2026-12-24 01:01,7c4a684,signoff,33.6,0.0,6.7,none,0,8238.6,whole sign-off FAIL on ir 3.34% and record (record 06)
+signoff-2,2026-12-24 01:28,e71033d,signoff,95.2,0.0,7.3,none,0,8229.0,SIGNOFF PASS with --record (record 06)
