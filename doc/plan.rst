@@ -479,9 +479,17 @@ At 2.5:1 that core is 252.8 x 101.1 um. The flow rounds the height to steps
 of 2.16 um, a multiple of the row height and the M4 pitch, and the width to
 steps of eight sites, which gives a core of 251.9 x 101.5 um at 46.0% and a
 die of 256.2 x 105.8 um with a 2.16 um margin. The macros take 16.8% of the
-core. Until RTL freeze the flow derives the outline from each synthesis at
-46%. At RTL freeze the outline is fixed from the scan-inserted netlist and
-joins the locked sign-off limits.
+core. Until RTL freeze the flow derived the outline from each synthesis at
+46%.
+
+The RTL is frozen at the content of commit d170e34, with ``SKID_DEPTH`` 6.
+Its scan-inserted netlist holds 7,224.8 um2 of standard cells and
+4,307.1 um2 of macros, 11,531.9 um2 in all, which at 46% asks for a core of
+25,069 um2. At 2.5:1 with the same rounding that is a core of 252.288 x
+99.360 um (2.54:1, 46.0% starting utilization) and a die of 256.608 x
+103.680 um. The flow's settings fix this outline from the freeze on, and an
+RTL change after it needs a reason from a report, a review or a failing
+test.
 
 10. Floorplan
 =============
@@ -608,6 +616,7 @@ and V8 spacing.
    M1     cell rails    0.018       0.54        rail tracks only
    M2     cell rails    0.018       0.54        rail tracks only
    M5     straps        0.12        5.4         7%
+   M5     macro grid    0.12        1.512       over the macros only
    M6     straps        0.288       5.4         14%
    M7     straps        0.544       10.8        14%
    M8     straps        1.6         21.6        power only
@@ -617,7 +626,10 @@ and V8 spacing.
 Static IR drop is at most 3% of the supply on each rail, at the workload's
 activity with 2 mW added for each SRAM. The 18 SRAMs draw 36 mW, about
 2.9 mA each at 0.7 V, through their M4 pins and the macro grid. The block is
-flat, so the whole 3% belongs to it.
+flat, so the whole 3% belongs to it. At the core's M5 pitch each macro's
+rails met only one or two straps of each net, and the drop read 3.34%, so
+the macro grid has its own M5 pitch of 1.512 um, which gave 2.60% (run
+record 06).
 
 12. Clock structure
 ===================
