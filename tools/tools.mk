@@ -20,7 +20,10 @@ EQUIV_RUN    = $(EQUIV) --config
 
 # ---------------------------------------------------------------- equivalence
 
-# The stitched netlist is proved against the RTL in functional mode. The
+# The stitched netlist is proved against the RTL in functional mode. An x
+# of the reference may take any value: a skid of six entries leaves two
+# codes of its 3-bit read index that the pointers never reach, and the RTL
+# reads x there (SV-276), which no netlist can match under a free x. The
 # prover refuses inputs in its working folder and paths through a link, so
 # it runs in the real folder with its inputs one folder below.
 EQUIV_DIR      = $(realpath $(BUILD))/equiv
@@ -46,7 +49,7 @@ $(BUILD)/equiv/pass: $(BUILD)/scan_stitch.v $(BUILD)/synth.v $(RTL_FILES) tools/
 	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS) $(EQUIV_MACROS)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, mgmt_clk]"; \
 	  echo "control_rule: off"; \
