@@ -12,3 +12,4 @@ route-6,2026-12-24 00:40,edge regions 30 um,global_route,n/a,n/a,n/a,GRT-0116 up
 route-7,2026-12-24 00:30,1253497 placement (no regions),final,23.7,0.0,7.6,none,0,n/a,basis after the regions were taken out
 signoff-1,2026-12-24 01:01,7c4a684,signoff,33.6,0.0,6.7,none,0,8238.6,whole sign-off FAIL on ir 3.34% and record (record 06)
 signoff-2,2026-12-24 01:28,e71033d,signoff,95.2,0.0,7.3,none,0,8229.0,SIGNOFF PASS with --record (record 06)
+placement-4,2026-12-24 01:52,f2a4c2f (frozen RTL and outline),detail_place,-57.4,-71.0,n/a,none,n/a,n/a,unrepaired at placement: credit_q to below_limit across the east zone; closed by CTS-stage repair
