@@ -108,3 +108,11 @@ max    = 10
 [[goal]]
 figure = "bench_max_sync_latency_cycles"
 max    = 8
+
+# ---------------------------------------------------------------- outline
+# Die of the frozen design, 256.608 x 103.680 um around a core of
+# 252.288 x 99.360 um at 46% starting utilization and about 2.5:1
+
+[[goal]]
+figure = "die_area_um2"
+max    = 26606
