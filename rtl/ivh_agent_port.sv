@@ -34,6 +34,7 @@ module ivh_agent_port
   logic [INDEX_BITS-1:0]   read_index;
   logic [HELD_BITS-1:0]    held;
   logic                    send;
+  logic [MESSAGE_BITS-1:0] read_entry;
 
   logic                    output_clk;
   logic                    output_valid;
@@ -98,8 +99,19 @@ module ivh_agent_port
     .gated_clk   (output_clk)
   );
 
+  // Index codes at and above SKID_DEPTH are never reached, and read zero
+  // so that the netlist is held to a defined value there.
+  always_comb begin
+    read_entry = '0;
+    for (int slot = 0; slot < SKID_DEPTH; slot++) begin
+      if (read_index == INDEX_BITS'(slot)) begin
+        read_entry = entry[slot];
+      end
+    end
+  end
+
   always_ff @(posedge output_clk) begin
-    multicast_message <= entry[read_index];
+    multicast_message <= read_entry;
   end
 
   always_ff @(posedge clk) begin
