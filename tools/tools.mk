@@ -20,27 +20,27 @@ EQUIV_RUN    = $(EQUIV) --config
 
 # ---------------------------------------------------------------- equivalence
 
-# The stitched netlist is proved against the RTL in functional mode. An x
-# of the reference may take any value: a skid of six entries leaves two
-# codes of its 3-bit read index that the pointers never reach, and the RTL
-# reads x there (SV-276), which no netlist can match under a free x. The
-# prover refuses inputs in its working folder and paths through a link, so
-# it runs in the real folder with its inputs one folder below.
-EQUIV_DIR      = $(realpath $(BUILD))/equiv
+# The stitched netlist is proved against the RTL in functional mode, with
+# an x of the reference held to x. The prover refuses inputs in its working
+# folder and paths through a link, so it runs in the real folder with its
+# inputs one folder below.
 EQUIV_GROUPS   = INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz AO_%_SS_nldm_211120.lib.gz \
                  OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
 EQUIV_LIBS     = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(subst %,$(vt),$(EQUIV_GROUPS))))
 EQUIV_MACROS   = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 EQUIV_BUDGET_S = 1800
+EQUIV_BAD      = tests/cases/equiv_bad
 
-$(BUILD)/equiv/pass: $(BUILD)/scan_stitch.v $(BUILD)/synth.v $(RTL_FILES) tools/tools.mk
-	rm -rf $(BUILD)/equiv
-	mkdir -p $(BUILD)/equiv/in
+# $(call equiv_job,FOLDER,NETLIST EDIT) writes the reference, the netlist
+# without its scan outputs and the job into FOLDER
+define equiv_job
+	rm -rf $(1)
+	mkdir -p $(1)/in
 	$(REFERENCE_RUN) --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MACROS)) \
-	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	  --remove-port scan_out -o $(realpath $(BUILD))/$(notdir $(1))/in/ref.v $(RTL_FILES)
 	sed -z -e 's/,\s*scan_out\s*)/)/' -e 's/\bscan_out\s*,\s*//' \
-	  -e 's/output \[7:0\] scan_out;/wire [7:0] scan_out;/' $(BUILD)/scan_stitch.v > $(EQUIV_DIR)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	  -e 's/output \[7:0\] scan_out;/wire [7:0] scan_out;/' $(BUILD)/scan_stitch.v $(2) > $(1)/in/net.v
+	cp -r $(BUILD)/synth/stages $(1)/in/stages
 	{ \
 	  echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -49,7 +49,7 @@ $(BUILD)/equiv/pass: $(BUILD)/scan_stitch.v $(BUILD)/synth.v $(RTL_FILES) tools/
 	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS) $(EQUIV_MACROS)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, mgmt_clk]"; \
 	  echo "control_rule: off"; \
@@ -59,6 +59,24 @@ $(BUILD)/equiv/pass: $(BUILD)/scan_stitch.v $(BUILD)/synth.v $(RTL_FILES) tools/
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'equiv.log'"; \
-	} > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml
+	} > $(1)/job.yaml
+endef
+
+$(BUILD)/equiv/pass: $(BUILD)/scan_stitch.v $(BUILD)/synth.v $(RTL_FILES) tools/tools.mk
+	$(call equiv_job,$(BUILD)/equiv)
+	cd $(realpath $(BUILD))/equiv && $(EQUIV_RUN) job.yaml
 	touch $@
+
+# One gate of the netlist changed must end as not equivalent (exit 1);
+# no answer or a refusal fails this check too.
+check-equiv-bad: $(BUILD)/scan_stitch.v $(BUILD)/synth.v $(RTL_FILES) tools/tools.mk $(EQUIV_BAD)/edit.sed
+	$(call equiv_job,$(BUILD)/equiv_bad,| sed -f $(EQUIV_BAD)/edit.sed)
+	@cmp -s $(BUILD)/equiv_bad/in/net.v $(BUILD)/equiv/in/net.v 2>/dev/null && \
+	  { echo "check-equiv-bad: the edit changed nothing"; exit 1; } || true
+	@cd $(realpath $(BUILD))/equiv_bad && { $(EQUIV_RUN) job.yaml > run.log 2>&1; echo $$? > exit_code; }
+	@grep -h 'Verdict' $(BUILD)/equiv_bad/equiv.log || true
+	@if [ "$$(cat $(BUILD)/equiv_bad/exit_code)" = 1 ]; then \
+	  echo "check-equiv-bad: failed as expected"; \
+	else \
+	  echo "check-equiv-bad: exit $$(cat $(BUILD)/equiv_bad/exit_code), not a difference"; exit 1; \
+	fi
