@@ -32,7 +32,7 @@ space := $(empty) $(empty)
 comma := ,
 
 .PHONY: all synth floorplan place cts route eco final gds handoff signoff report picture ci ci-flow \
-  check-floorplan check-floorplan-bad check-flow-bad equiv clean-flow FORCE
+  check-floorplan check-floorplan-bad check-flow-bad equiv check-equiv-bad clean-flow FORCE
 all: final
 
 include tools/tools.mk
@@ -201,7 +201,7 @@ signoff:
 # ---------------------------------------------------------------- continuous integration
 
 # The sign-off groups that need no layout, the flow through global
-# placement with its checks and the equivalence proof, the placed design's
+# placement with its checks and the equivalence proof with its bad case, the placed design's
 # own checks, and the early sign-off on the placed DEF
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
@@ -287,6 +287,7 @@ ci-flow: $(BUILD)/scan_stitch.odb
 	$(MAKE) check-floorplan-bad CHECK_DB=$(BUILD)/scan_stitch.odb
 	$(MAKE) check-flow-bad
 	$(MAKE) equiv
+	$(MAKE) check-equiv-bad
 
 clean-flow:
 	rm -rf $(BUILD)
