@@ -101,6 +101,12 @@ set flow(resistance_M9)        8.9e-3
 set flow(place_density)        0.55
 set flow(place_padding)        1
 
+# East port registers in one bound a slice, within this reach of the edge
+# for the macros that close it off, and at this density
+set flow(port_bounds)          1
+set flow(port_bound_reach)     20.0
+set flow(port_bound_density)   0.5
+
 # ---------------------------------------------------------------- scan
 
 set flow(scan_chains)          8
