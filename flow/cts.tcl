@@ -54,25 +54,25 @@ puts "clocks: $port_buffers output ports given a buffer"
 
 # ---------------------------------------------------------------- spare cells
 
-# Clusters of tied gates for later metal-only changes. The gates are kept
-# by dont_touch; the flop is left free, because the tree builder stops at a
-# dont_touch sink, and it takes the fabric clock so that its clock pin is
-# timed like every other register.
-set clock_net [[$block findBTerm clk] getNet]
-set spares 0
-foreach site $flow(spare_sites) {
-  lassign $site share_x share_y
-  set x [expr {round([$core xMin] + $share_x * [$core dx])}]
-  set y [expr {round([$core yMin] + $share_y * [$core dy])}]
-  set name spare_$spares
-  set tie [odb::dbInst_create $block [$db findMaster $flow(spare_tie)] ${name}_tie]
-  set low [odb::dbNet_create $block ${name}_low]
+# Clusters of tied gates and flops for later metal-only changes, placed
+# where the registers are. The gates are kept by dont_touch; the flops are
+# left free, because the tree builder stops at a dont_touch sink, and they
+# take a clock so that their clock pins are timed like every other register.
+proc median {values} {
+  set sorted [lsort -integer $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+proc add_cluster {name x y clock} {
+  global block db flow
+  set tie [odb::dbInst_create $block [$db findMaster $flow(spare_tie)] spare_${name}_tie]
+  set low [odb::dbNet_create $block spare_${name}_low]
   [$tie findITerm L] connect $low
   place_near $tie $x $y
-  set count 0
+  set count 1
   foreach {master copies} $flow(spare_gates) {
     for {set copy 0} {$copy < $copies} {incr copy} {
-      set gate [odb::dbInst_create $block [$db findMaster $master] ${name}_gate_$count]
+      set gate [odb::dbInst_create $block [$db findMaster $master] spare_${name}_gate_$count]
       foreach iterm [$gate getITerms] {
         if {[$iterm isInputSignal]} {
           $iterm connect $low
@@ -84,17 +84,89 @@ foreach site $flow(spare_sites) {
     }
   }
   for {set copy 0} {$copy < $flow(spare_flops)} {incr copy} {
-    set flop [odb::dbInst_create $block [$db findMaster $flow(spare_flop)] ${name}_flop_$copy]
+    set flop [odb::dbInst_create $block [$db findMaster $flow(spare_flop)] spare_${name}_flop_$copy]
     foreach pin {D SI SE} {
       [$flop findITerm $pin] connect $low
     }
-    [$flop findITerm CLK] connect $clock_net
-    place_near $flop [expr {$x + 2000}] [expr {$y - 270}]
+    [$flop findITerm CLK] connect [[$block findBTerm $clock] getNet]
+    place_near $flop [expr {$x + ($copy * 2 - 1) * 1500}] [expr {$y - 270}]
+    incr count
   }
-  incr spares
+  return [list $tie $count]
 }
+
+set clock_net [[$block findBTerm clk] getNet]
+set registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    lappend registers $inst
+  }
+}
+
+lassign $flow(spare_tile) tile_width tile_height
+set columns [expr {int(ceil([$core dx] / ($tile_width * $dbu) - 1e-6))}]
+set rows    [expr {int(ceil([$core dy] / ($tile_height * $dbu) - 1e-6))}]
+foreach inst $registers {
+  lassign [$inst getLocation] x y
+  set column [expr {min($columns - 1, int(($x - [$core xMin]) / ($tile_width * $dbu)))}]
+  set row    [expr {min($rows - 1, int(($y - [$core yMin]) / ($tile_height * $dbu)))}]
+  dict lappend tiles "$column $row" $inst
+}
+
+set ties {}
+set spare_cells 0
+dict for {tile members} $tiles {
+  if {[llength $members] < $flow(spare_min_registers)} {
+    continue
+  }
+  lassign $tile column row
+  set x [median [lmap inst $members {lindex [$inst getLocation] 0}]]
+  set y [median [lmap inst $members {lindex [$inst getLocation] 1}]]
+  lassign [add_cluster tile_${column}_$row $x $y clk] tie count
+  lappend ties $tie
+  incr spare_cells $count
+}
+
+set members [lmap inst $registers {
+  expr {[regexp $flow(spare_management) [plain_name $inst]] ? $inst : [continue]}
+}]
+set x [median [lmap inst $members {lindex [$inst getLocation] 0}]]
+set y [median [lmap inst $members {lindex [$inst getLocation] 1}]]
+lassign [add_cluster management $x $y mgmt_clk] tie count
+lappend ties $tie
+incr spare_cells $count
+
 connect_supplies
 detailed_placement
+
+# Each unit's registers by their distance to the nearest cluster
+set centres [lmap tie $ties {$tie getLocation}]
+set farthest 0.0
+foreach {unit pattern} $flow(spare_units) {
+  set distances {}
+  foreach inst $registers {
+    if {![regexp $pattern [plain_name $inst]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach centre $centres {
+      lassign $centre cx cy
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    lappend distances [expr {$nearest / double($dbu)}]
+  }
+  set distances [lsort -real $distances]
+  set ninety [lindex $distances [expr {int(0.9 * ([llength $distances] - 1))}]]
+  set farthest [expr {max($farthest, [lindex $distances end])}]
+  puts [format "spares: %-12s %5d registers, 90%% within %.1f um of a cluster, all within %.1f um" \
+    $unit [llength $distances] $ninety [lindex $distances end]]
+}
+puts [format "spares: %d cells in %d clusters, every register within %.1f um of one" \
+  $spare_cells [llength $ties] $farthest]
 
 # ---------------------------------------------------------------- register files
 

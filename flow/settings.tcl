@@ -138,11 +138,35 @@ set flow(macro_tap_passes)     3
 
 # ---------------------------------------------------------------- spare cells
 
-# Cluster centres as shares of the core width and height, clear of macros
-set flow(spare_sites)          {{0.15 0.50} {0.40 0.22} {0.40 0.80} {0.62 0.30} {0.62 0.70} {0.86 0.50}}
-set flow(spare_gates)          {NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2}
+# One cluster a tile of the core, at the median of the tile's registers,
+# where the tile holds at least the minimum; one more on the management
+# clock at the median of the bridge's registers
+set flow(spare_tile)           {31.536 24.840}
+set flow(spare_min_registers)  40
+set flow(spare_management)     {^u_mgmt_bridge\.}
+
+# Units whose registers' distance to the nearest cluster is reported
+set flow(spare_units) {
+  agent_port   {^g_port\[\d\]\.u_agent_port\.}
+  scoreboard   {^g_port\[\d\]\.u_scoreboard\.}
+  ingress      {^g_ingress\[\d\]\.}
+  queue        {^u_(order_queue|arbiter|fanout)\.}
+  epoch_table  {^u_epoch_table\.}
+  completion   {^u_(completion|retire)\.}
+  registers    {^u_regs\.}
+  management   {^u_mgmt_bridge\.}
+}
+
+# Each cluster serves two changes of one new register bit and a condition
+# of up to four inputs, or a changed condition and a compare bit
+set flow(spare_gates) {
+  NAND2x1_ASAP7_75t_R  2    NOR2x1_ASAP7_75t_R   2
+  AOI21x1_ASAP7_75t_R  1    OAI21x1_ASAP7_75t_R  1
+  XOR2x1_ASAP7_75t_R   1    INVx2_ASAP7_75t_R    2
+  BUFx2_ASAP7_75t_R    1
+}
 set flow(spare_flop)           SDFHx1_ASAP7_75t_R
-set flow(spare_flops)          1
+set flow(spare_flops)          2
 set flow(spare_tie)            TIELOx1_ASAP7_75t_R
 
 # ---------------------------------------------------------------- timing repair
