@@ -352,6 +352,21 @@ proc check_slvt {} {
   }
 }
 
+# Decap cells in place, by count and area
+proc report_decap {} {
+  global flow
+  set count 0
+  set area  0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[lsearch -exact $flow(decap_cells) [$master getName]] >= 0} {
+      incr count
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    }
+  }
+  puts [format "route: %d decap cells, %.1f um2" $count $area]
+}
+
 proc report_run_time {stage} {
   global stage_began
   puts "$stage: [expr {[clock seconds] - $stage_began}] s wall"

@@ -111,6 +111,11 @@ dict for {name net} $touched {
 }
 puts "eco: [llength $changed] cells new or resized, $inserted delay cells, [dict size $touched] nets routed again"
 
+# Decap cells and fillers come back before routing
+filler_placement [concat $flow(decap_cells) $flow(fill_cells)]
+connect_supplies
+report_decap
+
 global_route -end_incremental
 detailed_route \
   -droute_end_iter $flow(route_iterations) \
@@ -118,7 +123,6 @@ detailed_route \
   -verbose 1
 puts "eco: [detailed_route_num_drvs] router violations"
 
-filler_placement $flow(fill_cells)
 connect_supplies
 check_placement
 

@@ -33,5 +33,5 @@ puts [format "finish: %d cells, SLVT %d (%.1f%%), router violations %s" $cells $
 # The database and the DEF are written before any extraction, which
 # would drop the router's patches.
 save_stage final 1
-write_verilog -remove_cells [concat [list $flow(tap_cell)] $flow(fill_cells)] $build_dir/final.v
+write_verilog -remove_cells [concat [list $flow(tap_cell)] $flow(decap_cells) $flow(fill_cells)] $build_dir/final.v
 report_run_time finish

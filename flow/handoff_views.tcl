@@ -28,7 +28,7 @@ puts "handoff: abstract with $pins signal pins"
 
 # ---------------------------------------------------------------- netlist
 
-write_verilog -remove_cells [concat [list $flow(tap_cell)] $flow(fill_cells)] $handoff/$top.v
+write_verilog -remove_cells [concat [list $flow(tap_cell)] $flow(decap_cells) $flow(fill_cells)] $handoff/$top.v
 
 # ---------------------------------------------------------------- constraints
 

@@ -70,6 +70,14 @@ if {$slack < $flow(route_start_slack)} {
     [expr {-$slack}] [expr {-$flow(route_start_slack)}]]
 }
 
+# ---------------------------------------------------------------- decoupling and fill
+
+# Decap cells take the gaps before detailed routing, and plain fillers
+# close what the decap widths leave
+filler_placement [concat $flow(decap_cells) $flow(fill_cells)]
+connect_supplies
+report_decap
+
 # ---------------------------------------------------------------- antennas
 
 set antennas [ant::antenna_violation_count]
@@ -88,9 +96,6 @@ detailed_route \
 set violations [detailed_route_num_drvs]
 puts "route: $violations router violations"
 
-# ---------------------------------------------------------------- fill
-
-filler_placement $flow(fill_cells)
 connect_supplies
 check_placement
 

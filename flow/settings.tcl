@@ -177,18 +177,25 @@ set flow(spare_tie)            TIELOx1_ASAP7_75t_R
 set flow(hold_cells)           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 set flow(setup_margin)         5
-set flow(hold_margin)          10
+set flow(hold_margin)          15
 set flow(slvt_stop)            0.20
 
 # ---------------------------------------------------------------- routing stages
 
-# Plain fillers only, of each threshold flavour, since a gap takes the
-# flavour of its neighbours; they carry no metal but the rails, so they
-# can go in after the wires without a new look at spacing.
+# Decap cells fill the gaps before detailed routing, since they carry M1
+# shapes that the router must see, and plain fillers close what their
+# widths leave. Both come in each threshold flavour, since a gap takes the
+# flavour of its neighbours.
+set flow(decap_cells)          {DECAPx10_ASAP7_75t_R  DECAPx6_ASAP7_75t_R  DECAPx4_ASAP7_75t_R
+                                DECAPx2_ASAP7_75t_R   DECAPx1_ASAP7_75t_R
+                                DECAPx10_ASAP7_75t_L  DECAPx6_ASAP7_75t_L  DECAPx4_ASAP7_75t_L
+                                DECAPx2_ASAP7_75t_L   DECAPx1_ASAP7_75t_L
+                                DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL
+                                DECAPx2_ASAP7_75t_SL  DECAPx1_ASAP7_75t_SL}
 set flow(fill_cells)           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
                                 FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set flow(route_setup_margin)   0
-set flow(route_hold_margin)    10
+set flow(route_hold_margin)    15
 set flow(route_iterations)     64
 set flow(route_start_slack)    -20
 
