@@ -39,6 +39,8 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 -include tests/checks.mk
+-include tests/decap.mk
+-include tests/handoff.mk
 
 # ---------------------------------------------------------------- content stamps
 
@@ -175,6 +177,15 @@ $(HANDOFF)/$(DESIGN_TOP)_%.lib $(HANDOFF)/$(DESIGN_TOP)_%.spef: $(FINAL) $(HANDO
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(BUILD)/final.gds
 	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN_TOP).gds
+
+# Each interface's largest register-to-pin distance, setup slack at the
+# slow corner and hold slack at the fast one, on the hand-off parasitics
+.PHONY: port-report
+port-report: $(FINAL) $(HANDOFF_TIMING) flow/port_report.tcl
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	HANDOFF_DIR=$(HANDOFF) $(LAYOUT_RUN) -log $(BUILD)/logs/port_report.log flow/port_report.tcl > /dev/null 2>&1 || \
+	  { tail -30 $(BUILD)/logs/port_report.log; exit 1; }
+	@cat $(BUILD)/reports/ports.txt
 
 # ---------------------------------------------------------------- sign-off
 
