@@ -114,3 +114,34 @@ from   = ["rst_n", "mgmt_rst_n",
           "u_mgmt_bridge.held_write", "u_mgmt_bridge.held_address", "u_mgmt_bridge.held_data",
           "u_mgmt_bridge.read_hold"]
 reason = "one tester clock source for both clocks and reset bypass in test mode; timed by the shift constraints"
+
+# ---------------------------------------------------------------- faults
+# Each patch undoes the RTL fix of one serious design review case
+
+[[fault]]
+patch = "tests/faults/retire_ignores_epoch_state.patch"
+fails = "bench:run/test=window,seed=7"
+
+[[fault]]
+patch = "tests/faults/epoch_table_before_station.patch"
+fails = "bench:run/test=races,seed=8"
+
+[[fault]]
+patch = "tests/faults/complete_against_stale_count.patch"
+fails = "bench:run/test=races,seed=8"
+
+[[fault]]
+patch = "tests/faults/dropped_ack_side_effects.patch"
+fails = "bench:run/test=errors,seed=5"
+
+[[fault]]
+patch = "tests/faults/config_gate_without_reset.patch"
+fails = "bench:run/test=fabric_reset,seed=3"
+
+[[fault]]
+patch = "tests/faults/retire_one_epoch_a_cycle.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+patch = "tests/faults/disabled_port_counts_acks.patch"
+fails = "bench:run/test=enables,seed=9"
