@@ -33,6 +33,30 @@ write_verilog -remove_cells [concat [list $flow(tap_cell)] $flow(decap_cells) $f
 # ---------------------------------------------------------------- constraints
 
 # Written from the session, so the port delays carry the reference pins of
-# the built tree and need no other script to be read
-write_sdc -mode func  $handoff/${top}_func.sdc
-write_sdc -mode shift $handoff/${top}_shift.sdc
+# the built tree and need no other script to be read. The session holds the
+# slow and the fast libraries, and the written lines name them: a driving
+# cell by its slow library, a disabled arc once for each library. Those
+# names are taken out, so that the constraints read with either corner's
+# Liberty alone.
+proc write_portable_sdc {mode file} {
+  write_sdc -mode $mode $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  regsub -all { -library \S+} $text {} text
+  regsub -all {get_lib_cells \x7b[^/\x7b\x7d]+/} $text "get_lib_cells \x7b*/" text
+  set lines {}
+  foreach line [split $text \n] {
+    if {[string match {set_disable_timing *} $line] && [info exists seen($line)]} {
+      continue
+    }
+    set seen($line) 1
+    lappend lines $line
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+}
+
+write_portable_sdc func  $handoff/${top}_func.sdc
+write_portable_sdc shift $handoff/${top}_shift.sdc
