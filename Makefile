@@ -195,7 +195,10 @@ port-report: $(FINAL) $(HANDOFF_TIMING) flow/port_report.tcl
 SIGNOFF_CONFIG  ?= signoff/$(DESIGN_TOP).toml
 SIGNOFF_ARGS    ?=
 SIGNOFF_SCRIPTS ?= check-scan check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad \
-                   check-floorplan check-floorplan-bad check-bus-plan check-bus-plan-bad
+                   check-floorplan check-floorplan-bad check-bus-plan check-bus-plan-bad \
+                   equiv check-equiv-bad bench-netlist bench-netlist-bad \
+                   check-lef-pins check-lef-pins-bad handoff-sdc-check handoff-sdc-check-bad \
+                   handoff-compare handoff-compare-bad port-report decap-capacitance decap-capacitance-bad
 
 signoff:
 	$(MAKE) clean-flow
@@ -212,8 +215,8 @@ signoff:
 # ---------------------------------------------------------------- continuous integration
 
 # The sign-off groups that need no layout, the flow through global
-# placement with its checks and the equivalence proof with its bad case, the placed design's
-# own checks, and the early sign-off on the placed DEF
+# placement with its checks, the equivalence proof and its bad case, the
+# placed design's own checks, and the early sign-off on the placed DEF
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
