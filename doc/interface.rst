@@ -219,7 +219,7 @@ The registers are listed below. Bits not listed read 0 and ignore writes.
    0x0014   ``EPOCH``             RO      7:0 next epoch to open, 15:8 oldest outstanding epoch,
                                           22:16 outstanding epochs (0 to 64)
    0x0018   ``QUEUE_LEVEL``       RO      7:0 ordered queue occupancy (0 to 130)
-   0x001C   ``INGRESS_LEVEL``     RO      7:0, 15:8, 23:16, 31:24 ingress 0 to 3 occupancy
+   0x001C   ``INGRESS_LEVEL``     RO      7:0, 15:8, 23:16, 31:24 ingress 0 to 3 occupancy (0 to 66)
    0x0020   ``CREDIT_LIMIT_P``    RW      7:0 credit limit of port P, at 0x0020 + 4P
    0x0040   ``CREDIT_OUT_P``      RO      7:0 outstanding credits of port P, at 0x0040 + 4P
    =======  ====================  ======  ========================================================
@@ -301,7 +301,8 @@ With ``test_mode`` at 1, the reset synchronizers are bypassed and the
 tester drives the internal resets from ``rst_n`` and ``mgmt_rst_n``
 directly. With ``scan_en`` at 1, every scan flip-flop shifts from
 ``scan_in`` to ``scan_out`` along eight chains, and every clock gate is
-open. In functional mode both are 0.
+open. In functional mode both are 0, and ``scan_out`` is held at 0 while
+``scan_en`` is 0.
 
 9. Concurrent requests
 ======================
@@ -325,7 +326,9 @@ statement that the order is free.
    Two syncs in a row                                    the second is alone in its epoch and completes after the first
    Sync after 15 invalidations                           the 15th closes the epoch, the sync is alone in the next
    Credit and a send on one port in one cycle            both counted, outstanding unchanged
-   Register write to ``CTRL`` while traffic flows        ingress enables apply within about 3 cycles; agent enables refused
+   Register write to ``CTRL`` while traffic flows        a write that changes only ingress enables takes effect before
+                                                         ``reg_ack``, and one that would change an agent enable is
+                                                         refused whole and sets ``WRITE_ERROR``
    Credit limit write while the port is enabled          refused, ``WRITE_ERROR`` set
    Error event and clearing write in one cycle           the bit stays set
    Fabric reset during a register access                 access performed after the release, then acknowledged

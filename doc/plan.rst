@@ -27,10 +27,11 @@ input register at the west edge and then into a 64-entry buffer of two SRAMs
 with a two-entry flop head, which is bypassed while the buffer is empty. The
 arbiter grants one ingress head a cycle in round robin. The ordered queue
 writes the epoch into bits 127:120, records the source of each sync in the
-sync table and holds up to 128 messages. The queue head issues to all eight
-agent ports at once when every enabled port has a free skid entry, and each
-port drains its skid into a multicast output register at the east edge while
-its credits allow.
+sync table and holds up to 130 messages, 128 of them in its two SRAMs and
+the rest in its entry register and two-entry flop head. The queue head
+issues to all eight agent ports at once when every enabled port has a free
+skid entry, and each port drains its skid into a multicast output register
+at the east edge while its credits allow.
 
 The same issue reaches the epoch table and the eight scoreboards, which count
 the agents' acks of each epoch. The retire pointer passes every epoch that is
@@ -100,10 +101,13 @@ flop has an asynchronous one. The internal reset also forces ``ingN_ready``,
 acks and credits, so no port accepts a transfer from the asserting edge on.
 
 Every register bank with a load enable is clocked through ``ivh_clock_gate``
-with its test enable on ``scan_en``. A gated bank with a reset value has its
-domain's synchronous reset in the gate's enable, because a gate that stays
-shut during reset would leave the bank unreset. Valid bits and control state
-run on the free clock.
+with its test enable on ``scan_en``, except the ordered queue's open and
+close flags, two flops for each SRAM word, which hold by feedback because a
+gate for every two flops would cost more than it saves. A gated bank with a
+reset value has its domain's synchronous reset in the gate's enable, because
+a gate that stays shut during reset would leave the bank unreset. Valid bits
+and control state run on the free clock. The synthesis of run record 06 has
+230 gates, 228 on ``clk`` and two on ``mgmt_clk``.
 
 The register bridge crosses with a four-phase request and acknowledge, each
 synchronized by an ``ivh_sync``, while the address, write data and read data
@@ -126,7 +130,7 @@ released. The window is 64 epochs for three reasons:
   platform register file with a 64-bit word is 64 words deep.
 - At full rate an epoch opens every 16 cycles, so 64 epochs cover about
   1,024 cycles from opening to release. The hub takes about 40 of them (15 to
-  issue the epoch, 3 from grant to ``mcP_valid``, 16 for one port's acks and
+  issue the epoch, 4 from grant to ``mcP_valid``, 16 for one port's acks and
   5 from the last ack to the release), so agents may take up to about 980
   cycles from delivery to their last ack before the window lowers the rate.
 - The epoch number is four times the window, so an ack for an epoch 64 apart
@@ -172,6 +176,12 @@ The complete bit is set when all 16 nibbles of the new word equal the issued
 count as it stands in the update cycle. An issue to the same epoch applied
 at the closing edge of that cycle wins over the set.
 
+The fresh-bit clear and the complete-bit set are registered with their slot
+and applied one edge after the write, so that the update loop drives one
+flop instead of 64. In the cycle between, a read of that slot sees the
+pending clear and the retire pointer sees the pending set, so both act as
+if applied at the write's edge.
+
 4.3 Update loop timing
 ----------------------
 
@@ -204,11 +214,12 @@ setup. The loop may use LVT and SLVT cells within the 25% cap.
 --------------------------
 
 An epoch retires when its slot is closed and complete at all eight ports, a
-disabled port counting as complete, and retiring returns the slot to free.
-In one cycle the retire pointer passes every such epoch up to the first that
-is not, so a free or open slot stops it, whatever an earlier epoch of the
-slot left behind. One retirement a cycle would not do, because acks to older
-epochs may arrive last (Gossamer-IVH design review, R11).
+disabled port counting as complete, and retiring returns the slot to free at
+the edge after the pointer passes it. In one cycle the retire pointer passes
+every such epoch up to the first that is not, so a free or open slot stops
+it, whatever an earlier epoch of the slot left behind. One retirement a
+cycle would not do, because acks to older epochs may arrive last
+(Gossamer-IVH design review, R11).
 
 The pointer reaches the completion unit through the west-bound station. In
 each cycle the completion unit releases the retired epochs from the oldest
@@ -236,7 +247,7 @@ least as deep as the free-entry loop (section 7.1), and the ports drain at
 one a cycle while the credit limit covers the credit loop (section 7.3). The
 scoreboards take one ack a cycle on every port, and retirement and release
 pass several epochs a cycle. The testbench measures the figure over whole
-epochs closed by count.
+epochs closed by count, and it read 15.000 in the sign-off of run record 06.
 
 6. Latency
 ==========
@@ -252,8 +263,8 @@ or what happens to it in that cycle.
    =====  ==============================================================
    0      on ``ingN_valid`` and ``ingN_msg``, accepted at the closing edge
    1      ingress input register
-   2      ingress head, buffer bypassed
-   3      arbiter grant, epoch inserted, sync table written
+   2      ingress head, buffer bypassed, arbiter grant
+   3      queue entry register with the epoch inserted, sync table written
    4      queue head, queue bypassed, issue decision
    5      skid entry in the centre, issue station in the east
    6      multicast output register, ``mcP_valid`` high
@@ -261,7 +272,8 @@ or what happens to it in that cycle.
 
 The bound is 10 cycles, so the path keeps four spare stations. The issue is
 applied at the end of cycle 5, before any agent sees the message, so an ack
-can never reach a scoreboard ahead of the issue it answers.
+can never reach a scoreboard ahead of the issue it answers. The latency run
+of the testbench measured 6 cycles in the sign-off of run record 06.
 
 The ack path is listed below for three uncontended cases: a sync that shares
 epoch E with invalidations, a sync alone in E+1 after the 15th invalidation
@@ -287,7 +299,9 @@ Every case reaches ``cpl_valid`` at cycle 6. The Gossamer-IVH design review,
 R9, counted the sync-alone case at cycle 7, when the pointer passed one epoch
 a cycle, and the station budget keeps that allowance, so at most one station
 may be added to this path. Syncs whose epochs retire together leave one a
-cycle, so each further sync adds a cycle.
+cycle, so each further sync adds a cycle. The latency run measured at most
+7 cycles in the sign-off of run record 06, which is the second of two syncs
+in a row.
 
 7. Skid and credits
 ===================
@@ -304,9 +318,16 @@ cycle after. A shorter skid throttles a draining port below one message a
 cycle, so 2 is a hard lower bound on the depth, and 6 is the upper bound.
 
 Within those bounds the depth is the one whose synthesized cell count lies
-nearest 50,000. One entry more or less changes the design by 1,024 flops and
-about 700 other cells, about 1,700 cells or 430 um2. The value and the cell
-counts are set after the first synthesis, and the figures of section 9 use 4.
+nearest 50,000. One entry adds 1,024 data flops, and in the trial synthesis
+of section 7.2 one entry changed the design by about 1,040 registers and
+1,570 cells, or 380 um2, on average between depths 2 and 6. The depth was
+set after that synthesis, and the figures of section 9 use the chosen
+depth of 6.
+
+The entries are written and read by pointers that wrap at ``SKID_DEPTH``. At
+depth 6 the 3-bit read pointer never takes the codes 6 and 7, and the read
+multiplexer gives zero there, so that synthesis and simulation agree on a
+defined value.
 
 7.2 Skid depth selection
 ------------------------
@@ -321,16 +342,19 @@ flow (``make synth``) on the RTL of 23 December 2026, buffers included.
    ==========  ==========  ==============
    Depth       Cells       Registers
    ==========  ==========  ==============
-   2           32,223      not recorded
+   2           32,223      8,923
    4           36,853      10,980
    6           38,514      13,067
    ==========  ==========  ==============
 
 No depth within the bound reaches the planned 50,000 cells, and depth 6
-comes nearest, so ``SKID_DEPTH`` is 6. The estimate of 50,000 counted
-repair and clock buffers and scan, which the placed design adds: the
-placed netlist at depth 6 holds about 48,900 instances with taps, and the
-routed one about 50,100 cells without them.
+comes nearest, so ``SKID_DEPTH`` is 6. The frozen RTL at depth 6
+synthesizes to 38,144 cells and 13,003 registers (synthesis of run record
+06), and with the skid read of section 7.1 to 38,281 cells and the same
+registers (synthesis of 24 December 2026, 03:07 UTC). The estimate of
+50,000 counted repair and clock buffers and scan, which the layout adds:
+the placed design of run record 06 holds 45,243 cells and 5,036 taps, and
+the routed one 50,992 cells without taps and fillers.
 
 7.3 Credit limits
 -----------------
@@ -436,32 +460,35 @@ be asserted together, in any order and overlap.
 9. Sizes
 ========
 
-The flop estimate below is counted from the units at ``SKID_DEPTH`` 4, with
-the zone that holds each group.
+The flops below are counted by unit in the synthesized netlist of run record
+06, at ``SKID_DEPTH`` 6, with the zone of section 10.1 that holds each group.
 
-.. table:: Flop estimate
+.. table:: Flops by unit
 
-   ==================================  ======  =================  ============================================
+   ==================================  ======  =================  ==============================================
    Unit                                Flops   Zone               Main registers
-   ==================================  ======  =================  ============================================
-   ``ivh_ingress``, 4 copies           1,620   west edge, west    input register, two-entry head, pointers
-   ``ivh_arbiter``                     4       centre west        round-robin pointer
-   ``ivh_order_queue``                 420     centre west        input register, two-entry head, epoch counter
-   ``ivh_completion``                  610     centre west, edge  sync table (64 x 9), station, output register
-   ``ivh_fanout``                      40      centre, east       issue decision, issue station
-   ``ivh_agent_port``, 8 copies        5,260   centre, east edge  skid, credit counter, edge registers
-   ``ivh_regs``, ``ivh_mgmt_bridge``   300     centre             configuration, status, both crossing halves
-   ``ivh_epoch_table``                 384     east               64 x (state, issued count)
-   ``ivh_scoreboard``, 8 copies        1,864   east               ack and update registers, bypass, bits
-   ``ivh_retire``                      20      east               retire pointer
+   ==================================  ======  =================  ==============================================
+   ``ivh_ingress``, 4 copies           1,576   west edge, west    input register, two-entry head, pointers
+   ``ivh_arbiter``                     2       centre west        round-robin pointer
+   ``ivh_order_queue``                 700     centre west        entry register, two-entry head, 128 x 2 flags
+   ``ivh_completion``                  618     centre west, edge  sync table (64 x 9), station, output register
+   ``ivh_fanout``                      44      centre, east       free-entry counters, issue station
+   ``ivh_agent_port``, 8 copies        7,344   centre, east edge  skid (6 x 128), credit counter, edge registers
+   ``ivh_regs``, ``ivh_mgmt_bridge``   247     centre             configuration, status, both crossing halves
+   ``ivh_epoch_table``                 516     east               64 x (state, upper epoch bits, issued count)
+   ``ivh_scoreboard``, 8 copies        1,936   east               ack and update registers, bypass, bits
+   ``ivh_retire``                      16      east               retire pointer and its previous value
    reset synchronizers                 4       south centre       out of the scan chains
-   total                               10,526
-   ==================================  ======  =================  ============================================
+   total                               13,003
+   ==================================  ======  =================  ==============================================
 
-The count is within 2% of the first estimate of 10,700 flops, which the
-outline keeps. The outline follows from 46% starting utilization at an
-aspect ratio of 2.5, as derived below, with flops at the size of their scan
-twin, SDFHx1 at 0.36 um2.
+The count is 22% above the first estimate of 10,700 flops, mainly because
+the skids hold six entries, not four, and the ordered queue keeps the open
+and close flags of its 128 words in flops. The first estimate gave the
+outline below, at 46% starting utilization and an aspect ratio of 2.5, with
+flops at the size of their scan twin, SDFHx1 at 0.36 um2. The frozen outline
+comes from the scan-inserted netlist instead, as the end of this section
+derives.
 
 .. table:: Outline from the first estimate
 
@@ -484,12 +511,15 @@ core. Until RTL freeze the flow derived the outline from each synthesis at
 
 The RTL is frozen at the content of commit d170e34, with ``SKID_DEPTH`` 6.
 Its scan-inserted netlist holds 7,224.8 um2 of standard cells and
-4,307.1 um2 of macros, 11,531.9 um2 in all, which at 46% asks for a core of
-25,069 um2. At 2.5:1 with the same rounding that is a core of 252.288 x
-99.360 um (2.54:1, 46.0% starting utilization) and a die of 256.608 x
-103.680 um. The flow's settings fix this outline from the freeze on, and an
-RTL change after it needs a reason from a report, a review or a failing
-test.
+4,307.1 um2 of macros, 11,531.9 um2 in all (floorplan stage of run record
+06), which at 46% asks for a core of 25,069 um2. At 2.5:1 with the same
+rounding that is a core of 252.288 x 99.360 um (2.54:1, 46.0% starting
+utilization) and a die of 256.608 x 103.680 um, and the macros take 17.2%
+of the core. The flow's settings fix this outline from the freeze on, and
+an RTL change after it needs a reason from a report, a review or a failing
+test. The one change so far, the defined zero of the skid read (section
+7.1), was made so that the equivalence proof need not take an unknown read
+as any value.
 
 10. Floorplan
 =============
@@ -518,43 +548,46 @@ below.
                            multicast output, credit and ack registers
    ======================  ==================================================================
 
-The skids hold about 40% of the flops, so they sit in the centre, where the
-queue head reaches them locally (Gossamer-IVH design review, R7). Each zone's
-standard cells must stay under 60% of its free area at placement, the area of
-the rows that the macros and their halos leave. The estimate below counts
-other cells from each unit's logic, about 23,000 before buffering, and as an
-upper figure scales them to the first estimate's 40,000 in the same
-proportions.
+The skids hold 6,144 of the 13,003 flops (47%), so the plan puts them in the
+centre, where the queue head reaches them locally (Gossamer-IVH design
+review, R7). Each zone's standard cells must stay under 60% of its free
+area at placement, the area of the rows that the macros and their halos
+leave. The table below gives each zone's free area in the frozen outline,
+its flops by the zones of section 9, and the flops and density of the
+stitched placement of run record 06, each cell counted in the zone that
+holds its centre. The densities are those that the floorplan check reported.
 
-.. table:: Zone density estimate
+.. table:: Zone density
 
-   =============  ==========  ======  ================  ==========
-   Zone           Free (um2)  Flops   Cells (um2)       Density
-   =============  ==========  ======  ================  ==========
-   west           4,943       1,637   859 to 1,061      17 to 21%
-   centre west    3,945       1,017   703 to 954        18 to 24%
-   centre         5,114       4,544   2,129 to 2,497    42 to 49%
-   east           4,704       3,320   2,158 to 2,876    46 to 61%
-   =============  ==========  ======  ================  ==========
+   ===========  ==========  =============  ============  ==============
+   Zone         Free (um2)  Flops by plan  Flops placed  Density placed
+   ===========  ==========  =============  ============  ==============
+   west         4,519       1,593          2,800         39.7%
+   centre west  4,077       1,303          2,465         43.7%
+   centre       5,014       6,587          4,344         48.7%
+   east         4,519       3,520          3,394         42.2%
+   ===========  ==========  =============  ============  ==============
 
-The east zone is the densest, because each scoreboard needs about 1,150
-cells for its reads of the epoch table, its bit updates and its compares,
-and its upper figure is just over the limit. The placement run's per-zone
-density report decides. If it puts the east zone over 60%, the zone
-boundaries move to 30%, 45% and 65% of the width, which gives the east zone
-5,983 um2 at 36 to 48% and the centre west 2,667 um2 at 26 to 36%.
+The placed density counts every cell of the stitched placement, with the
+scan flops, taps, ties, port buffers and the scan enable tree. Every zone
+stays under 60%, the centre being the densest, so the zone boundaries stay
+at 30%, 50% and 70% of the width. Had the east zone gone over 60%, they
+would have moved to 30%, 45% and 65%.
 
 10.2 Macros
 -----------
 
 Macros keep their pins on a vertical edge, in R0 or MY and never rotated,
 sit on the manufacturing grid and keep a 2 um halo. Each pair faces across a
-14 um channel, which leaves 10 um between the halos in front of the pin
-edges for hold buffers, and pairs stand 4 um apart. The channels carry soft
-placement blockages. The ingress pairs end, with their halo, at 79.5 um,
-4 um into the centre west zone in the north and south rows only, and the
-scoreboard pairs end about 6 um short of the core's east edge. The macros
-block M1 to M4, so signals cross them on M5 to M7.
+12 um channel, which leaves 10 um in front of each pin edge up to the facing
+macro's halo, and 8 um between the two halos, for hold buffers. Pairs stand
+about 4 um apart, and the channels carry soft placement blockages. Measured
+from the die's west edge, the ingress pairs end at 75.4 um, 77.4 um with
+their halo, just inside the west zone, which ends at 77.8 um. The scoreboard
+pairs start at 181.0 um, east of the 70% line at 178.8 um, and end at
+242.6 um, 11.9 um short of the core's east edge. The ordered queue's pair
+spans 88.6 to 117.3 um, centred on the middle of the centre west zone. The
+macros block M1 to M4, so signals cross them on M5 to M7.
 
 10.3 Pins
 ---------
@@ -576,28 +609,32 @@ layers on each edge.
 
 The east edge drives the floorplan. A slice holds 129 multicast pins, the
 credit and 17 ack pins, 147 in all, and eight slices make 1,176, about 1,200.
-The die edge is 105.8 um high, so with 2 um free at each corner a slice is
-12.7 um, or 11.7 um after the 1 um gap between slices. That gives a pitch of
-80 nm, one pin on each layer every 160 nm, which is every 3.3 M4 tracks of
-48 nm and every 2.5 M6 tracks of 64 nm. This agrees with the plan of about
-147 pins in 12.5 um, and it holds only while the core stays about 100 um
-high. The scoreboards of ports 0 to 3 sit behind the northern slices and
-those of 4 to 7 behind the southern ones, so no ack crosses another port.
+The frozen die edge is 103.68 um high, so with 2 um free at each corner a
+slice is 12.46 um, or 11.46 um after the 1 um gap between slices. That gives
+a pitch of 78 nm, one pin on each layer every 157 nm, which is every 3.3 M4
+tracks of 48 nm and every 2.5 M6 tracks of 64 nm (routed design of run
+record 06, 78.2 to 78.6 nm in each slice). This agrees with the plan of
+about 147 pins in 12.5 um, and it holds only while the core stays about
+100 um high. The scoreboards of ports 0 to 3 sit behind the northern slices
+and those of 4 to 7 behind the southern ones, so no ack crosses another
+port.
 
 10.4 Buses
 ----------
 
-Signals route on M1 to M7, and M8 and M9 carry power only. Every west-east
-bus has one station at its far end: the order queue input for the ingress
-heads, the skid entry for the queue head, the multicast output register for
-the eight multicast buses, the issue station, the credit input register, the
-west-bound station for the retire pointer and the completion register. The
-bus plan gives each bus's width, stations, layers and repeater spacing, with
-each segment's slack from flat timing of the routed design.
+Signals are routed on M2 to M7, within the M1 to M7 that the targets allow,
+since M1 carries only the cells' own pins and the rails. M8 and M9 carry
+power only. Every west-east bus has one station at its far end: the order
+queue input for the ingress heads, the skid entry for the queue head, the
+multicast output register for the eight multicast buses, the issue station,
+the credit input register, the west-bound station for the retire pointer
+and the completion register. The bus plan gives each bus's width, stations,
+layers and repeater spacing, with each segment's slack from flat timing of
+the routed design.
 
 About 1,080 signals cross into the east zone. The scoreboard rows block M4
-over 60 um of the 101.5 um height, which leaves about 865 M4 tracks in the
-middle band and about 1,360 M6 tracks over the whole height after the
+over 60 um of the 99.36 um core height, which leaves about 820 M4 tracks in
+the middle band and about 1,335 M6 tracks over the whole height after the
 straps, so the buses take about half of the horizontal tracks there.
 
 11. Power grid
@@ -634,32 +671,47 @@ record 06).
 12. Clock structure
 ===================
 
-``clk`` enters on the south edge at 58.5% of the core width, near the centre
-and beside the register and test pins. Its tree is routed on M5 to M7 and
-drives about 10,500 flops, the clock gates and the 36 SRAM clock pins
-(``rclk`` and ``wclk``, about 25 fF each). Each macro gets its own leaf
-buffer on the register tree, a BUFx16f or a BUFx12 for each pin, because a
-smaller driver misses the 60 ps clock-pin slew at typical (Gossamer-IVH
-design review, R12). The tree is built to meet that limit at the slow
-corner, and the clock slew script reads the slew at every pin of the tree at
-each corner and mode. Skew at the port registers stays within sign-off's
-window. ``mgmt_clk`` enters beside ``clk`` and drives a small tree for the
-management half of the bridge, about 100 flops beside the register pins.
+``clk`` enters on the south edge at about 59% of the core width, in the
+group of clock and reset pins that starts at 58.5%, between the register
+and test pins. Its tree is routed on M5 to M7. In run record 06 it has 850
+buffers in nine levels and drives 12,928 registers, directly or through 228
+clock gates, and the 36 SRAM clock pins (``rclk`` and ``wclk``, 25 fF each).
+Each macro gets its own BUFx16f leaf buffer on the register tree, which
+drives both of its clock pins, because a smaller driver misses the 60 ps
+clock-pin slew at typical (Gossamer-IVH design review, R12). The buffer is
+tapped so that the macro's clock arrives about 10 ps ahead of the
+registers' mean at the slow corner, which eases the macros' 50 ps hold.
+
+The 60 ps limit at typical is sign-off's own, and its clocks check measures
+the slew at the registers' clock pins. The constraints set no slew limit on
+clock paths, so the project has no slew script of its own. The tree builder
+is given a leaf slew of 60 ps and a skew of 40 ps, and the routed tree of
+run record 06 read 40.0 ps of clock-pin slew at typical and 24.2 ps from the
+mean arrival at the port registers, within sign-off's window. ``mgmt_clk``
+enters beside ``clk`` and drives a tree of 19 buffers to the 82 registers of
+the management domain (the 79 scan flops of the bridge's management half,
+the two stages of its reset synchronizer and the lockup latch) and to its
+two clock gates.
 
 13. Scan
 ========
 
 Full scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
 stitched by location after the first global placement and balanced within
-1%. A chain holds about 1,315 flops, so chains may differ by 13, and a load
-takes 1,315 shift cycles, 13.2 us at 100 MHz. The chain that holds the
-management-domain flops starts with them and crosses into the fabric domain
-once, through one DLLx1 lockup latch clocked by ``mgmt_clk``, which holds
-the bit for half a shift period against the skew between the two trees.
-Only the four reset synchronizer stages stay out of the chains, because
-they have asynchronous resets. No chain ends on the first stage of an
-``ivh_sync``, which should drive only its second stage over a short wire to
-keep its full settling time. ``scan_en`` gets its own buffer tree.
+1%. The stitch of run record 06 put the 12,999 scan flops into seven chains
+of 1,625 and one of 1,624, which the floorplan check and the scan shift
+simulation both read. Within 1% chains may differ by 16 flops, and a load
+takes 1,625 shift cycles, 16.3 us at 100 MHz. The chain that holds the 79
+management-domain flops (chain 3 in run record 06) starts with them and
+crosses into the fabric domain once, through one DLLx1 lockup latch clocked
+by ``mgmt_clk``, which holds the bit for half a shift period against the
+skew between the two trees. Only the four reset synchronizer stages stay
+out of the chains, because they have asynchronous resets. Each first stage
+of an ``ivh_sync`` is followed in its chain by its own second stage, so no
+chain ends on one, and it drives only that stage over a short wire to keep
+its full settling time. ``scan_en`` gets its own buffer tree, of 1,093
+buffers at the stitch of run record 06, and each ``scan_out`` pin is driven
+through an AND with ``scan_en``, so it holds 0 outside shift.
 
 14. Verification
 ================
@@ -682,36 +734,52 @@ are listed below.
    ========================  ====================================================  ========================================
    Run                       Stimulus                                              Checks and figures
    ========================  ====================================================  ========================================
-   ``+test=workload``        all ports busy, one ack per port a cycle, credit      ``FIGURE messages_per_16_cycles`` at
-                             limits for full rate                                  least 15, activity for power
+   ``+test=workload``        1,200 messages on each ingress port, every agent      ``FIGURE messages_per_16_cycles`` at
+                             port enabled with a credit limit of 48, acks held     least 15 over epochs 96 to 288, round
+                             until the window is full                              robin, activity for power
    ``+test=latency``         no contention: a sync sharing its epoch, the          ``FIGURE ingress_latency_cycles`` at
-                             sync-alone case (R9), the oldest ack held back (R11)  most 10, ``FIGURE sync_latency_cycles``
-                                                                                   at most 8
-   ``+test=reset_fabric``    ``rst_n`` alone at 4 cycles in mid-traffic, from a    ports quiet from the asserting edge,
-                             random start and in each cycle of an access, then a   pending access performed after the
-                             message and an access at the first accepting edge,    release, reset values
-                             then stale acks and credits (S2)
-   ``+test=reset_mgmt``      ``mgmt_rst_n`` alone at 4 cycles in each cycle of an  traffic unchanged, next access correct
-                             access, with traffic
-   ``+test=reset_both``      both resets at their minimum, in every order and      as for each reset alone
-                             overlap, from a random start
-   ``+test=errors``          wrong acks in traffic, credits with none              error flags, correct traffic unchanged
-                             outstanding, clearing writes in an event's cycle      (R5)
-   ``+test=credits``         limits from 1 to full rate, slow agents, credits      never more than the limit outstanding,
-                             while disabled, limit writes with credits out (S1)    full rate at T + 3
-   ``+test=window``          over 256 epochs with wrap, idle, traffic behind a     order and completions (R1, R4)
-                             port without credits, a full window with a sync
-                             held at an ingress port
-   ``+test=races``           ack and issue to one epoch in one cycle, acks racing  completions wait for every ack (R2,
-                             the closing invalidation, back-to-back acks, acks to  R3), bypass
-                             one epoch on several ports
-   ``+test=enables``         enable changes after a final sync, writes while an    refusals and ``WRITE_ERROR`` (R10, S1)
-                             epoch is open or credits are out, ingress enables
-                             in traffic
+                             sync-alone case (R9), two syncs in a row, the         most 10, ``FIGURE sync_latency_cycles``
+                             oldest ack held back (R11), a sync from each          at most 8
+                             ingress port
+   ``+test=fabric_reset``    ``rst_n`` at 4 cycles from power-up, 12 times in      reset values, no ack or credit of the
+                             mid-traffic swept over a register write and read,     reset counted, pending access performed
+                             a read pending at the reset, an access right after    after the release
+                             the release, then both resets in each order and
+                             together
+   ``+test=mgmt_reset``      ``mgmt_rst_n`` at 4 cycles, 24 times swept over a     traffic unchanged, first access after
+                             register write or read, with traffic                  the release correct
+   ``+test=errors``          wrong acks on a reopened word (R5), each drop rule    error flags, correct traffic unchanged
+                             on every port, wrong acks in traffic, stray
+                             credits, refused writes, an event racing its
+                             clearing write, acks for a window from before a
+                             fabric reset
+   ``+test=credits``         a slow port with a limit of 2, its credits held, a    lag of 2 to 8 messages, head held by a
+                             credit limit of 0, over 64 epochs then idle,          full skid, never more than the limit
+                             traffic behind a port without credits                 outstanding, refused writes (S1),
+                                                                                   recovery by fabric reset
+   ``+test=window``          over 256 epochs with wrap, a full window with a       order, completions, ``EPOCH`` (R1, R4)
+                             sync held at an ingress port, acks newest first,
+                             release one epoch at a time, most of a window
+                             retiring at once past the slot wrap
+   ``+test=races``           the 15th invalidation issued as the last ack of 14    completions wait for every ack (R2,
+                             arrives, a closing sync racing its last ack,          R3), bypass
+                             back-to-back acks of count 1, partial acks out of
+                             epoch order
+   ``+test=enables``         acks on disabled ports, enable changes after a        refusals and ``WRITE_ERROR`` (R10, S1),
+                             final sync, writes while an epoch is open or          stale acks and credits flagged
+                             credits are out, ingress enables in traffic, stale
+                             acks and credits after a fabric reset (S2)
+   ``+test=random``, twice   three phases of random port enables, credit limits    reference model, register values
+                             from 2 to 40, partial acks, gaps and register reads
    ========================  ====================================================  ========================================
 
-The runs stay under 40 seconds together, because sign-off repeats them on
-both netlists and for every mutant.
+The runs from ``+test=fabric_reset`` on take the seeds 3 to 11 in turn, and
+the two reset runs drive the resets at the minimum lengths of section 8.3.
+Sign-off repeats every run on the synthesized and the final netlist from
+three random start states and from all ones. The runs stay under 40
+seconds together, because sign-off repeats them on both netlists and for
+every mutant, and they took 5.8 s on the RTL in the sign-off of run record
+06.
 
 14.2 Protocol models
 --------------------
@@ -773,8 +841,11 @@ specification states in its sections on the scoreboard and completion.
   plan's budget.
 - The epoch table keeps the upper bits of each slot's epoch number, since
   otherwise an ack for epoch e + 64 is counted against epoch e.
-- The fresh bit is read in the update cycle, not with the SRAM read, and
-  the drop test never uses the 4-bit sum, which wraps.
+- The fresh bit is taken as it stands in the update cycle, not as at the
+  SRAM read, and the drop test never uses the 4-bit sum, which wraps. The
+  RTL reads the bit in the read cycle together with an open of the same
+  epoch and a pending clear of the same slot at the edge that ends it,
+  which gives the same value.
 - Pointers carry one bit more than the slot index, because a whole window
   can retire in one cycle.
 - An ack that breaks an agent's own count but passes the drop rules is
@@ -785,13 +856,13 @@ specification states in its sections on the scoreboard and completion.
 -------------------
 
 The sign-off command covers the testbench on the RTL and both netlists,
-coverage, mutants, equivalence, crossings, timing, the layout and IR drop.
-The project's own scripts cover the rest: a scan shift simulation through
-every chain, a short four-state simulation in which no control output is
-unknown after reset, the SLVT share, the clock slew at every pin of the
-tree, the floorplan and scan rules on the placed design, and the bus plan
-against the routed design. Each script is seen to fail once on a bad input
-from ``tests/cases``.
+coverage, mutants, equivalence, crossings, timing, the clock-pin slew, the
+layout and IR drop. The project's own scripts cover the rest: a scan shift
+simulation through every chain, a short four-state simulation in which no
+control output is unknown after reset, the SLVT share, the floorplan and
+scan rules on the placed design, and the bus plan against the routed
+design. Each script is seen to fail once on a bad input from
+``tests/cases``.
 
 15. Sign-off targets
 ====================
@@ -815,7 +886,7 @@ at FF, with the 10% derate on the SRAMs.
    register port         1.6 ns in and out, on ``mgmt_clk``                      sign-off timing
    port drive and load   BUFx2_ASAP7_75t_R, 5 fF                                 sign-off timing
    crossings             at most 1.0 ns, no hold check                           sign-off timing
-   clock-pin slew        60 ps at typical, the tree built to it at SS            sign-off clocks, clock slew script
+   clock-pin slew        60 ps at typical, sign-off's limit                      sign-off clocks
    SLVT cells            at most 25% of cells, for the server power budget       SLVT share script
    static IR drop        at most 3% of the supply per rail, 2 mW for each SRAM   sign-off IR
    routing               signals on M1 to M7, M8 and M9 power only               sign-off routing, floorplan check
@@ -826,4 +897,5 @@ at FF, with the 10% derate on the SRAMs.
    sync latency          at most 8 cycles                                        ``bench_max_sync_latency_cycles``
    utilization           46% at RTL freeze, each zone under 60% at placement     floorplan check
    scan                  eight chains within 1%, one lockup latch                floorplan check, scan simulation
+   die area              at most 26,606 um2, the frozen outline                  sign-off goals
    ====================  ======================================================  ====================================
