@@ -263,7 +263,7 @@ dropped and flagged.
 A register access that is pending when ``rst_n`` asserts, or is presented
 during the fabric reset, waits and is performed after the release, on the
 reset register values, and is then acknowledged. The fabric side takes no
-access in the first 16 ``clk`` cycles after the release. A write
+access in the first 15 ``clk`` cycles after the release. A write
 acknowledged before the reset is lost with every other register value.
 
 The acknowledge reaches ``mgmt_clk`` through a synchronizer, so an access

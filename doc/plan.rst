@@ -544,8 +544,9 @@ below.
    centre, 50 to 70%       issue logic, the eight skids and credit counters, registers and
                            bridge above the register pins
    east, 70 to 100%        8 scoreboard SRAMs, ports 0 to 3 flush north and 4 to 7 flush
-                           south, epoch table, retire pointer, and in the east edge band the
-                           multicast output, credit and ack registers
+                           south, epoch table, retire pointer, and at the east edge between
+                           the SRAM rows one bound a port for its multicast output, credit
+                           and ack registers (section 10.5)
    ======================  ==================================================================
 
 The skids hold 6,144 of the 13,003 flops (47%), so the plan puts them in the
@@ -554,18 +555,18 @@ review, R7). Each zone's standard cells must stay under 60% of its free
 area at placement, the area of the rows that the macros and their halos
 leave. The table below gives each zone's free area in the frozen outline,
 its flops by the zones of section 9, and the flops and density of the
-stitched placement of run record 06, each cell counted in the zone that
-holds its centre. The densities are those that the floorplan check reported.
+stitched placement of run record 07, each cell counted in the zone that
+holds its origin. The densities are those that the floorplan check reported.
 
 .. table:: Zone density
 
    ===========  ==========  =============  ============  ==============
    Zone         Free (um2)  Flops by plan  Flops placed  Density placed
    ===========  ==========  =============  ============  ==============
-   west         4,519       1,593          2,800         39.7%
-   centre west  4,077       1,303          2,465         43.7%
-   centre       5,014       6,587          4,344         48.7%
-   east         4,519       3,520          3,394         42.2%
+   west         4,519       1,593          2,875         39.8%
+   centre west  4,077       1,303          2,389         44.1%
+   centre       5,014       6,587          4,465         49.6%
+   east         4,519       3,520          3,274         41.8%
    ===========  ==========  =============  ============  ==============
 
 The placed density counts every cell of the stitched placement, with the
@@ -637,6 +638,101 @@ over 60 um of the 99.36 um core height, which leaves about 820 M4 tracks in
 the middle band and about 1,335 M6 tracks over the whole height after the
 straps, so the buses take about half of the horizontal tracks there.
 
+10.5 Port registers
+-------------------
+
+The registers that take an east port straight in or drive one through at
+most one gate, 145 for each agent port, are held during global placement
+to a bound of their own port. The east edge is open to cells only between
+the scoreboard rows, from 32.2 to 71.5 um, because beside the rows the
+channel is 11.9 um wide and M6 is the only horizontal layer over the
+macros. The eight bounds are stacked there in port order, port 0 at the
+top, each 4.9 um high and 21.5 um wide, the area of its registers at half
+density. A single 10 um band along the whole edge overflowed global
+routing at 165% over the southern scoreboard macros and at the mouths of
+the channel beside them (run record 07, which maps the overflow), because
+the registers of ports 0, 1, 6 and 7 then sat beside the macros and their
+wires to the port logic crossed them on M6. The west ports keep no bound,
+since their registers sit beside the ingress logic that they feed.
+
+The table below gives, for each interface, the largest distance from a
+pin to one of its registers and the worst slack of its port paths, from
+the port report of run record 07 on the hand-off parasitics.
+
+.. table:: Port registers
+
+   =========  ====  =============  ===========  ===========
+   Interface  Pins  Distance (um)  Setup at SS  Hold at FF
+   =========  ====  =============  ===========  ===========
+   ing0       130   104.7          +69.8 ps     +17.0 ps
+   ing1       130   97.4           +112.1 ps    +17.1 ps
+   ing2       130   89.2           +78.3 ps     +15.6 ps
+   ing3       130   85.3           +38.9 ps     +17.8 ps
+   cpl        17    17.3           +179.2 ps    +44.1 ps
+   mc0        130   58.3           +60.1 ps     +55.0 ps
+   mc1        130   47.2           +75.8 ps     +60.2 ps
+   mc2        130   38.7           +78.9 ps     +49.0 ps
+   mc3        130   32.1           +71.9 ps     +56.1 ps
+   mc4        130   26.4           +80.8 ps     +51.7 ps
+   mc5        130   38.1           +59.8 ps     +48.3 ps
+   mc6        130   45.2           +57.5 ps     +49.7 ps
+   mc7        130   51.7           +61.1 ps     +49.0 ps
+   ack0       17    46.2           +270.0 ps    +20.8 ps
+   ack1       17    37.5           +235.2 ps    +25.4 ps
+   ack2       17    29.6           +248.5 ps    +22.8 ps
+   ack3       17    25.7           +248.8 ps    +22.8 ps
+   ack4       17    32.9           +229.9 ps    +25.6 ps
+   ack5       17    40.7           +249.7 ps    +26.1 ps
+   ack6       17    48.8           +261.1 ps    +25.1 ps
+   ack7       17    56.0           +259.9 ps    +24.5 ps
+   reg        83    48.6           +1,794.0 ps  +16.4 ps
+   =========  ====  =============  ===========  ===========
+
+The multicast and ack registers of the outer ports lie furthest from their
+pins, up to 58.3 um for port 0, whose pins face the northern scoreboard
+row. Without the bounds (run record 06) they lay up to 196 um from their
+pins. The ingress input registers sit beside the ingress logic, up to
+104.7 um from the west pins. Every port meets its budget at SS and FF.
+
+10.6 Spare cells
+----------------
+
+Spare cells serve metal-only changes after release, such as a new register
+bit with its load condition, or a changed condition in a scoreboard, an
+agent port, the epoch table or an ingress port. Such a change takes one
+flop and up to three gates of two to four inputs, and a compare or count
+bit takes an XOR. A cluster serves two changes, so it holds two scan flops
+(SDFHx1), two NAND2, two NOR2, an AOI21, an OAI21, an XOR2, two INVx2 and
+a BUFx2, with one TIELO that ties every input, 13 cells in all.
+
+A change must find its cells within a short wire of the logic that it
+changes, about 30 um, where a wire adds a few picoseconds at SS. The core
+is divided into tiles of 31.5 x 24.8 um, and every tile with 40 registers
+or more gets a cluster at the median position of its registers, placed by
+query of the placed database before the clock tree. A further cluster on
+``mgmt_clk`` sits at the median of the register bridge's registers. The
+flops take their cluster's clock and are timed like every other register.
+The clusters of run record 07 are listed below by unit, with the distance
+from each unit's registers to the nearest cluster.
+
+.. table:: Spare cell reach
+
+   ============  =========  ==============  ==============
+   Unit          Registers  90% within      All within
+   ============  =========  ==============  ==============
+   agent ports   7,344      19.0 um         28.5 um
+   scoreboards   1,936      20.4 um         30.5 um
+   ingress       1,576      19.0 um         26.1 um
+   order queue   746        20.4 um         24.6 um
+   epoch table   516        24.9 um         29.6 um
+   completion    634        20.1 um         25.3 um
+   registers     94         12.7 um         18.3 um
+   bridge        153        20.4 um         26.5 um
+   ============  =========  ==============  ==============
+
+The layout holds 29 clusters of 377 cells, 58 of them flops, about 0.7% of
+the cells.
+
 11. Power grid
 ==============
 
@@ -661,12 +757,26 @@ and V8 spacing.
    =====  ============  ==========  ==========  ===================
 
 Static IR drop is at most 3% of the supply on each rail, at the workload's
-activity with 2 mW added for each SRAM. The 18 SRAMs draw 36 mW, about
-2.9 mA each at 0.7 V, through their M4 pins and the macro grid. The block is
-flat, so the whole 3% belongs to it. At the core's M5 pitch each macro's
+activity with 2 mW added for each SRAM. Sign-off adds the 2 mW to each
+SRAM's own Liberty power, about 5.5 mW at the workload, so the 18 SRAMs
+account for 135.3 mW of the block's 153.8 mW in run record 07, about
+10.7 mA each at 0.7 V, drawn through their M4 pins and the macro grid.
+These figures rest on the SRAMs' typical-only views and are estimates. The
+block is flat, so the whole 3% belongs to it. At the core's M5 pitch each macro's
 rails met only one or two straps of each net, and the drop read 3.34%, so
 the macro grid has its own M5 pitch of 1.512 um, which gave 2.60% (run
 record 06).
+
+Every gap left in the rows after placement and repair is filled with the
+kit's decap cells ahead of detailed routing, because they carry M1 shapes
+that the router must see, and plain fillers close what the decap widths
+leave. Run record 07 holds 46,592 decap cells of 8,732 um2, most of them
+DECAPx10 and DECAPx2. Each cell's capacitance between the rails was
+simulated from the kit's extracted netlist at TT, 0.7 V and 25 C
+(``make decap-capacitance``), from 0.56 fF for DECAPx1 to 5.36 fF for
+DECAPx10, and the decap of the block totals 136.9 pF. Their leakage is
+about 25 pA a DECAPx10, and the Liberty views carry no decap cell, so the
+power figure leaves them out.
 
 12. Clock structure
 ===================
@@ -692,6 +802,13 @@ enters beside ``clk`` and drives a tree of 19 buffers to the 82 registers of
 the management domain (the 79 scan flops of the bridge's management half,
 the two stages of its reset synchronizer and the lockup latch) and to its
 two clock gates.
+
+Hold repair aims at 15 ps of slack at FF, once after the tree and again on
+the global routes, because extraction takes a few picoseconds of it back.
+The whole sign-off of run record 07 read +10.1 ps of hold slack at FF.
+Flat timing of a die has read hold inside a block 4 to 6 ps worse than the
+block alone, so die integration can rely on the block's signed-off hold
+slack less 6 ps, +4.1 ps, and must repair any path that reads less.
 
 13. Scan
 ========
