@@ -174,6 +174,8 @@ module ivh_agent_port
     if (reset_n) begin
       assert (!skid_write || (held != HELD_BITS'(SKID_DEPTH)) || send)
         else $error("skid written while full");
+      assert ((int'(read_index) < SKID_DEPTH) && (int'(write_index) < SKID_DEPTH))
+        else $error("skid index at or above SKID_DEPTH: read %0d, write %0d", read_index, write_index);
     end
   end
 
