@@ -109,6 +109,8 @@ class ivh_ref_model;
   longint       flag_first [3][8];
   longint       flag_last [3][8];
   bit           flag_window [3][8];
+  int           access_lead;
+  int           flags_kept;
 
   // --------------------------------------------------------------------------
   // Construction and reset
@@ -125,6 +127,8 @@ class ivh_ref_model;
     acks_dropped        = 0;
     credits_dropped     = 0;
     writes_refused      = 0;
+    access_lead         = 12;
+    flags_kept          = 0;
     reset();
   endfunction
 
@@ -554,11 +558,22 @@ class ivh_ref_model;
     return 0;
   endfunction
 
-  function void flag_clear(int flag, logic [7:0] bits, longint start, longint finish);
+  // An acknowledged access was performed at least access_lead cycles before
+  // the edge at which its acknowledge was sampled, so an event from then on
+  // came after the clear and sets the bit again. An access that a fabric
+  // reset met may be performed once more after the release, so it keeps the
+  // window.
+  function void flag_clear(int flag, logic [7:0] bits, longint start, longint finish, bit acknowledged);
     for (int b = 0; b < 8; b++) begin
       if (bits[b]) begin
-        flag_window[flag][b] = flag_last[flag][b] >= start - FLAG_MARGIN;
-        flag_first[flag][b]  = -1;
+        if (acknowledged && reset_cycle < start && flag_last[flag][b] >= finish - access_lead) begin
+          flag_window[flag][b] = 1'b0;
+          flag_first[flag][b]  = flag_last[flag][b];
+          flags_kept++;
+        end else begin
+          flag_window[flag][b] = flag_last[flag][b] >= start - FLAG_MARGIN;
+          flag_first[flag][b]  = -1;
+        end
       end
     end
   endfunction
@@ -577,7 +592,8 @@ class ivh_ref_model;
   // --------------------------------------------------------------------------
 
   // outcome of a write performed over [start, finish]: COUNTED accepted, DROPPED refused
-  function verdict_t write(logic [15:0] address, logic [31:0] data, longint start, longint finish);
+  function verdict_t write(logic [15:0] address, logic [31:0] data, longint start, longint finish,
+                           bit acknowledged = 1'b0);
     int p;
     if (address == CTRL) begin
       logic [7:0] changed;
@@ -613,9 +629,9 @@ class ivh_ref_model;
       end
       return UNKNOWN;
     end
-    if (address == WRITE_ERROR) flag_clear(FLAG_WRITE, {7'b0, data[0]}, start, finish);
-    if (address == ACK_ERROR) flag_clear(FLAG_ACK, data[7:0], start, finish);
-    if (address == CREDIT_ERROR) flag_clear(FLAG_CREDIT, data[7:0], start, finish);
+    if (address == WRITE_ERROR) flag_clear(FLAG_WRITE, {7'b0, data[0]}, start, finish, acknowledged);
+    if (address == ACK_ERROR) flag_clear(FLAG_ACK, data[7:0], start, finish, acknowledged);
+    if (address == CREDIT_ERROR) flag_clear(FLAG_CREDIT, data[7:0], start, finish, acknowledged);
     return COUNTED;
   endfunction
 

@@ -573,7 +573,7 @@ module ivh_tb;
       if (aborted) model.write_lost(address, data);
       return;
     end
-    verdict = model.write(address, data, start, finish);
+    verdict = model.write(address, data, start, finish, 1'b1);
     if (verdict == ivh_ref_model::UNKNOWN) begin
       fail($sformatf("bench: write of %08h to %s has no certain outcome", data, register_name(address)));
     end else if (intended == ACCEPT && verdict != ivh_ref_model::COUNTED) begin
@@ -1228,6 +1228,7 @@ module ivh_tb;
     int          epoch_r5;
     logic [31:0] data;
     int          seen [40];
+    int          kept;
     power_up(1'b0);
     wait_fabric_ready();
     set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 4, 0, 1, 3);
@@ -1298,7 +1299,10 @@ module ivh_tb;
     write_register(ACK_ERROR, 32'hFF);
     write_register(CREDIT_ERROR, 32'hFF);
 
-    // an error event racing its clearing write: the bit must go from cleared to set once
+    // An error event racing its clearing write: the bit must go from cleared
+    // to set once. Events in the last cycles of the access come after the
+    // clear, and the model holds those bits set.
+    kept = model.flags_kept;
     for (int d = 0; d < 40; d++) begin
       agent[5].inject(0, 8'h00, 0, now, 1'b1);
       cycles(20);
@@ -1318,6 +1322,11 @@ module ivh_tb;
     end
     if (seen[0] != 0 || seen[39] != 1) fail($sformatf("ACK_ERROR race: %0d at the start, %0d at the end", seen[0],
                                                       seen[39]));
+    $display("ACK_ERROR race: %0d events in the last cycles of their clearing write", model.flags_kept - kept);
+    if (model.flags_kept - kept < 4) begin
+      fail($sformatf("ACK_ERROR race: only %0d events fell in the last cycles of their clearing write",
+                     model.flags_kept - kept));
+    end
     write_register(ACK_ERROR, 32'hFF);
     push_random(60, 10, 4'hF);
     final_sync(1, 8'hE1);
@@ -1869,6 +1878,8 @@ module ivh_tb;
     check_register(STATUS);
     check_register(CREDIT_OUT + 16'd20);
     write_register(CTRL, 32'h0000_D00F, REFUSE);
+    check_register(CTRL);
+    check_register(WRITE_ERROR);
     write_register(CTRL, 32'h0000_E00F, ACCEPT);
     check_register(CTRL);
     write_register(CREDIT_LIMIT + 16'd20, 32'd3, REFUSE);
@@ -1969,6 +1980,7 @@ module ivh_tb;
     if (random_state == 0) random_state = 32'h1;
     mgmt_phase_ns = 1.37 + 0.11 * (seed % 7);
     model         = new();
+    model.access_lead = int'($floor(3.0 * MGMT_PERIOD_NS / period_ns));
     for (int p = 0; p < PORTS; p++) begin
       agent[p]           = new(p, seed);
       ing_valid[p % 4]   = 1'b0;
