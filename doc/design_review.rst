@@ -7,10 +7,13 @@ Gossamer-IVH design review
 ==========================
 
 The table below keeps the faults shown in the plan by concrete cases before
-design work began (R1 to R13) and two later cases (S1 and S2). Each has its
-failing case, its severity, the fix now in the Gossamer-IVH specification or
-the Gossamer-IVH interface specification, or the reason for none, and the
-test or run that covers it.
+design work began (R1 to R13), two later cases (S1 and S2) and the findings
+of the closure of the frozen design (C1 to C7). Each has its failing case,
+its severity, the fix now in the Gossamer-IVH specification or the
+Gossamer-IVH interface specification, or the reason for none, and the test
+or run that covers it. A serious case fixed in the RTL names the planted
+fault that undoes its fix, which sign-off's faults check plants and the
+named run must catch.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -29,8 +32,8 @@ test or run that covers it.
      - Each slot has a state (free, open, closed), set by issues and returned
        to free at retirement, and only a closed slot that is complete at every
        port retires.
-     - ``+test=window``, scoreboard pipeline model with a two-epoch window
-       and wrap
+     - ``+test=window`` (fault ``retire_ignores_epoch_state.patch``),
+       scoreboard pipeline model with a two-epoch window and wrap
    * - R2
      - The 15th invalidation marks its epoch closed one station before the
        scoreboards clear its complete bits, so an epoch whose first 14 are
@@ -38,7 +41,8 @@ test or run that covers it.
      - serious
      - One issue station feeds the epoch table and every scoreboard, and all
        apply the issue at the same edge.
-     - scoreboard pipeline model, ``+test=races``
+     - scoreboard pipeline model, ``+test=races`` (fault
+       ``epoch_table_before_station.patch``)
    * - R3
      - An agent's last ack to an epoch reads an issued count of 14 in the
        cycle in which the 15th issues. Every nibble then equals 14, the
@@ -46,7 +50,8 @@ test or run that covers it.
      - serious
      - The compare takes the issued count of the update cycle, and an issue
        to the same epoch at that edge wins over the set.
-     - scoreboard pipeline model, ``+test=races``
+     - scoreboard pipeline model, ``+test=races`` (fault
+       ``complete_against_stale_count.patch``)
    * - R4
      - With the window full, a waiting sync is granted in the cycle after the
        epoch in its slot retires and overwrites that epoch's sync entry
@@ -55,7 +60,11 @@ test or run that covers it.
      - serious
      - A slot is released only in the cycle in which the completion unit
        reads its sync entry.
-     - ``+test=window``, message model
+     - ``+test=window``, message model. The fault
+       ``release_before_sync_read.patch`` is caught by no run and is not
+       planted: in this RTL a sync-table write comes at least three edges
+       after a release, so the fault shows only in ``EPOCH`` and
+       ``STATUS.idle`` while retired syncs drain.
    * - R5
      - A wrong ack to a reopened word clears the fresh bit without a write,
        so every correct ack then adds to the old word, is dropped, and the
@@ -64,7 +73,8 @@ test or run that covers it.
      - serious
      - A dropped ack writes no word, clears no fresh bit, loads no bypass
        register and is never the earlier ack of a pair.
-     - ``+test=errors``, scoreboard pipeline model with wrong acks
+     - ``+test=errors`` (fault ``dropped_ack_side_effects.patch``),
+       scoreboard pipeline model with wrong acks
    * - R6
      - A configuration bank gated by its write strobe gets no clock edge
        during reset, so a fabric reset leaves enables and limits unchanged,
@@ -72,7 +82,8 @@ test or run that covers it.
      - serious
      - A gated bank with a reset value has the synchronous reset in its gate
        enable, and valid bits and control state run on the free clock.
-     - ``+test=reset_fabric``, four-state reset check on the netlist
+     - ``+test=fabric_reset`` (fault ``config_gate_without_reset.patch``),
+       four-state reset check on the netlist
    * - R7
      - With ``SKID_DEPTH`` 4 and the skids at the east edge, the east 30% of
        the core holds about 6,800 flops, 81% to 125% of its area free of
@@ -114,16 +125,17 @@ test or run that covers it.
      - The retire pointer passes every closed and complete epoch up to the
        first that is not in one cycle, and retired syncs leave oldest first,
        one a cycle.
-     - ``+test=latency`` with the oldest ack held back, message model with
-       acks out of epoch order
+     - ``+test=latency`` with the oldest ack held back (fault
+       ``retire_one_epoch_a_cycle.patch``), message model with acks out of
+       epoch order
    * - R12
      - The 36 SRAM clock pins of about 25 fF miss the 60 ps clock-pin slew at
        typical when a BUFx4 drives one pin or a BUFx8 both pins of a macro,
        and the tree builder groups them with flops.
      - minor
-     - Each macro gets its own leaf buffer on the register tree, a BUFx16f or
-       a BUFx12 for each pin.
-     - sign-off's clocks check, clock slew script
+     - Each macro gets its own BUFx16f leaf buffer on the register tree,
+       which drives both of its clock pins.
+     - sign-off's clocks check
    * - R13
      - Built as a plain chain, the scoreboard update takes about 1,011 ps at
        SS before 30 ps of uncertainty and about 45 ps of OCV.
@@ -141,7 +153,8 @@ test or run that covers it.
        changes, credits are still accepted while the port is disabled, and
        each port's outstanding credits are in status (Gossamer-IVH
        interface specification, sections 5 and 6).
-     - ``+test=credits``, ``+test=enables``
+     - ``+test=credits``, ``+test=enables`` (fault
+       ``enable_ignores_credits.patch``)
    * - S2
      - After a fabric reset alone the agents still return acks and credits
        for messages sent before it, and the hub counts them as new.
@@ -150,4 +163,63 @@ test or run that covers it.
        and acks and credits on a port not enabled since the reset are
        dropped and flagged (Gossamer-IVH interface specification, section
        7.1).
-     - ``+test=reset_fabric``
+     - ``+test=fabric_reset``, ``+test=enables`` (fault
+       ``disabled_port_counts_acks.patch``)
+   * - C1
+     - The six-entry skid's read multiplexer reads x at the two index codes
+       that its pointers never reach, so the equivalence proof had to take
+       an x of the RTL as any value, which passes a netlist that differs
+       from the RTL wherever the RTL has an x.
+     - serious
+     - Every code selects a defined value (zero at codes 6 and 7), and the
+       equivalence job is strict about x again.
+     - testbench assertion that no skid pointer reaches 6 or 7, strict
+       equivalence job and ``check-equiv-bad`` (one gate changed)
+   * - C2
+     - Three mutants survived the testbench: the queue SRAM's read enable
+       stuck on, the reset of the acknowledge synchronizer, and the reset of
+       one scoreboard's complete bits.
+     - minor
+     - None in the design. Each gets a better test or a proof that no port
+       or register can show it (Gossamer-IVH specification, section 14.1).
+     - sign-off's mutants check
+   * - C3
+     - The specification counted the flops at skid depth 4, the chains at
+       1,315 flops, placed port registers in an east edge band that the
+       layout did not have, and named a clock slew script that did not
+       exist.
+     - minor
+     - Every figure and rule was read against the design and now names the
+       run that gave it.
+     - the Gossamer-IVH specification, sections 9, 10, 12 and 13
+   * - C4
+     - The multicast output registers sat up to 196 um from their pins,
+       and one band along the whole east edge overflowed global routing
+       over the southern scoreboard macros.
+     - minor
+     - One bound for each port slice, stacked between the scoreboard rows
+       and sized from its registers' area (Gossamer-IVH specification,
+       section 10.5).
+     - global route of run record 07, port report
+   * - C5
+     - Six clusters of nine spare cells, one flop each, left registers up
+       to 85 um from the nearest cluster, and 10% of them beyond 49 um (run
+       record 06).
+     - minor
+     - One cluster of 13 cells with two flops in every tile of 31.5 x
+       24.8 um that holds 40 registers or more, placed at the median of its
+       registers (Gossamer-IVH specification, section 10.6).
+     - spare report of the clock tree stage, run record 07
+   * - C6
+     - The fill held no decoupling capacitance at about 150 mW.
+     - minor
+     - Decap cells fill the rows ahead of detailed routing (Gossamer-IVH
+       specification, section 11).
+     - sign-off DRC and LVS of run record 07
+   * - C7
+     - Hold slack at FF was +7.3 ps, and flat timing of a die reads hold
+       inside a block 4 to 6 ps worse.
+     - minor
+     - Hold repair aims at 15 ps, and the specification, section 12, gives
+       the margin that die integration can rely on.
+     - sign-off slack of run record 07

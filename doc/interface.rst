@@ -235,7 +235,13 @@ disabled and has no credit outstanding. A write to ``CTRL`` that would
 change an agent port enable against this rule is refused whole (the
 ingress enables are not written either), and a refused write sets
 ``WRITE_ERROR``. A write of 1 to an error bit clears it. An error bit set
-by an event in the same cycle as its clearing write stays set.
+by an event in the same cycle as its clearing write stays set. The fabric
+performs each access once, in a ``clk`` cycle that ends more than two
+``mgmt_clk`` cycles before ``reg_ack`` rises, because the acknowledge
+returns through a two-stage synchronizer and a register. An error event
+after that cycle sets its bit again, also while the clearing write still
+waits for ``reg_ack``. Section 7.1 gives the exception of an access that a
+fabric reset meets.
 
 Software reaches the idle state by stopping its requesters, sending a final
 sync, disabling the ingress ports, waiting for the sync's completion, and
@@ -331,6 +337,8 @@ statement that the order is free.
                                                          refused whole and sets ``WRITE_ERROR``
    Credit limit write while the port is enabled          refused, ``WRITE_ERROR`` set
    Error event and clearing write in one cycle           the bit stays set
+   Error event in the last two ``mgmt_clk`` cycles       the bit stays set
+   before a clearing write's ``reg_ack``
    Fabric reset during a register access                 access performed after the release, then acknowledged
    Management reset during a register access             acknowledge lost, write may or may not take effect
    Message presented during a fabric reset               not accepted (``ingN_ready`` low)

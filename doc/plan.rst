@@ -898,6 +898,41 @@ seconds together, because sign-off repeats them on both netlists and for
 every mutant, and they took 5.8 s on the RTL in the sign-off of run record
 06.
 
+The errors run sweeps an ack error event across the whole access of its
+clearing write, and the model holds set every bit whose event falls in the
+last 12 ``clk`` cycles before the acknowledge is sampled, three
+management periods (Gossamer-IVH interface specification, section 6.1).
+The run must place at least 4 events there, and it places 13. This rule
+catches a bridge that performs an access more than once or too close to
+its acknowledge, which the mutation check planted in the bridge's state
+register. A testbench may not reach inside the design, so the assertion
+that no skid pointer reaches the codes 6 and 7 at ``SKID_DEPTH`` 6 stands
+in the RTL's own checks, which every run of the testbench executes. It was
+seen to fail, in every run, on a copy whose write pointer wrapped at 6.
+
+Three mutants survive the testbench, 27 of 30 in the whole group and 20 of
+20 in the control group being caught in the sign-off of run record 07. No
+port or register shows them under the conditions that this specification
+sets, for the reasons below, but no formal run has proved it: equivalence
+runs of the order queue with its SRAM model, of the whole hub and of the
+register bridge, and a model check of the bridge at the specified clock
+ratio and reset lengths, ended without an answer within 8 to 15 minutes.
+
+.. table:: Surviving mutants
+
+   ===================================  ============================================================
+   Mutant                               Why no port or register shows it
+   ===================================  ============================================================
+   queue SRAM read enable stuck at 1    the queue uses the read word only in the cycle after a read
+                                        that it asked for, when both designs read the same word; the
+                                        extra reads cost power only
+   acknowledge synchronizer not reset   at the minimum reset lengths of section 8.3 the acknowledge
+                                        is low before the management reset releases
+   complete bits of one scoreboard not  every slot's complete bit is written by the issue that opens
+   reset                                the slot, and retirement reads it only while the slot is
+                                        closed
+   ===================================  ============================================================
+
 14.2 Protocol models
 --------------------
 

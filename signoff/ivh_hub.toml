@@ -145,3 +145,7 @@ fails = "bench:run/test=latency"
 [[fault]]
 patch = "tests/faults/disabled_port_counts_acks.patch"
 fails = "bench:run/test=enables,seed=9"
+
+[[fault]]
+patch = "tests/faults/enable_ignores_credits.patch"
+fails = "bench:run/test=enables,seed=9"
