@@ -13,3 +13,8 @@ route-7,2026-12-24 00:30,1253497 placement (no regions),final,23.7,0.0,7.6,none,
 signoff-1,2026-12-24 01:01,7c4a684,signoff,33.6,0.0,6.7,none,0,8238.6,whole sign-off FAIL on ir 3.34% and record (record 06)
 signoff-2,2026-12-24 01:28,e71033d,signoff,95.2,0.0,7.3,none,0,8229.0,SIGNOFF PASS with --record (record 06)
 placement-4,2026-12-24 01:52,f2a4c2f (frozen RTL and outline),detail_place,-57.4,-71.0,n/a,none,n/a,n/a,unrepaired at placement: credit_q to below_limit across the east zone; closed by CTS-stage repair
+route-8,2026-12-24 03:15,f12d5e8 plus one 10 um east and west band (diagnosis),global_route,13.8,0.0,-3.4,165% near (239.4; 26.2) um; 922 gcell edges short of free tracks,n/a,n/a,overflow over the southern scoreboard macros (record 07)
+route-9,2026-12-24 03:17,f12d5e8 plus a bound for each east port slice,global_route,-15.5,-43.2,1.3,none; 662 edges over adjusted capacity with free tracks,n/a,n/a,before repair at global route (record 07)
+route-10,2026-12-24 03:20,slice bounds; unit spares; decap; hold 15 ps,route,n/a,n/a,n/a,none,n/a,n/a,stopped by DPL-0002: decap widths alone cannot fill every gap
+route-11,2026-12-24 03:24,slice bounds; unit spares; decap with fillers; hold 15 ps,final,87.8,0.0,11.2,none,0,n/a,spare clusters by unit left registers up to 173 um away
+route-12,2026-12-24 03:38,b1cf123 (tile spares),final,38.9,0.0,11.4,none; 705 edges over adjusted capacity with free tracks,0,8489.6,layout of run record 07
