@@ -2,16 +2,16 @@ name,figure,value
 ivh_hub,bench_ingress_latency_cycles,6
 ivh_hub,bench_messages_per_16_cycles,15
 ivh_hub,bench_sync_latency_cycles,7
-ivh_hub,cell_area_um2,8229
+ivh_hub,cell_area_um2,8489.58
 ivh_hub,core_area_um2,25067.3
 ivh_hub,die_area_um2,26605.1
 ivh_hub,excepted_endpoints,152
 ivh_hub,exceptions,12
-ivh_hub,hold_slack_ns,0.00725
+ivh_hub,hold_slack_ns,0.010079
 ivh_hub,max_delays_ns,1
 ivh_hub,period_ns,1
-ivh_hub,power_mw,153.18
-ivh_hub,setup_slack_ns,0.095202
-ivh_hub,synth_cells,38126
+ivh_hub,power_mw,153.818
+ivh_hub,setup_slack_ns,0.03861
+ivh_hub,synth_cells,38263
 ivh_hub,timed_endpoints,70693
-ivh_hub,wire_length_um,536035
+ivh_hub,wire_length_um,586040
