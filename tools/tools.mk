@@ -30,6 +30,8 @@ EQUIV_LIBS     = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/
 EQUIV_MACROS   = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 EQUIV_BUDGET_S = 1800
 EQUIV_BAD      = tests/cases/equiv_bad
+EQUIV_NETLIST ?= $(BUILD)/scan_stitch.v
+EQUIV_HINTS   ?= $(BUILD)/synth/stages
 
 # $(call equiv_job,FOLDER,NETLIST EDIT) writes the reference, the netlist
 # without its scan outputs and the job into FOLDER
@@ -39,8 +41,8 @@ define equiv_job
 	$(REFERENCE_RUN) --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MACROS)) \
 	  --remove-port scan_out -o $(realpath $(BUILD))/$(notdir $(1))/in/ref.v $(RTL_FILES)
 	sed -z -e 's/,\s*scan_out\s*)/)/' -e 's/\bscan_out\s*,\s*//' \
-	  -e 's/output \[7:0\] scan_out;/wire [7:0] scan_out;/' $(BUILD)/scan_stitch.v $(2) > $(1)/in/net.v
-	cp -r $(BUILD)/synth/stages $(1)/in/stages
+	  -e 's/output \[7:0\] scan_out;/wire [7:0] scan_out;/' $(EQUIV_NETLIST) $(2) > $(1)/in/net.v
+	cp -r $(EQUIV_HINTS) $(1)/in/stages
 	{ \
 	  echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -79,4 +81,24 @@ check-equiv-bad: $(BUILD)/scan_stitch.v $(BUILD)/synth.v $(RTL_FILES) tools/tool
 	  echo "check-equiv-bad: failed as expected"; \
 	else \
 	  echo "check-equiv-bad: exit $$(cat $(BUILD)/equiv_bad/exit_code), not a difference"; exit 1; \
+	fi
+
+# The same job and bad case on any netlist that EQUIV_NETLIST names, with
+# the synthesis stages of EQUIV_HINTS, for a build without a scan stage
+.PHONY: equiv-job equiv-bad-job
+
+equiv-job:
+	$(call equiv_job,$(BUILD)/equiv)
+	cd $(realpath $(BUILD))/equiv && $(EQUIV_RUN) job.yaml
+
+equiv-bad-job:
+	$(call equiv_job,$(BUILD)/equiv_bad,| sed -f $(EQUIV_BAD)/edit.sed)
+	@cmp -s $(BUILD)/equiv_bad/in/net.v $(BUILD)/equiv/in/net.v 2>/dev/null && \
+	  { echo "equiv-bad-job: the edit changed nothing"; exit 1; } || true
+	@cd $(realpath $(BUILD))/equiv_bad && { $(EQUIV_RUN) job.yaml > run.log 2>&1; echo $$? > exit_code; }
+	@grep -h -o 'Verdict: [A-Z-]* ([^)]*)' $(BUILD)/equiv_bad/equiv.log || true
+	@if [ "$$(cat $(BUILD)/equiv_bad/exit_code)" = 1 ]; then \
+	  echo "equiv-bad-job: failed as expected"; \
+	else \
+	  echo "equiv-bad-job: exit $$(cat $(BUILD)/equiv_bad/exit_code), not a difference"; exit 1; \
 	fi
