@@ -7,8 +7,9 @@ set -u
 log_dir=$1
 shift
 mkdir -p "$log_dir"
+design=${DESIGN_JSON:-design.json}
 
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$(python3 -c 'import json; print(json.load(open("'"$design"'"))["clocks"][0]["period_ns"])')
 failed=0
 summary="$log_dir/summary.txt"
 : > "$summary"
@@ -44,7 +45,7 @@ while IFS= read -r arguments; do
   if [ "$verdict" = FAIL ]; then
     grep -m 5 -e '^ERROR' -e 'BENCH FAIL' "$log" | sed 's/^/    /'
   fi
-done < <(python3 -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]')
+done < <(python3 -c 'import json; [print(a) for a in json.load(open("'"$design"'"))["bench"]["plusargs"]]')
 
 # ---------------------------------------------------------------- verdict
 
