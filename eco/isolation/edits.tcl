@@ -27,7 +27,7 @@ eco_gate spare_tile_5_0_gate_1    {A {_18745_} B {net10352}} eco_isolation_busy_
 eco_gate spare_tile_3_0_gate_3    {A {_15425_} B {eco_isolation_busy_4}} eco_isolation_limit_open_4       ;# port 4 limit open
 eco_gate spare_tile_4_0_gate_1    {A {_18723_} B {net9379}} eco_isolation_busy_5             ;# port 5 busy
 eco_gate spare_tile_3_0_gate_4    {A {net2563} B {eco_isolation_busy_5}} eco_isolation_limit_open_5       ;# port 5 limit open
-eco_gate spare_tile_3_0_gate_1    {A {_18792_} B {net2343}} eco_isolation_busy_6             ;# port 6 busy
+eco_gate spare_tile_3_0_gate_1    {A {_18792_} B {net2344}} eco_isolation_busy_6             ;# port 6 busy
 eco_gate spare_tile_3_1_gate_4    {A {net2574} B {eco_isolation_busy_6}} eco_isolation_limit_open_6       ;# port 6 limit open
 eco_gate spare_tile_2_0_gate_1    {A {_14691_} B {_12246_}} eco_isolation_held_7             ;# port 7 skid holds a message
 eco_gate spare_tile_2_1_gate_1    {A {net2342} B {net2584}} eco_isolation_closed_7           ;# port 7 output valid or enabled

@@ -82,6 +82,18 @@ $(ISOLATION_BUILD)/final.png: $(ISOLATION_BUILD)/final.def flow/picture.tcl
 
 eco-isolation: $(ISOLATION_FINAL) $(ISOLATION_BUILD)/final.gds $(ISOLATION_BUILD)/final.png
 
+# The changed paths' slack at SS and FF, and what changed in the layout
+# against release 1.0: cells, nets, layers and the spares used and left
+.PHONY: report-isolation
+
+report-isolation: $(ISOLATION_FINAL)
+	@mkdir -p $(ISOLATION_BUILD)/reports
+	BUILD_DIR=$(ISOLATION_BUILD) $(LAYOUT_RUN) -log $(ISOLATION_BUILD)/logs/report.log eco/isolation/report.tcl > /dev/null 2>&1 || \
+	  { tail -30 $(ISOLATION_BUILD)/logs/report.log; exit 1; }
+	@grep -h -E '^(eco|timing):' $(ISOLATION_BUILD)/logs/report.log
+	$(PYTHON) eco/isolation/compare_layouts.py $(BUILD)/final.def $(ISOLATION_BUILD)/final.def $(ISOLATION_EDITS) \
+	  | tee $(ISOLATION_BUILD)/reports/eco_isolation_changes.txt
+
 # Hand-off views of the ECO layout by the main flow's rules, which must not
 # remake the final views from a layout flow of their own
 handoff-isolation: eco-isolation $(ISOLATION_RTL)
@@ -113,7 +125,7 @@ check-equiv-isolation-bad: $(ISOLATION_RTL)
 ISOLATION_CONFIG  := signoff/ivh_hub_isolation.toml
 ISOLATION_ARGS    ?=
 ISOLATION_VIEWS    = $(foreach view,$(ISOLATION_FINAL) $(ISOLATION_BUILD)/final.gds,-o $(view))
-ISOLATION_SCRIPTS := check-isolation-edits equiv-isolation check-equiv-isolation-bad
+ISOLATION_SCRIPTS := check-isolation-edits report-isolation equiv-isolation check-equiv-isolation-bad
 ISOLATION_CHECKS  := bench-netlist bench-netlist-bad check-lef-pins check-lef-pins-bad \
                      check-bus-plan check-bus-plan-bad handoff-sdc-check handoff-sdc-check-bad \
                      handoff-compare handoff-compare-bad port-report check-slvt check-reset-x

@@ -166,6 +166,7 @@ def main():
             clusters.setdefault(found.group(1), {})[int(found.group(2))] = name
 
     idle_cone = set()
+    idle_cells = set()
     frontier = [netlist.pin("u_regs.idle$_SDFF_PP1_", "D")]
     while frontier:
         net = frontier.pop()
@@ -174,6 +175,7 @@ def main():
         idle_cone.add(net)
         name, _ = netlist.driver[net]
         if not netlist.master(name).startswith(("DFF", "SDF")):
+            idle_cells.add(name)
             frontier += [n for p, n in netlist.cells[name][1].items() if p not in OUTPUTS]
 
     used = set()
@@ -248,7 +250,7 @@ def main():
         output_register = f"g_port[{port}].u_agent_port.output_valid$_SDFF_PP0_"
         idle_output = next((net for net in sorted(idle_cone) if netlist.trace(net) == (output_register, False)
                             and netlist.driver[net][0] != output_register
-                            and any(not netlist.master(name).startswith(("INV", "BUF"))
+                            and any(name in idle_cells and not netlist.master(name).startswith(("INV", "BUF"))
                                     for name, _ in netlist.loads.get(net, []))), None)
         if idle_output is None:
             fail(f"port {port}: no branch of the output valid reaches the idle test")

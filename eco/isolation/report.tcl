@@ -16,18 +16,28 @@ report_timing_summary "isolation ECO"
 
 # ---------------------------------------------------------------- changed paths
 
-# Every path through a used spare or a moved pin, worst setup at the slow
-# corner and worst hold at the fast one
+# Every path through a used spare, a moved pin or the driver of a net
+# that gained loads, worst setup at the slow corner and worst hold at the
+# fast one
 set through {}
 set handle [open [file dirname [info script]]/edits.tcl]
 while {[gets $handle line] >= 0} {
-  if {[regexp {^eco_gate\s+(\S+)} $line -> spare]} {
+  if {[regexp {^eco_gate\s+(\S+)\s+\{(.*)\}\s+\S+} $line -> spare inputs]} {
     lappend through $spare/Y
-  } elseif {[regexp {^eco_move\s+\{(\S+)\}\s+(\S+)} $line -> inst pin]} {
+    foreach {pin net} [string map {\{ "" \} ""} $inputs] {
+      lappend loaded $net
+    }
+  } elseif {[regexp {^eco_move\s+\{(\S+)\}\s+(\S+)\s+\{\S+\}\s+\{(\S+)\}} $line -> inst pin net]} {
     lappend through $inst/$pin
+    lappend loaded $net
   }
 }
 close $handle
+foreach net [lsort -unique $loaded] {
+  foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"] {
+    lappend through [get_full_name $pin]
+  }
+}
 
 set out [open $reports/eco_isolation_paths.txt w]
 set worst_setup ""
