@@ -215,11 +215,14 @@ signoff:
 
 # ---------------------------------------------------------------- continuous integration
 
-# The sign-off groups that need no layout, the flow through global
-# placement with its checks, the equivalence proof and its bad case, the
-# placed design's own checks, and the early sign-off on the placed DEF
+# The sign-off groups that need no layout for release 1.0 and for release
+# 1.1 on its patched RTL, the flow through global placement with its
+# checks, the equivalence proof and its bad case, the placed design's own
+# checks, and the early sign-off on the placed DEF
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) bench-isolation
+	signoff run signoff/ivh_hub_isolation.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) place
 	$(MAKE) check-slvt check-slvt-bad SLVT_DEF=$(BUILD)/detail_place.def

@@ -2,36 +2,36 @@
 # edits.tcl  Isolation ECO edits, written by map_spares.py
 # ============================================================================
 
-# Generated from the release 1.0 netlist and DEF; do not edit by hand.
+# Generated from the release 1.0 netlist, DEF and enable slack; do not edit by hand.
 # Clusters beside each port's registers and beside the register unit:
-#   port 0: tile_3_1     tile_3_1
+#   port 0: tile_3_1     tile_2_1
 #   port 1: tile_3_1     tile_2_0
-#   port 2: tile_4_1     tile_2_0
-#   port 3: tile_4_1     tile_2_1
+#   port 2: tile_4_1     tile_2_1
+#   port 3: tile_4_1     tile_2_0
 #   port 4: tile_5_0     tile_3_0
 #   port 5: tile_4_0     tile_3_0
 #   port 6: tile_3_0     tile_3_1
-#   port 7: tile_2_0     tile_2_1
+#   port 7: tile_2_0     tile_2_2
 
 # ---------------------------------------------------------------- spare gates
 
 eco_gate spare_tile_3_1_gate_1    {A {_15198_} B {net2364}} eco_isolation_busy_0             ;# port 0 busy
-eco_gate spare_tile_3_1_gate_3    {A {net7418} B {eco_isolation_busy_0}} eco_isolation_limit_open_0       ;# port 0 limit open
+eco_gate spare_tile_2_1_gate_3    {A {net6633} B {eco_isolation_busy_0}} eco_isolation_limit_open_0       ;# port 0 limit open
 eco_gate spare_tile_3_1_gate_2    {A {_18761_} B {net9377}} eco_isolation_busy_1             ;# port 1 busy
-eco_gate spare_tile_2_0_gate_3    {A {net2543} B {eco_isolation_busy_1}} eco_isolation_limit_open_1       ;# port 1 limit open
+eco_gate spare_tile_2_0_gate_3    {A {net7218} B {eco_isolation_busy_1}} eco_isolation_limit_open_1       ;# port 1 limit open
 eco_gate spare_tile_4_1_gate_1    {A {_15446_} B {net2358}} eco_isolation_busy_2             ;# port 2 busy
-eco_gate spare_tile_2_0_gate_4    {A {net2548} B {eco_isolation_busy_2}} eco_isolation_limit_open_2       ;# port 2 limit open
+eco_gate spare_tile_2_1_gate_4    {A {net7386} B {eco_isolation_busy_2}} eco_isolation_limit_open_2       ;# port 2 limit open
 eco_gate spare_tile_4_1_gate_2    {A {_18777_} B {net2353}} eco_isolation_busy_3             ;# port 3 busy
-eco_gate spare_tile_2_1_gate_3    {A {net9616} B {eco_isolation_busy_3}} eco_isolation_limit_open_3       ;# port 3 limit open
+eco_gate spare_tile_2_0_gate_4    {A {net9616} B {eco_isolation_busy_3}} eco_isolation_limit_open_3       ;# port 3 limit open
 eco_gate spare_tile_5_0_gate_1    {A {_18745_} B {net10352}} eco_isolation_busy_4             ;# port 4 busy
-eco_gate spare_tile_3_0_gate_3    {A {_15425_} B {eco_isolation_busy_4}} eco_isolation_limit_open_4       ;# port 4 limit open
+eco_gate spare_tile_3_0_gate_3    {A {net2558} B {eco_isolation_busy_4}} eco_isolation_limit_open_4       ;# port 4 limit open
 eco_gate spare_tile_4_0_gate_1    {A {_18723_} B {net9379}} eco_isolation_busy_5             ;# port 5 busy
-eco_gate spare_tile_3_0_gate_4    {A {net2563} B {eco_isolation_busy_5}} eco_isolation_limit_open_5       ;# port 5 limit open
+eco_gate spare_tile_3_0_gate_4    {A {net6569} B {eco_isolation_busy_5}} eco_isolation_limit_open_5       ;# port 5 limit open
 eco_gate spare_tile_3_0_gate_1    {A {_18792_} B {net2344}} eco_isolation_busy_6             ;# port 6 busy
-eco_gate spare_tile_3_1_gate_4    {A {net2574} B {eco_isolation_busy_6}} eco_isolation_limit_open_6       ;# port 6 limit open
+eco_gate spare_tile_3_1_gate_3    {A {net2576} B {eco_isolation_busy_6}} eco_isolation_limit_open_6       ;# port 6 limit open
 eco_gate spare_tile_2_0_gate_1    {A {_14691_} B {_12246_}} eco_isolation_held_7             ;# port 7 skid holds a message
-eco_gate spare_tile_2_1_gate_1    {A {net2342} B {net2584}} eco_isolation_closed_7           ;# port 7 output valid or enabled
-eco_gate spare_tile_2_1_gate_4    {A {eco_isolation_held_7} B {eco_isolation_closed_7}} eco_isolation_limit_open_7       ;# port 7 limit open
+eco_gate spare_tile_2_2_gate_1    {A {net2342} B {net2584}} eco_isolation_closed_7           ;# port 7 output valid or enabled
+eco_gate spare_tile_2_2_gate_3    {A {eco_isolation_held_7} B {eco_isolation_closed_7}} eco_isolation_limit_open_7       ;# port 7 limit open
 
 # ---------------------------------------------------------------- moved pins
 

@@ -49,9 +49,13 @@ ISOLATION_FINAL := $(ISOLATION_BUILD)/final.odb $(ISOLATION_BUILD)/final.def $(I
 
 .PHONY: eco-isolation check-isolation-edits isolation-synth handoff-isolation
 
-check-isolation-edits: $(BUILD)/final.v $(BUILD)/final.def eco/isolation/map_spares.py
-	@mkdir -p $(ISOLATION_BUILD)
-	$(PYTHON) eco/isolation/map_spares.py $(BUILD)/final.v $(BUILD)/final.def $(ISOLATION_BUILD)/edits.tcl
+check-isolation-edits: $(BUILD)/final.v $(BUILD)/final.def eco/isolation/map_spares.py eco/isolation/enable_slack.tcl
+	@mkdir -p $(ISOLATION_BUILD)/logs
+	ECO_START=$(BUILD)/final.odb ECO_ENABLE_SLACK=$(ISOLATION_BUILD)/enable_slack.txt \
+	  $(LAYOUT_RUN) -log $(ISOLATION_BUILD)/logs/enable_slack.log eco/isolation/enable_slack.tcl > /dev/null 2>&1 || \
+	  { tail -30 $(ISOLATION_BUILD)/logs/enable_slack.log; exit 1; }
+	$(PYTHON) eco/isolation/map_spares.py $(BUILD)/final.v $(BUILD)/final.def $(ISOLATION_BUILD)/enable_slack.txt \
+	  $(ISOLATION_BUILD)/edits.tcl
 	@cmp -s $(ISOLATION_BUILD)/edits.tcl $(ISOLATION_EDITS) || \
 	  { diff $(ISOLATION_EDITS) $(ISOLATION_BUILD)/edits.tcl | head -20; \
 	    echo "check-isolation-edits: the release layout gives another edit list"; exit 1; }

@@ -4,7 +4,7 @@
 # ============================================================================
 """Write the edit list of the isolation ECO from the release 1.0 layout.
 
-usage: map_spares.py FINAL.v FINAL.def EDITS.tcl
+usage: map_spares.py FINAL.v FINAL.def ENABLE_SLACK.txt EDITS.tcl
 """
 
 import re
@@ -86,10 +86,14 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: map_spares.py FINAL.v FINAL.def EDITS.tcl")
+    if len(sys.argv) != 5:
+        fail("usage: map_spares.py FINAL.v FINAL.def ENABLE_SLACK.txt EDITS.tcl")
     netlist = Netlist(sys.argv[1])
     places = placements(sys.argv[2])
+    slack = {}
+    for line in open(sys.argv[3]):
+        port, net, value = line.split()
+        slack[(int(port), net)] = float(value)
 
     def where(net):
         if net not in netlist.driver:
@@ -230,12 +234,17 @@ def main():
                     frontier += [n for p, n in netlist.cells[load][1].items() if p in OUTPUTS]
         product, _, disabled = targets[0]
 
+        # The enable itself comes from the branch of its tree with the most
+        # setup slack, since a new load slows every path through that
+        # branch, the fan-out and scoreboard buses among them.
         enabled = None
-        for net, (name, pin) in sorted(netlist.driver.items()):
-            if netlist.trace(net) == (enable, True):
-                if enabled is None or abs(where(net)[0] - places[product][0]) + abs(where(net)[1] - places[product][1]) < \
-                        abs(where(enabled)[0] - places[product][0]) + abs(where(enabled)[1] - places[product][1]):
-                    enabled = net
+        for net in sorted(netlist.driver):
+            if netlist.trace(net) != (enable, True) or netlist.driver[net][0] == enable:
+                continue
+            if (port, net) not in slack:
+                fail(f"port {port}: no slack for {net}")
+            if enabled is None or slack[(port, net)] > slack[(port, enabled)]:
+                enabled = net
         if enabled is None:
             fail(f"port {port}: no net carries the enable itself")
 
@@ -323,11 +332,11 @@ def main():
             moves.append((name, pin, source, allowed, f"port {port} busy term"))
 
     # ---------------------------------------------------------------- edit list
-    with open(sys.argv[3], "w") as out:
+    with open(sys.argv[4], "w") as out:
         out.write("# " + "=" * 76 + "\n")
         out.write("# edits.tcl  Isolation ECO edits, written by map_spares.py\n")
         out.write("# " + "=" * 76 + "\n\n")
-        out.write("# Generated from the release 1.0 netlist and DEF; do not edit by hand.\n")
+        out.write("# Generated from the release 1.0 netlist, DEF and enable slack; do not edit by hand.\n")
         out.write("# Clusters beside each port's registers and beside the register unit:\n")
         for port, port_cluster, unit_cluster in rows:
             out.write(f"#   port {port}: {port_cluster:12s} {unit_cluster}\n")
