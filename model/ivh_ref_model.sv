@@ -18,6 +18,8 @@ class ivh_ref_model;
   localparam int FLAG_MARGIN  = 12;
   localparam int CREDIT_QUIET = 20;
   localparam int SYNC_BOUND   = 8;
+  localparam int SKID_DEPTH   = 6;
+  localparam int SKID_QUIET   = 8;
 
   localparam logic [15:0] CTRL          = 16'h0000;
   localparam logic [15:0] STATUS        = 16'h0004;
@@ -34,7 +36,7 @@ class ivh_ref_model;
   localparam int FLAG_ACK    = 1;
   localparam int FLAG_CREDIT = 2;
 
-  typedef enum int {COUNTED, DROPPED, UNKNOWN} verdict_t;
+  typedef enum int {COUNTED, DROPPED, UNKNOWN, EITHER} verdict_t;
 
   // --------------------------------------------------------------------------
   // State
@@ -92,7 +94,7 @@ class ivh_ref_model;
   logic [7:0]   epoch_source [HISTORY];
   logic [7:0]   epoch_ports [HISTORY];
   byte unsigned epoch_total [HISTORY][PORTS][AGENTS];
-  int           epoch_done [HISTORY];
+  int           epoch_done [HISTORY][PORTS];
   longint       epoch_last_ack [HISTORY];
   longint       epoch_opened [HISTORY];
   longint       epoch_sync_seen [HISTORY];
@@ -104,6 +106,17 @@ class ivh_ref_model;
   logic [7:0]   pending_epoch [$];
   logic [7:0]   pending_source [$];
   longint       pending_time [$];
+  int           completed_epoch [$];
+  longint       completed_time [$];
+
+  // agent ports cleared while the hub was busy
+  bit           leaving [PORTS];
+  longint       leave_start [PORTS];
+  longint       leave_finish [PORTS];
+  bit           isolated [PORTS];
+  int           isolated_issued [PORTS];
+  int           late_sends [PORTS];
+  bit           unseen;
 
   // error flags: first event since the last clear, last event, clear window
   longint       flag_first [3][8];
@@ -153,6 +166,12 @@ class ivh_ref_model;
       last_send[p]         = -1000;
       credit_activity[p]   = -1000;
       position[p]          = 0;
+      leaving[p]           = 1'b0;
+      leave_start[p]       = -1000;
+      leave_finish[p]      = -1000;
+      isolated[p]          = 1'b0;
+      isolated_issued[p]   = 0;
+      late_sends[p]        = 0;
     end
     order_message.delete();
     order_epoch.delete();
@@ -174,6 +193,9 @@ class ivh_ref_model;
     pending_epoch.delete();
     pending_source.delete();
     pending_time.delete();
+    completed_epoch.delete();
+    completed_time.delete();
+    unseen = 1'b0;
     for (int f = 0; f < 3; f++) begin
       for (int b = 0; b < 8; b++) begin
         flag_first[f][b]  = -1;
@@ -242,13 +264,42 @@ class ivh_ref_model;
     return oldest;
   endfunction
 
+  // 1 empty, 0 holding a message, -1 cannot be told, for the skid of a port
+  // over an access from start on. A message seen on any port before the
+  // clearing write was issued to this port too, so such a message not yet
+  // sent is held. A port below its credit limit sends what it holds within a
+  // few cycles, and an isolated port once empty stays empty.
+  function int skid_empty(int p, longint start);
+    if (!isolated[p]) return 1;
+    if (position[p] < isolated_issued[p]) return 0;
+    if (sends[p] - returns[p] < credit_limit[p] && credit_activity[p] < start - SKID_QUIET
+        && leave_finish[p] < start - SKID_QUIET) begin
+      isolated[p] = 1'b0;
+      return 1;
+    end
+    return -1;
+  endfunction
+
   // 1 idle, 0 busy, -1 cannot be told for an access over [start, finish]
   function int idle_state(longint start);
     bit busy;
+    bit unsure;
     busy = oldest_held() < start;
     if (first_undone < next_epoch && epoch_opened[first_undone % HISTORY] < start) busy = 1'b1;
+
+    // an epoch stays outstanding after it retires until its sync leaves
+    if (syncs_completed < sync_epochs.size() && epoch_opened[sync_epochs[syncs_completed] % HISTORY] < start) begin
+      busy = 1'b1;
+    end
+
+    // an isolated port keeps the hub from idle while its skid holds messages
+    unsure = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (skid_empty(p, start) == 0) busy = 1'b1;
+      if (skid_empty(p, start) < 0) unsure = 1'b1;
+    end
     if (busy) return 0;
-    if (drained() && all_complete() && activity < start - SETTLE) return 1;
+    if (!unsure && drained() && all_complete() && activity < start - SETTLE) return 1;
     return -1;
   endfunction
 
@@ -274,12 +325,12 @@ class ivh_ref_model;
     epoch_has_sync[h]      = 1'b0;
     epoch_source[h]        = '0;
     epoch_ports[h]         = port_enable;
-    epoch_done[h]          = 0;
     epoch_last_ack[h]      = -1;
     epoch_opened[h]        = cycle;
     epoch_sync_seen[h]     = -1;
     prefix_time[h]         = -1;
     for (int p = 0; p < PORTS; p++) begin
+      epoch_done[h][p] = 0;
       for (int a = 0; a < AGENTS; a++) epoch_total[h][p][a] = 0;
     end
 
@@ -291,26 +342,29 @@ class ivh_ref_model;
         fail($sformatf("epoch %0d opened while epoch %0d was still outstanding (65 epochs)", next_epoch, older));
       end
     end
-    if (port_enable == '0) fail("message ordered with no agent port enabled");
+    if (port_enable == '0 && !unseen) fail("message ordered with no agent port enabled");
     next_epoch++;
     epoch_open = 1'b1;
   endfunction
 
   function void count_done(int h);
-    epoch_done[h] = 0;
     for (int p = 0; p < PORTS; p++) begin
-      if (epoch_ports[h][p]) begin
-        for (int a = 0; a < AGENTS; a++) begin
-          if (epoch_total[h][p][a] == epoch_invalidations[h]) epoch_done[h]++;
-        end
+      epoch_done[h][p] = 0;
+      for (int a = 0; a < AGENTS; a++) begin
+        if (epoch_total[h][p][a] == epoch_invalidations[h]) epoch_done[h][p]++;
       end
     end
   endfunction
 
+  // a port cleared since the epoch opened counts as complete
   function bit complete(int absolute);
     int h;
     h = absolute % HISTORY;
-    return epoch_closed[h] && epoch_done[h] == AGENTS * ports_count(epoch_ports[h]);
+    if (!epoch_closed[h]) return 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (epoch_ports[h][p] && port_enable[p] && !leaving[p] && epoch_done[h][p] != AGENTS) return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
   function void advance();
@@ -379,7 +433,15 @@ class ivh_ref_model;
                         output bit closes);
     int pos;
     activity = cycle;
-    if (!port_enable[port]) fail($sformatf("multicast on disabled port %0d", port));
+    if (!port_enable[port] && !isolated[port]) fail($sformatf("multicast on disabled port %0d", port));
+
+    // an isolated port sends only what its skid and output register held
+    if (!port_enable[port] && isolated[port]) begin
+      late_sends[port]++;
+      if (late_sends[port] > SKID_DEPTH + 1) begin
+        fail($sformatf("isolated port %0d sent %0d messages after its clearing write", port, late_sends[port]));
+      end
+    end
     if (sends[port] - returns[port] >= credit_limit[port]) begin
       fail($sformatf("port %0d sent with %0d credits outstanding against a limit of %0d", port,
                      sends[port] - returns[port], credit_limit[port]));
@@ -452,6 +514,7 @@ class ivh_ref_model;
     int h;
     int total;
     activity = cycle;
+    if (leaving[port]) return maybe_ack(port);
     absolute = resolve(number);
     if (!port_enable[port] || count == 0 || absolute < 0) return drop_ack(port);
     if (absolute >= next_epoch) begin
@@ -466,7 +529,7 @@ class ivh_ref_model;
       epoch_last_ack[h]           = cycle;
       acks_counted++;
       if (epoch_closed[h] && total + count == epoch_invalidations[h]) begin
-        epoch_done[h]++;
+        epoch_done[h][port]++;
         advance();
         verify_pending();
       end
@@ -482,6 +545,13 @@ class ivh_ref_model;
     return DROPPED;
   endfunction
 
+  // an ack that meets the clearing write of its port; its flag is settled by the next read
+  function verdict_t maybe_ack(int port);
+    flag_window[FLAG_ACK][port] = 1'b1;
+    flag_last[FLAG_ACK][port]   = cycle;
+    return EITHER;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Completions
   // --------------------------------------------------------------------------
@@ -491,6 +561,44 @@ class ivh_ref_model;
     pending_epoch.push_back(number);
     pending_source.push_back(source);
     pending_time.push_back(cycle);
+    verify_pending();
+`ifdef IVH_ISOLATION
+    if (pending_epoch.size() != 0 && (port_enable & ~leaving_ports()) == '0) order_unseen();
+`endif
+  endfunction
+
+  function logic [7:0] leaving_ports();
+    logic [7:0] ports;
+    for (int p = 0; p < PORTS; p++) ports[p] = leaving[p];
+    return ports;
+  endfunction
+
+  // With every agent port cleared, messages are ordered that no port sends.
+  // A completion then orders the next messages of the one ingress port in
+  // use, up to and including a sync.
+  function void order_unseen();
+    int found;
+    found = -1;
+    for (int i = 0; i < INGRESS; i++) begin
+      if (ingress_message[i].size() != 0) begin
+        if (found >= 0) begin
+          fail("messages wait on two ingress ports with no agent port enabled, so their order is unknown");
+          return;
+        end
+        found = i;
+      end
+    end
+    unseen = 1'b1;
+    while (found >= 0 && ingress_message[found].size() != 0 && pending_epoch.size() != 0) begin
+      logic [127:0] message;
+      bit           is_sync;
+      message          = ingress_message[found][0];
+      message[127:120] = 8'(epoch_open ? next_epoch - 1 : next_epoch);
+      is_sync          = message[3:0] == 4'hF;
+      order_new(message);
+      if (is_sync) verify_pending();
+    end
+    unseen = 1'b0;
     verify_pending();
   endfunction
 
@@ -519,6 +627,12 @@ class ivh_ref_model;
                        seen, prefix_time[h]));
       end else if (absolute > last_released) begin
         last_released = absolute;
+      end
+      completed_epoch.push_back(absolute);
+      completed_time.push_back(seen);
+      if (completed_epoch.size() > 256) begin
+        void'(completed_epoch.pop_front());
+        void'(completed_time.pop_front());
       end
 
       // sync latency, where the last ack came after the sync was ordered
@@ -591,6 +705,27 @@ class ivh_ref_model;
   // Register port
   // --------------------------------------------------------------------------
 
+  // A write that only clears agent port enables is always taken, so its
+  // ports count as complete from the cycle in which it is presented. Acks on
+  // them from then until its acknowledge may be counted or dropped.
+  function void clear_presented(logic [31:0] data, longint start);
+`ifdef IVH_ISOLATION
+    logic [7:0] cleared;
+    cleared = port_enable & ~data[15:8];
+    if ((data[15:8] & ~port_enable) != '0 || cleared == '0) return;
+    for (int p = 0; p < PORTS; p++) begin
+      if (cleared[p]) begin
+        leaving[p]         = 1'b1;
+        leave_start[p]     = start;
+        isolated_issued[p] = order_message.size();
+      end
+    end
+    if (first_undone < next_epoch && complete(first_undone) && prefix_running < start) prefix_running = start;
+    advance();
+    verify_pending();
+`endif
+  endfunction
+
   // outcome of a write performed over [start, finish]: COUNTED accepted, DROPPED refused
   function verdict_t write(logic [15:0] address, logic [31:0] data, longint start, longint finish,
                            bit acknowledged = 1'b0);
@@ -599,9 +734,13 @@ class ivh_ref_model;
       logic [7:0] changed;
       bit         refuse;
       bit         allow;
+`ifdef IVH_ISOLATION
+      changed = data[15:8] & ~port_enable;
+`else
       changed = data[15:8] ^ port_enable;
+`endif
       if (changed == '0) begin
-        apply_ctrl(data, finish);
+        apply_ctrl(data, start, finish);
         return COUNTED;
       end
       refuse = idle_state(start) == 0;
@@ -614,15 +753,17 @@ class ivh_ref_model;
       end
       if (refuse) return refuse_write(finish);
       if (allow) begin
-        apply_ctrl(data, finish);
+        apply_ctrl(data, start, finish);
         return COUNTED;
       end
       return UNKNOWN;
     end
     if (address >= CREDIT_LIMIT && address < CREDIT_OUT && address[1:0] == 2'b00) begin
       p = (address - CREDIT_LIMIT) / 4;
-      if (port_enable[p] || (sends[p] - returns[p] > 0 && last_send[p] < start)) return refuse_write(finish);
-      if (sends[p] == returns[p] && credit_activity[p] < start - CREDIT_QUIET) begin
+      if (port_enable[p] || (sends[p] - returns[p] > 0 && last_send[p] < start) || skid_empty(p, start) == 0) begin
+        return refuse_write(finish);
+      end
+      if (sends[p] == returns[p] && credit_activity[p] < start - CREDIT_QUIET && skid_empty(p, start) == 1) begin
         credit_limit[p]    = data[7:0];
         limit_uncertain[p] = 1'b0;
         return COUNTED;
@@ -635,12 +776,30 @@ class ivh_ref_model;
     return COUNTED;
   endfunction
 
-  function void apply_ctrl(logic [31:0] data, longint finish);
+  function void apply_ctrl(logic [31:0] data, longint start, longint finish);
     if (data[3:0] != ingress_enable) ingress_change = finish;
 
     // a port enabled at idle starts with the next ordered message
     for (int p = 0; p < PORTS; p++) begin
-      if (data[8 + p] && !port_enable[p]) position[p] = order_message.size();
+      if (data[8 + p] && !port_enable[p]) begin
+        position[p] = order_message.size();
+        isolated[p] = 1'b0;
+      end
+    end
+
+    // A cleared port that has not sent every accepted message may still
+    // hold some in its skid.
+    for (int p = 0; p < PORTS; p++) begin
+      if (!data[8 + p] && port_enable[p]) begin
+        if (!leaving[p]) begin
+          leave_start[p]     = start;
+          isolated_issued[p] = position[p];
+        end
+        leaving[p]      = 1'b0;
+        leave_finish[p] = finish;
+        late_sends[p]   = 0;
+        isolated[p]     = accepted != order_message.size() || position[p] != order_message.size();
+      end
     end
     ingress_enable = data[3:0];
     port_enable    = data[15:8];
@@ -721,6 +880,28 @@ class ivh_ref_model;
         mask[7:0] = '0;
       end
     end
+  endfunction
+
+  // The oldest outstanding epoch moves on as syncs leave, one a cycle, so a
+  // read during a drain is judged against a range: past every sync that had
+  // left when the read began, and not past the oldest sync still to leave.
+  function bit epoch_in_range(logic [31:0] data, longint start, output string expected);
+    int newest;
+    int oldest;
+    int value;
+    expected = "";
+    if (pending_epoch.size() != 0 || syncs_completed >= sync_epochs.size()) return 1'b1;
+    newest = sync_epochs[syncs_completed];
+    oldest = newest - WINDOW + 1;
+    for (int n = completed_epoch.size() - 1; n >= 0; n--) begin
+      if (completed_time[n] <= start) begin
+        if (completed_epoch[n] + 1 > oldest) oldest = completed_epoch[n] + 1;
+        break;
+      end
+    end
+    value    = newest - ((newest - int'(data[15:8])) & 255);
+    expected = $sformatf("%0d to %0d", oldest % 256, newest % 256);
+    return value >= oldest && data[22:16] == 7'(data[7:0] - data[15:8]) && data[22:16] <= 7'(WINDOW);
   endfunction
 
   function void flag_bits(int flag, int width, longint start, longint finish, inout logic [31:0] value,

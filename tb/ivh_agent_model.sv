@@ -52,6 +52,7 @@ class ivh_agent_model;
   bit           closed [HISTORY];
   byte unsigned queued [HISTORY][AGENTS];
   ack_t         acks [$];
+  ack_t         released [$];
   longint       credit_due [$];
   int           stray_credits;
   bit           last_injected;
@@ -89,6 +90,7 @@ class ivh_agent_model;
   // agents keep nothing across a fabric reset of their interface
   function void clear();
     acks.delete();
+    released.delete();
     credit_due.delete();
     stray_credits = 0;
     newest        = -1;
@@ -205,6 +207,21 @@ class ivh_agent_model;
     return hold_agent >= 0 && int'(entry.agent) == hold_agent && int'(entry.absolute) == hold_epoch;
   endfunction
 
+  // the held ack leaves exactly at its new due cycle, ahead of every other and even while acks are held
+  function void release_held(longint due);
+    for (int i = acks.size() - 1; i >= 0; i--) begin
+      if (held(acks[i])) begin
+        ack_t entry;
+        entry     = acks[i];
+        entry.due = 64'(due);
+        released.push_back(entry);
+        acks.delete(i);
+      end
+    end
+    hold_agent = -1;
+    hold_epoch = -1;
+  endfunction
+
   function bit next_ack(longint now, output logic [3:0] agent, output logic [7:0] epoch, output logic [3:0] count);
     int eligible [LOOK];
     int found;
@@ -212,6 +229,14 @@ class ivh_agent_model;
     agent = '0;
     epoch = '0;
     count = '0;
+    if (released.size() != 0 && released[0].due <= 64'(now)) begin
+      agent         = released[0].agent;
+      epoch         = released[0].epoch;
+      count         = released[0].count;
+      last_injected = 1'b0;
+      void'(released.pop_front());
+      return 1'b1;
+    end
     if (ack_hold) return 1'b0;
     found = 0;
     for (int i = 0; i < acks.size() && i < 256 && found < LOOK; i++) begin
@@ -244,7 +269,7 @@ class ivh_agent_model;
   endfunction
 
   function bit idle();
-    return acks.size() == 0 && credit_due.size() == 0 && stray_credits == 0;
+    return acks.size() == 0 && released.size() == 0 && credit_due.size() == 0 && stray_credits == 0;
   endfunction
 
 endclass

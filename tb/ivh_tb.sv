@@ -358,7 +358,7 @@ module ivh_tb;
           fail($sformatf("bench: ack port %0d agent %0d epoch %0d count %0d has no certain outcome", p, ack_agent[p],
                          ack_epoch[p], ack_count[p]));
         end
-        if (verdict == ivh_ref_model::DROPPED && !ack_injected[p] && !stale_expected) begin
+        if (verdict == ivh_ref_model::DROPPED && !ack_injected[p] && !stale_expected && !model.isolated[p]) begin
           fail($sformatf("bench: agent ack port %0d agent %0d epoch %0d count %0d is not valid", p, ack_agent[p],
                          ack_epoch[p], ack_count[p]));
         end
@@ -547,26 +547,24 @@ module ivh_tb;
     if (start < model.reset_cycle) start = model.reset_cycle;
   endtask
 
-  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit done, output bit aborted,
-                            output longint start, output longint finish);
-    int number;
-    number = reg_queue(write, address, data);
-    reg_wait(number, read_data, done, aborted, start, finish);
-  endtask
-
   task automatic write_register_full(input logic [15:0] address, input logic [31:0] data, input int intended,
                                 output bit done);
     logic [31:0]             read_data;
     longint                  start;
     longint                  finish;
     bit                      aborted;
+    int                      number;
     ivh_ref_model::verdict_t verdict;
     if (address == CTRL) begin
       model.ingress_pending = data[3:0] & ~model.ingress_enable;
       ingress_settling      = data[3:0] ^ model.ingress_enable;
     end
-    reg_access(1'b1, address, data, read_data, done, aborted, start, finish);
+    number = reg_queue(1'b1, address, data);
+    if (address == CTRL) begin
+      wait (requests > number);
+      model.clear_presented(data, now);
+    end
+    reg_wait(number, read_data, done, aborted, start, finish);
     model.ingress_pending = '0;
     ingress_settling      = '0;
     if (!done) begin
@@ -606,6 +604,7 @@ module ivh_tb;
     logic [31:0] mask;
     bit          has_alternative;
     logic [31:0] alternative;
+    string       expected;
     reg_wait(number, data, done, aborted, start, finish);
     if (!done) return;
     if (result_early[number % 64]) begin
@@ -621,6 +620,9 @@ module ivh_tb;
       end else begin
         fail($sformatf("%s read %08h, expected %08h (bits %08h)", register_name(address), data, value, mask));
       end
+    end
+    if (address == EPOCH && !model.epoch_in_range(data, start, expected)) begin
+      fail($sformatf("EPOCH read %08h, oldest outstanding epoch expected from %s", data, expected));
     end
     if ($isunknown(data)) fail($sformatf("%s read %08h with unknown bits", register_name(address), data));
     model.read_done(address, data, start, finish);
@@ -826,6 +828,20 @@ module ivh_tb;
       if (waited > limit) begin
         fail($sformatf("%s: messages not delivered after %0d cycles", what, limit));
         report_state(what);
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_completions(int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (model.syncs_completed < count) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d syncs completed after %0d cycles, %0d expected", what, model.syncs_completed, limit,
+                       count));
         break;
       end
     end
@@ -1528,7 +1544,13 @@ module ivh_tb;
       fail($sformatf("queue level %0d and ingress level %0d with %0d messages held", data[7:0], levels[7:0],
                      21 - issued));
     end
+`ifdef IVH_ISOLATION
+    // the port is isolated at once, and its full skid keeps its limit locked
+    write_register(CTRL, 32'h0000_F70F, ACCEPT);
+    check_register(STATUS);
+`else
     write_register(CTRL, 32'h0000_F70F, REFUSE);
+`endif
     write_register(CREDIT_LIMIT + 16'd12, 32'd8, REFUSE);
     check_register(CTRL);
     check_register(WRITE_ERROR);
@@ -1644,8 +1666,25 @@ module ivh_tb;
     wait_acks_sent(2000);
     cycles(40);
     ack_epoch_everywhere(base, now);
+
+    // the retired syncs leave one a cycle, and the window is released behind them (R4)
+    wait_completions(model.syncs_completed + 1, 200, "window, first of 64 syncs");
+    check_register(EPOCH);
+    check_register(STATUS);
     wait_delivered(400, "window, held sync");
     wait_done(400, "window, held sync");
+
+    // 63 syncs behind one held epoch and nothing after them: busy until the last leaves
+    base = model.next_epoch;
+    push_invalidations(2, 1);
+    for (int n = 0; n < 63; n++) push_sync(2, 8'(8'hC0 + n));
+    wait_delivered(400, "window, 63 syncs");
+    cycles(20);
+    ack_epoch_everywhere(base, now);
+    wait_completions(model.syncs_completed + 1, 200, "window, first of 63 syncs");
+    check_register(STATUS);
+    check_register(EPOCH);
+    wait_done(400, "window, 63 syncs");
 
     // a full window released one epoch at a time
     base = model.next_epoch;
@@ -1877,10 +1916,22 @@ module ivh_tb;
     cycles(60);
     check_register(STATUS);
     check_register(CREDIT_OUT + 16'd20);
+`ifdef IVH_ISOLATION
+    // a clear is taken with credits out, a set is not
+    write_register(CTRL, 32'h0000_D00F, ACCEPT);
+    check_register(CTRL);
+    check_register(WRITE_ERROR);
+    write_register(CTRL, 32'h0000_F00F, REFUSE);
+    check_register(CTRL);
+    check_register(WRITE_ERROR);
+    write_register(WRITE_ERROR, 32'h1);
+    write_register(CTRL, 32'h0000_C00F, ACCEPT);
+`else
     write_register(CTRL, 32'h0000_D00F, REFUSE);
     check_register(CTRL);
     check_register(WRITE_ERROR);
     write_register(CTRL, 32'h0000_E00F, ACCEPT);
+`endif
     check_register(CTRL);
     write_register(CREDIT_LIMIT + 16'd20, 32'd3, REFUSE);
     write_register(CREDIT_LIMIT + 16'd16, 32'd5, ACCEPT);
@@ -1930,6 +1981,280 @@ module ivh_tb;
     wait_done(3000, "enables, after reset");
     check_registers();
   endtask
+
+`ifdef IVH_ISOLATION
+  // --------------------------------------------------------------------------
+  // Test: agent port isolation
+  // --------------------------------------------------------------------------
+
+  // what software sees of an isolated port
+  task automatic check_isolation_registers(int port);
+    check_register(STATUS);
+    check_register(EPOCH);
+    check_register(CREDIT_OUT + 16'(4 * port));
+    check_register(WRITE_ERROR);
+    check_register(ACK_ERROR);
+    check_register(CREDIT_ERROR);
+  endtask
+
+  task automatic wait_retired(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!(queues_empty() && model.drained() && model.all_complete() && model.syncs_done())) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: epochs not retired after %0d cycles", what, limit));
+        report_state(what);
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_credits_home(int port, int limit);
+    int waited;
+    waited = 0;
+    while (model.outstanding_credits(port) != 0) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("port %0d still has %0d credits out after %0d cycles", port, model.outstanding_credits(port),
+                       limit));
+        break;
+      end
+    end
+  endtask
+
+  // Port 2 stops acking and returning credits with 54 epochs behind it, 53
+  // of them closed by a sync. Its 56 credits and six skid entries hold the
+  // head, and it is isolated.
+  task automatic isolate_silent_port();
+    int sent;
+    int delivered;
+    int completions;
+    sent      = model.position[2];
+    delivered = model.position[0];
+    agent[2].ack_hold    = 1'b1;
+    agent[2].credit_hold = 1'b1;
+    push_invalidations(0, 1);
+    for (int n = 0; n < 51; n++) push_sync(0, 8'(8'h20 + n));
+    push_invalidations(0, 4);
+    push_sync(0, 8'h60);
+    push_invalidations(0, 4);
+    push_sync(0, 8'h61);
+    push_invalidations(0, 3);
+    push_sync(0, 8'h62);
+    cycles(200);
+    if (model.position[2] - sent != 56 || model.position[0] - delivered != 62) begin
+      fail($sformatf("silent port: port 2 took %0d messages and port 0 %0d, expected 56 and 62",
+                     model.position[2] - sent, model.position[0] - delivered));
+    end
+    check_isolation_registers(2);
+
+    // clearing port 2 and setting port 7 in one write is refused whole
+    write_register(CTRL, 32'h0000_FB0F, REFUSE);
+    check_register(CTRL);
+    check_register(WRITE_ERROR);
+    write_register(WRITE_ERROR, 32'h1);
+
+    // The clear: 53 syncs leave one a cycle, then the head moves on without
+    // port 2. The first leaves within 8 cycles of the write, so before its
+    // acknowledge.
+    completions = model.syncs_completed;
+    write_register(CTRL, 32'h0000_7B0F, ACCEPT);
+    if (model.syncs_completed == completions) fail("silent port: no sync completed by the acknowledge of the clear");
+    check_register(EPOCH);
+    check_register(STATUS);
+    wait_retired(600, "isolation, silent port");
+    cycles(60);
+    check_register(CTRL);
+    check_isolation_registers(2);
+
+    // I1, I2 and I5: nothing is set and the limit stays locked while the skid holds messages
+    write_register(CTRL, 32'h0000_FB0F, REFUSE);
+    check_register(CTRL);
+    write_register(CTRL, 32'h0000_7F0F, REFUSE);
+    check_register(CTRL);
+    write_register(CREDIT_LIMIT + 16'd8, 32'd20, REFUSE);
+    check_register(CREDIT_LIMIT + 16'd8);
+    check_register(WRITE_ERROR);
+    write_register(WRITE_ERROR, 32'h1);
+
+    // The held credits return and the skid drains. The credits for those six
+    // messages come back late, so the hub is idle with credits out.
+    agent[2].credit_delay_min = 600;
+    agent[2].credit_delay_max = 600;
+    agent[2].credit_hold      = 1'b0;
+    agent[2].ack_hold         = 1'b0;
+    cycles(150);
+    check_isolation_registers(2);
+
+    // I5: port 2 can not be set with credits out, port 7 can
+    write_register(CTRL, 32'h0000_7F0F, REFUSE);
+    check_register(CTRL);
+    write_register(CREDIT_LIMIT + 16'd8, 32'd20, REFUSE);
+    check_register(CREDIT_LIMIT + 16'd8);
+    check_register(WRITE_ERROR);
+    write_register(WRITE_ERROR, 32'h1);
+    write_register(CTRL, 32'h0000_FB0F, ACCEPT);
+    check_register(CTRL);
+    write_register(ACK_ERROR, 32'h4);
+
+    // the last credits, then one more that is dropped
+    wait_credits_home(2, 800);
+    agent[2].stray_credits = 1;
+    cycles(30);
+    check_register(CREDIT_OUT + 16'd8);
+    check_register(CREDIT_ERROR);
+    write_register(CREDIT_ERROR, 32'h4);
+
+    // I2: the limit is taken once the skid is empty and the credits are home
+    write_register(CREDIT_LIMIT + 16'd8, 32'd20, ACCEPT);
+    check_register(CREDIT_LIMIT + 16'd8);
+
+    // I3: the agents are reset before the port is enabled again, and the
+    // next 70 epochs reuse every scoreboard word that port 2 held
+    agent[2].clear();
+    set_agents(ivh_agent_model::ACK_PARTIAL, 0, 8, 30, 1, 3);
+    write_register(CTRL, 32'h0000_FF0F, ACCEPT);
+    check_register(CTRL);
+    for (int n = 0; n < 70; n++) begin
+      push_invalidations(n % INGRESS, 2);
+      push_sync(n % INGRESS, 8'(n));
+    end
+    wait_done(6000, "isolation, port 2 enabled again");
+    check_isolation_registers(2);
+  endtask
+
+  // Port 6 is isolated while a message is issued to it and a credit
+  // returned on it every cycle. The last ack of an epoch that only port 6
+  // holds back arrives offset cycles after the write is presented, and
+  // dropped tells whether the clear came first.
+  task automatic isolate_in_traffic(int offset, output bit dropped);
+    int          requests_seen;
+    logic [31:0] data;
+    set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 2, 0, 1, 1);
+    agent[6].hold_agent = 15;
+    agent[6].hold_epoch = model.next_epoch;
+    push_invalidations(0, 3);
+    push_sync(0, 8'(8'hA0 + offset));
+    wait_delivered(200, "isolation in traffic, held epoch");
+    cycles(30);
+
+    agent[6].ack_hold = 1'b1;
+    for (int i = 0; i < INGRESS; i++) push_invalidations(i, 40);
+    cycles(40);
+    requests_seen = requests;
+    fork
+      write_register(CTRL, 32'h0000_BF0F, ACCEPT);
+      begin
+        after_request(requests_seen, 0.0);
+        agent[6].release_held(now + offset);
+      end
+    join
+    final_sync(1, 8'(8'hB0 + offset));
+    wait_retired(1000, "isolation in traffic");
+    cycles(40);
+    read_register(ACK_ERROR, data);
+    dropped = data[6];
+    write_register(ACK_ERROR, 32'h40);
+
+    // the acks that port 6 held are dropped
+    agent[6].ack_hold = 1'b0;
+    wait_done(2000, "isolation in traffic");
+    check_isolation_registers(6);
+    write_register(ACK_ERROR, 32'h40);
+    agent[6].clear();
+    write_register(CTRL, 32'h0000_FF0F, ACCEPT);
+  endtask
+
+  // A port with a credit limit of 0 fills its skid and holds the head until
+  // it is isolated, and keeps its six messages until a fabric reset.
+  task automatic isolate_port_without_credits();
+    set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 4, 0, 1, 3);
+    write_register(CTRL, 32'h0000_DF0F, ACCEPT);
+    write_register(CREDIT_LIMIT + 16'd20, 32'd0, ACCEPT);
+    cycles(40);
+    write_register(CTRL, 32'h0000_FF0F, ACCEPT);
+    push_invalidations(3, 20);
+    push_sync(3, 8'hD0);
+    cycles(150);
+    check_isolation_registers(5);
+    write_register(CTRL, 32'h0000_DF0F, ACCEPT);
+    wait_retired(600, "isolation, port without credits");
+    cycles(60);
+
+    // I2 with no credit out: the limit stays locked while the skid is full
+    write_register(CREDIT_LIMIT + 16'd20, 32'd8, REFUSE);
+    check_register(CREDIT_LIMIT + 16'd20);
+    check_isolation_registers(5);
+    write_register(WRITE_ERROR, 32'h1);
+
+    // a fabric reset while port 5 is isolated
+    fabric_reset(4.0 * period_ns);
+    wait_fabric_ready();
+    check_registers();
+  endtask
+
+  // Every agent port is cleared while ingress 0 sends, so messages are
+  // ordered that reach no port and their syncs complete as their epochs close.
+  task automatic isolate_every_port();
+    int reached;
+    reached = 0;
+    set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 4, 0, 1, 3);
+    configure(4'h1, 8'hFF, 16);
+    for (int n = 0; n < 8; n++) begin
+      push_invalidations(0, 6);
+      push_sync(0, 8'(8'hE0 + n));
+    end
+    cycles(20);
+    write_register(CTRL, 32'h0000_0001, ACCEPT);
+    wait_done(1000, "isolation, every port");
+    for (int p = 0; p < PORTS; p++) reached = model.position[p] > reached ? model.position[p] : reached;
+    $display("every port cleared: %0d of %0d messages reached no port", model.order_message.size() - reached,
+             model.order_message.size());
+    if (model.order_message.size() - reached < 8) fail("every port cleared: the write came after the traffic");
+    check_register(CTRL);
+    check_isolation_registers(0);
+    write_register(ACK_ERROR, 32'hFF);
+    for (int p = 0; p < PORTS; p++) agent[p].clear();
+  endtask
+
+  task automatic test_isolation();
+    bit dropped [16];
+    int first_dropped;
+    power_up(1'b0);
+    wait_fabric_ready();
+    set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 4, 0, 1, 3);
+    configure(4'hF, 8'h7F, 56);
+    isolate_silent_port();
+
+    // The clear swept over an ack, an issue and a credit on the port. The
+    // ack is counted up to some offset and dropped from there on, and that
+    // step shows that one write met it in its own cycle.
+    configure(4'hF, 8'hFF, 16);
+    first_dropped = -1;
+    for (int offset = 0; offset < 16; offset++) begin
+      isolate_in_traffic(offset, dropped[offset]);
+      if (dropped[offset] && first_dropped < 0) first_dropped = offset;
+      if (!dropped[offset] && first_dropped >= 0) begin
+        fail($sformatf("isolation in traffic: ack at offset %0d counted after one at offset %0d was dropped", offset,
+                       first_dropped));
+      end
+    end
+    $display("isolation in traffic: the held ack is dropped from offset %0d on", first_dropped);
+    if (first_dropped <= 0) fail("isolation in traffic: the offsets do not straddle the clear");
+
+    isolate_every_port();
+    isolate_port_without_credits();
+    configure(4'hF, 8'hFF, 16);
+    set_agents(ivh_agent_model::ACK_PARTIAL, 0, 8, 30, 1, 4);
+    push_random(300, 8, 4'hF);
+    final_sync(0, 8'hEF);
+    wait_done(4000, "isolation, end");
+    check_registers();
+  endtask
+`endif
 
   // --------------------------------------------------------------------------
   // Test: random traffic
@@ -2036,6 +2361,9 @@ module ivh_tb;
       "races":        test_races();
       "enables":      test_enables();
       "random":       test_random();
+`ifdef IVH_ISOLATION
+      "isolation":    test_isolation();
+`endif
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     model.final_check();
