@@ -123,6 +123,10 @@ patch = "tests/faults/retire_ignores_epoch_state.patch"
 fails = "bench:run/test=window,seed=7"
 
 [[fault]]
+patch = "tests/faults/release_before_sync_read.patch"
+fails = "bench:run/test=window,seed=7"
+
+[[fault]]
 patch = "tests/faults/epoch_table_before_station.patch"
 fails = "bench:run/test=races,seed=8"
 
