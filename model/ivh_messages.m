@@ -6,7 +6,8 @@
 -- Two requesters on two ingress ports, and one agent on each of two agent
 -- ports. The hub closes an epoch at 15 invalidations and keeps 64 epochs
 -- outstanding. The model closes at 2 and keeps 2, the smallest sizes at which
--- an epoch closes by count and a new epoch waits on the window.
+-- an epoch closes by count and a new epoch waits on the window. Either agent
+-- port can be disabled at any time and enabled again at idle.
 
 const
   INGRESS_PORTS  : 2;
@@ -21,6 +22,10 @@ const
 -- Set true to release a window slot at retirement, ahead of the sync table
 -- read, which is the fault that the window release rule removes.
   BUG_RELEASE_AT_RETIRE : false;
+
+-- Set true to enable a port again while its agent still owes acks, which
+-- the rule that its agents are reset or drained first removes.
+  BUG_ENABLE_UNDRAINED  : false;
 
 -- ---------------------------------------------------------------- types
 
@@ -102,6 +107,7 @@ var
   sync_table    : array [Slot] of SyncEntry;
 
   -- fan-out, epoch table and scoreboards
+  enabled       : array [Agent] of boolean;
   skid          : array [Agent] of SkidBuffer;
   epoch_table   : array [Slot] of EpochEntry;
   scoreboard    : array [Agent] of array [Slot] of Count;
@@ -132,12 +138,23 @@ begin
   return (epoch + 1) % EPOCH_RANGE;
 end;
 
+-- A disabled port counts as complete.
 function retirable(epoch : Epoch) : boolean;
 begin
   return epoch_table[slot_of(epoch)].state = CLOSED
        & forall a : Agent do
-           scoreboard[a][slot_of(epoch)] = epoch_table[slot_of(epoch)].issued
+           !enabled[a]
+           | scoreboard[a][slot_of(epoch)] = epoch_table[slot_of(epoch)].issued
          end;
+end;
+
+-- No message held and no epoch outstanding, as STATUS.idle reads it.
+function idle() : boolean;
+begin
+  return (forall s : Ingress do !ingress[s].valid end)
+       & queue_length = 0
+       & (forall a : Agent do skid[a].length = 0 end)
+       & window_used = 0;
 end;
 
 -- An epoch leaves the reference order once it is closed, fully acked and
@@ -210,6 +227,7 @@ begin
   end;
 
   for a : Agent do
+    enabled[a]     := true;
     skid[a].length := 0;
     undefine skid[a].entries;
     undefine scoreboard[a];
@@ -304,7 +322,9 @@ begin
     queue_count := queue_count + 1;
     message.closes := queue_count = EPOCH_LIMIT;
     for a : Agent do
-      owed[queue_epoch][a] := owed[queue_epoch][a] + 1;
+      if enabled[a] then
+        owed[queue_epoch][a] := owed[queue_epoch][a] + 1;
+      end;
     end;
   else
     message.closes := true;
@@ -331,12 +351,13 @@ begin
 end;
 
 -- ---------------------------------------------------------------- issue
--- The head goes to every agent port at once, and the epoch table takes the
--- same issue.
+-- The head goes to every enabled agent port at once, and the epoch table
+-- takes the same issue. A disabled port takes no message and never holds
+-- the head.
 
 rule "issue"
   queue_length > 0
-  & forall a : Agent do skid[a].length < SKID_DEPTH end
+  & forall a : Agent do !enabled[a] | skid[a].length < SKID_DEPTH end
 ==>
 var
   message : Message;
@@ -355,7 +376,9 @@ begin
     epoch_table[slot].state  := OPEN;
     epoch_table[slot].issued := 0;
     for a : Agent do
-      scoreboard[a][slot] := 0;
+      if enabled[a] then
+        scoreboard[a][slot] := 0;
+      end;
     end;
   else
     assert epoch_table[slot].state = OPEN "issue to an epoch that is not open";
@@ -371,8 +394,10 @@ begin
   end;
 
   for a : Agent do
-    skid[a].entries[skid[a].length] := message;
-    skid[a].length := skid[a].length + 1;
+    if enabled[a] then
+      skid[a].entries[skid[a].length] := message;
+      skid[a].length := skid[a].length + 1;
+    end;
   end;
 end;
 
@@ -380,36 +405,41 @@ end;
 -- Agents check what they receive, then ack invalidations by epoch, in any
 -- epoch order and in partial counts.
 
+procedure deliver(a : Agent);
+var
+  message : Message;
+begin
+  message := skid[a].entries[0];
+  for k : 0 .. SKID_DEPTH - 1 do
+    if k + 1 < SKID_DEPTH then
+      skid[a].entries[k] := skid[a].entries[k + 1];
+    end;
+  end;
+  skid[a].length := skid[a].length - 1;
+  undefine skid[a].entries[skid[a].length];
+
+  assert message.port_sequence = agent[a].port_expected[message.source] "per-port order broken";
+  agent[a].port_expected[message.source] := (message.port_sequence + 1) % SEQUENCE_RANGE;
+  assert message.order_sequence = agent[a].order_expected "agents see different orders";
+  agent[a].order_expected := (message.order_sequence + 1) % SEQUENCE_RANGE;
+  assert message.epoch = agent[a].epoch_expected "unexpected epoch";
+
+  if message.operation = INVALIDATE then
+    agent[a].pending[message.epoch] := agent[a].pending[message.epoch] + 1;
+    agent[a].epoch_count := agent[a].epoch_count + 1;
+  end;
+  if message.operation = SYNC | agent[a].epoch_count = EPOCH_LIMIT then
+    agent[a].epoch_expected := next_epoch(agent[a].epoch_expected);
+    agent[a].epoch_count    := 0;
+  end;
+end;
+
 ruleset a : Agent do
   rule "deliver"
-    skid[a].length > 0
+    enabled[a] & skid[a].length > 0
   ==>
-  var
-    message : Message;
   begin
-    message := skid[a].entries[0];
-    for k : 0 .. SKID_DEPTH - 1 do
-      if k + 1 < SKID_DEPTH then
-        skid[a].entries[k] := skid[a].entries[k + 1];
-      end;
-    end;
-    skid[a].length := skid[a].length - 1;
-    undefine skid[a].entries[skid[a].length];
-
-    assert message.port_sequence = agent[a].port_expected[message.source] "per-port order broken";
-    agent[a].port_expected[message.source] := (message.port_sequence + 1) % SEQUENCE_RANGE;
-    assert message.order_sequence = agent[a].order_expected "agents see different orders";
-    agent[a].order_expected := (message.order_sequence + 1) % SEQUENCE_RANGE;
-    assert message.epoch = agent[a].epoch_expected "unexpected epoch";
-
-    if message.operation = INVALIDATE then
-      agent[a].pending[message.epoch] := agent[a].pending[message.epoch] + 1;
-      agent[a].epoch_count := agent[a].epoch_count + 1;
-    end;
-    if message.operation = SYNC | agent[a].epoch_count = EPOCH_LIMIT then
-      agent[a].epoch_expected := next_epoch(agent[a].epoch_expected);
-      agent[a].epoch_count    := 0;
-    end;
+    deliver(a);
   end;
 
   ruleset e : Epoch; count : AckCount do
@@ -420,16 +450,71 @@ ruleset a : Agent do
       slot : Slot;
     begin
       slot := slot_of(e);
-      cover "partial ack" count < agent[a].pending[e];
-      cover "ack ahead of an older epoch"
-        exists other : Epoch do live[other] & older[other][e] & owed[other][a] > 0 end;
-      assert epoch_table[slot].state != FREE "ack for a free epoch";
-      assert scoreboard[a][slot] + count <= epoch_table[slot].issued "ack above the issued count";
-      scoreboard[a][slot] := scoreboard[a][slot] + count;
+      if enabled[a] then
+        assert count <= owed[e][a] "ack from before the port was disabled";
+        cover "partial ack" count < agent[a].pending[e];
+        cover "ack ahead of an older epoch"
+          exists other : Epoch do live[other] & older[other][e] & owed[other][a] > 0 end;
+        assert epoch_table[slot].state != FREE "ack for a free epoch";
+        assert scoreboard[a][slot] + count <= epoch_table[slot].issued "ack above the issued count";
+        scoreboard[a][slot] := scoreboard[a][slot] + count;
+        owed[e][a] := owed[e][a] - count;
+        settle();
+      end;
       agent[a].pending[e] := agent[a].pending[e] - count;
-      owed[e][a] := owed[e][a] - count;
-      settle();
     end;
+  end;
+end;
+
+-- ---------------------------------------------------------------- enables
+-- An enable clears at any time, and the port leaves the complete set with
+-- every ack that its agent still owes. Its skid sends what it holds in the
+-- same step. Nothing else in the model waits on those messages, because the
+-- hub drops the agent's acks, so their timing is left out. The agent then
+-- forgets what it owes, which stands for the reset or drain that must come
+-- before the port is enabled again, and the switch keeps it. An enable sets
+-- only at idle, which includes an empty skid, since credits are not
+-- modelled, and the agent then expects the next message.
+
+ruleset a : Agent do
+  rule "disable"
+    enabled[a]
+  ==>
+  begin
+    enabled[a] := false;
+    undefine scoreboard[a];
+    cover "port disabled with messages in its skid" skid[a].length > 0;
+    for k : 1 .. SKID_DEPTH do
+      if skid[a].length > 0 then
+        deliver(a);
+      end;
+    end;
+    for e : Epoch do
+      cover "port disabled with an epoch waiting on it" live[e] & owed[e][a] > 0;
+      owed[e][a] := 0;
+      if !BUG_ENABLE_UNDRAINED then
+        agent[a].pending[e] := 0;
+      end;
+    end;
+    undefine agent[a].port_expected;
+    undefine agent[a].order_expected;
+    undefine agent[a].epoch_expected;
+    undefine agent[a].epoch_count;
+    settle();
+  end;
+
+  rule "enable"
+    !enabled[a] & idle()
+  ==>
+  begin
+    cover "port enabled again" !enabled[a];
+    enabled[a] := true;
+    for s : Ingress do
+      agent[a].port_expected[s] := requester[s].next_sequence;
+    end;
+    agent[a].order_expected := order_next;
+    agent[a].epoch_expected := queue_epoch;
+    agent[a].epoch_count    := 0;
   end;
 end;
 
@@ -466,6 +551,7 @@ begin
     end;
   end;
   cover "two epochs retired at once" retired = WINDOW;
+  cover "epoch retired with a port disabled" exists a : Agent do !enabled[a] end;
 end;
 
 -- ---------------------------------------------------------------- completion
@@ -500,6 +586,7 @@ begin
 
     cover "completion while the other sync waits"
       exists s : Ingress do s != source & requester[s].sync = ORDERED end;
+    cover "completion with a port disabled" exists a : Agent do !enabled[a] end;
     requester[source].sync := IDLE;
     undefine requester[source].sync_epoch;
     sync_table[slot].valid := false;

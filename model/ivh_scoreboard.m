@@ -6,7 +6,9 @@
 -- One agent port with two agents, epochs closed at 2 invalidations and a
 -- window of 2 epochs. Epoch numbers run to twice the window, as the hub's
 -- 8-bit epochs run past its 64 slots, so that a pointer can pass a whole
--- window in one cycle.
+-- window in one cycle. The other seven ports are taken as complete, so the
+-- modelled port alone can hold an epoch back, and its enable can be cleared
+-- in any cycle and set again at idle.
 
 const
   AGENTS       : 2;
@@ -17,7 +19,8 @@ const
   WRONG_ACKS   : 1;
   SYNC_LATENCY : 3;
 
--- Each switch below removes one ordering fix, and each must make the check fail.
+-- Each switch below removes one ordering or isolation rule, and each must
+-- make the check fail.
   BUG_NO_FREE_STATE     : false;
   BUG_LATE_CLEAR        : false;
   BUG_ISSUE_LOSES       : false;
@@ -25,6 +28,12 @@ const
   BUG_DROP_LOADS_BYPASS : false;
   BUG_ONE_RETIRE        : false;
   BUG_SERIAL_RELEASE    : false;
+  BUG_RETIRE_WAITS      : false;
+  BUG_COUNT_DISABLED    : false;
+
+-- The switches that read a word or count which the model otherwise drops.
+  KEEP_WORDS : BUG_NO_FREE_STATE | BUG_DROP_CLEARS_FRESH
+             | BUG_DROP_LOADS_BYPASS | BUG_COUNT_DISABLED;
 
 -- ---------------------------------------------------------------- types
 
@@ -39,15 +48,17 @@ type
   WrongLeft  : 0 .. WRONG_ACKS;
   Word       : array [Agent] of Count;
   IssueKind  : enum { NO_ISSUE, ISSUE_INVALIDATE, ISSUE_SYNC };
+  WriteKind  : enum { NO_WRITE, WRITE_CLEAR, WRITE_SET };
   EpochState : enum { FREE, OPEN, CLOSED };
   Phase      : enum { UNUSED, ISSUING, ISSUED, RETIRED };
 
   Ack : record
-    valid : boolean;
-    agent : Agent;
-    epoch : Epoch;
-    count : AckCount;
-    wrong : boolean;
+    valid    : boolean;
+    agent    : Agent;
+    epoch    : Epoch;
+    count    : AckCount;
+    wrong    : boolean;
+    disabled : boolean;
   end;
 
   Issue : record
@@ -101,6 +112,10 @@ var
   bypass          : Bypass;
   late_issue      : Issue;
 
+  -- port enable, as read by retirement, the issue decision and the ack read
+  enabled         : boolean;
+  update_enabled  : boolean;
+
   -- retire and completion
   retire_pointer  : Epoch;
   station_pointer : Epoch;
@@ -147,6 +162,12 @@ begin
   return forall a : Agent do reference[slot].acked[a] = reference[slot].issued end;
 end;
 
+-- A disabled port counts as complete.
+function done(slot : Slot) : boolean;
+begin
+  return !enabled | acked_all(slot);
+end;
+
 -- An epoch in another slot is older when it lies behind within one window.
 function older(other : Slot; slot : Slot) : boolean;
 begin
@@ -162,6 +183,13 @@ begin
        | distance(release_pointer, issue_epoch) < WINDOW;
 end;
 
+-- An enable sets only at idle, with no epoch outstanding, so that no issue
+-- meets the write.
+function idle() : boolean;
+begin
+  return !issue_open & release_pointer = issue_epoch;
+end;
+
 procedure clear_ack(var ack : Ack);
 begin
   ack.valid := false;
@@ -169,6 +197,7 @@ begin
   undefine ack.epoch;
   undefine ack.count;
   undefine ack.wrong;
+  undefine ack.disabled;
 end;
 
 procedure clear_reference(slot : Slot);
@@ -202,7 +231,7 @@ end;
 -- takes its new value at the closing edge. The SRAM read of an address
 -- written at the same edge returns the old word.
 
-procedure cycle(kind : IssueKind; input : Ack);
+procedure cycle(kind : IssueKind; input : Ack; write : WriteKind);
 var
   -- update stage
   slot          : Slot;
@@ -235,6 +264,8 @@ var
   closes        : boolean;
 
   stop          : boolean;
+  arriving      : Ack;
+  counted       : boolean;
 begin
   -- update stage
   accept       := false;
@@ -242,7 +273,8 @@ begin
   used_bypass  := false;
   if update_register.valid then
     slot     := slot_of(update_register.epoch);
-    state_ok := table[slot].state != FREE
+    state_ok := (update_enabled | BUG_COUNT_DISABLED)
+              & table[slot].state != FREE
               & table[slot].epoch = update_register.epoch;
     if bypass.valid & bypass.slot = slot then
       base        := bypass.word;
@@ -262,12 +294,15 @@ begin
               & base[update_register.agent] <= table[slot].issued - update_register.count;
     end;
 
-    expected := live(slot)
+    expected := !update_register.disabled
+              & live(slot)
               & reference[slot].epoch = update_register.epoch
               & reference[slot].acked[update_register.agent] + update_register.count
                 <= reference[slot].issued;
+    assert !(accept & update_register.disabled) "ack counted on a disabled port";
     assert accept = expected "ack drop decision differs from the reference";
-    assert expected | update_register.wrong | wrong_accepted "correct ack dropped";
+    assert expected | update_register.wrong | update_register.disabled | wrong_accepted
+      "correct ack dropped";
 
     if accept then
       word := base;
@@ -281,6 +316,9 @@ begin
     cover "dropped ack ahead of a correct ack to its epoch"
       !accept & ack_register.valid & !ack_register.wrong
       & slot_of(ack_register.epoch) = slot;
+    cover "owed ack dropped on a disabled port"
+      update_register.disabled & !update_register.wrong & live(slot);
+    cover "ack counted in the cycle after the clear" accept & !enabled;
   end;
 
   -- read stage
@@ -297,7 +335,7 @@ begin
   for k : 1 .. WINDOW do
     if !stop
        & table[slot_of(pointer)].state = CLOSED
-       & complete[slot_of(pointer)] then
+       & ((!enabled & !BUG_RETIRE_WAITS) | complete[slot_of(pointer)]) then
       pointer := next_epoch(pointer);
       if BUG_ONE_RETIRE then
         stop := true;
@@ -307,6 +345,12 @@ begin
     end;
   end;
   cover "two epochs retired in one cycle" distance(retire_pointer, pointer) = WINDOW;
+
+  if !enabled
+     & reference[slot_of(retire_pointer)].phase = ISSUED
+     & reference[slot_of(retire_pointer)].epoch = retire_pointer then
+    assert pointer != retire_pointer "closed epoch held by a disabled port";
+  end;
 
   -- completion stage, sync-less epochs are released in passing
   release := release_pointer;
@@ -345,11 +389,19 @@ begin
         accept & all_equal & issue.invalidate & issue_slot = slot;
     end;
     cover "closing invalidation to an otherwise acked epoch"
-      issue.invalidate & closes & !issue.opens & acked_all(issue_slot);
+      issue.invalidate & closes & !issue.opens & enabled & acked_all(issue_slot);
+    cover "enable cleared in the cycle of an issue" write = WRITE_CLEAR;
   else
     undefine issue.slot;
     undefine issue.opens;
     undefine issue.invalidate;
+  end;
+
+  if write = WRITE_CLEAR then
+    cover "enable cleared with a closed epoch waiting on acks"
+      exists s : Slot do reference[s].phase = ISSUED & !acked_all(s) end;
+    cover "enable cleared with a counted ack in the pipeline"
+      ack_register.valid & !ack_register.wrong;
   end;
 
   -- ---------------------------------------------------- closing edge
@@ -400,7 +452,7 @@ begin
       retired_slot := slot_of((old_retire + k) % EPOCH_RANGE);
       assert reference[retired_slot].phase = ISSUED
            & reference[retired_slot].epoch = (old_retire + k) % EPOCH_RANGE "retired an epoch that is not closed";
-      assert acked_all(retired_slot) "retired before every agent acked";
+      assert done(retired_slot) "retired before every agent acked";
       for other : Slot do
         assert !(older(other, retired_slot) & live(other)) "retired out of order";
       end;
@@ -427,6 +479,7 @@ begin
         assert !(older(other, s) & !released[other]) "slots released out of order";
       end;
       if reference[s].sync then
+        cover "sync completed with the port disabled" !enabled;
         assert sent & sent_epoch = reference[s].epoch "sync lost at release";
         assert reference[s].ready "sync completed before every earlier ack";
         assert reference[s].wait <= SYNC_LATENCY + reference[s].ahead "sync completion late";
@@ -514,10 +567,29 @@ begin
     end;
   end;
 
-  -- ack pipeline
+  -- enable write, which the ack read, the issue decision and retirement
+  -- see from the next cycle
+  if ack_register.valid then
+    update_enabled := enabled;
+  else
+    undefine update_enabled;
+  end;
+  cover "port enabled again" write = WRITE_SET;
+  if write = WRITE_CLEAR then
+    enabled := false;
+  elsif write = WRITE_SET then
+    enabled := true;
+  end;
+
+  -- ack pipeline, an ack that arrives in the write's cycle or later meets
+  -- the new enable
+  arriving := input;
+  if input.valid then
+    arriving.disabled := !enabled;
+  end;
   update_register := ack_register;
   read_word       := next_word;
-  ack_register    := input;
+  ack_register    := arriving;
   if input.valid & !input.wrong then
     pending[input.agent][slot_of(input.epoch)]
       := pending[input.agent][slot_of(input.epoch)] - input.count;
@@ -526,14 +598,40 @@ begin
     wrong_left := wrong_left - 1;
   end;
 
-  -- a sync is ready once it and every earlier invalidation are acked
+  -- dropped words and counts
+  -- A word is read only while its slot is live, not fresh and open to acks,
+  -- so every other word is dropped, and a read of one fails the run. This
+  -- also shows that a port enabled again at idle needs no clearing of its
+  -- words. The agents of a disabled port send no ack after the one of the
+  -- write's cycle, since a later one meets the same drop, and the reference
+  -- counts go with its words, except for the slot of an ack read before the
+  -- write, which can still be counted.
+  for s : Slot do
+    counted := update_register.valid
+             & update_enabled
+             & slot_of(update_register.epoch) = s;
+    if !KEEP_WORDS & !(live(s) & !fresh[s] & (enabled | counted)) then
+      undefine sram[s];
+    end;
+    if !enabled then
+      for a : Agent do
+        pending[a][s] := 0;
+      end;
+      if !KEEP_WORDS & live(s) & !counted then
+        undefine reference[s].acked;
+      end;
+    end;
+  end;
+
+  -- a sync is ready once it and every earlier invalidation are acked or
+  -- the port is disabled
   for s : Slot do
     if used(s) & reference[s].phase != RETIRED & reference[s].sync & !reference[s].ready then
       if reference[s].phase = ISSUED
-         & acked_all(s)
+         & done(s)
          & forall other : Slot do
              !older(other, s) | reference[other].phase = RETIRED
-             | (reference[other].phase = ISSUED & acked_all(other))
+             | (reference[other].phase = ISSUED & done(other))
            end then
         reference[s].ready := true;
         reference[s].wait  := 0;
@@ -546,7 +644,8 @@ end;
 -- ---------------------------------------------------------------- start
 -- Reset clears every register and leaves the SRAM as it was. The model
 -- starts with any word left in it and with every complete bit set, which is
--- the worst case for a retire pointer that reaches a free slot.
+-- the worst case for a retire pointer that reaches a free slot. It starts
+-- with the port enabled, as after the write that enables it at idle.
 
 procedure reset();
 begin
@@ -572,6 +671,8 @@ begin
   undefine late_issue.slot;
   undefine late_issue.opens;
   undefine late_issue.invalidate;
+  enabled := true;
+  undefine update_enabled;
 
   retire_pointer  := 0;
   station_pointer := 0;
@@ -609,10 +710,11 @@ begin
 end;
 
 -- ---------------------------------------------------------------- cycles
--- Each rule is one clock cycle: an issue or none, and at most one ack on
--- the port. Agents ack any epoch they hold invalidations of, in any order
--- and in partial counts. A wrong ack names any epoch and count that the
--- agent does not owe.
+-- Each rule is one clock cycle: an issue or none, at most one ack on the
+-- port and at most one write of its enable. Agents ack any epoch they hold
+-- invalidations of, in any order and in partial counts. A wrong ack names
+-- any epoch and count that the agent does not owe. An enable clears in any
+-- cycle, with or without an issue and an ack.
 
 ruleset kind : IssueKind do
   rule "no ack"
@@ -622,12 +724,22 @@ ruleset kind : IssueKind do
     input : Ack;
   begin
     clear_ack(input);
-    cycle(kind, input);
+    cycle(kind, input, NO_WRITE);
   end;
 
-  ruleset a : Agent; s : Slot; count : AckCount do
+  rule "enable clear"
+    can_issue(kind) & enabled
+  ==>
+  var
+    input : Ack;
+  begin
+    clear_ack(input);
+    cycle(kind, input, WRITE_CLEAR);
+  end;
+
+  ruleset a : Agent; s : Slot; count : AckCount; clearing : boolean do
     rule "agent ack"
-      can_issue(kind) & live(s) & pending[a][s] >= count
+      can_issue(kind) & (!clearing | enabled) & live(s) & pending[a][s] >= count
     ==>
     var
       input : Ack;
@@ -637,13 +749,19 @@ ruleset kind : IssueKind do
       input.epoch := reference[s].epoch;
       input.count := count;
       input.wrong := false;
-      cycle(kind, input);
+      undefine input.disabled;
+      if clearing then
+        cycle(kind, input, WRITE_CLEAR);
+      else
+        cycle(kind, input, NO_WRITE);
+      end;
     end;
   end;
 
   ruleset a : Agent; e : Epoch; count : AckCount do
     rule "wrong ack"
       can_issue(kind)
+      & enabled
       & wrong_left > 0
       & !(used(slot_of(e)) & reference[slot_of(e)].epoch = e
           & count <= pending[a][slot_of(e)])
@@ -656,16 +774,27 @@ ruleset kind : IssueKind do
       input.epoch := e;
       input.count := count;
       input.wrong := true;
-      cycle(kind, input);
+      undefine input.disabled;
+      cycle(kind, input, NO_WRITE);
     end;
   end;
+end;
+
+rule "enable set"
+  !enabled & idle()
+==>
+var
+  input : Ack;
+begin
+  clear_ack(input);
+  cycle(NO_ISSUE, input, WRITE_SET);
 end;
 
 -- ---------------------------------------------------------------- properties
 
 invariant "scoreboard words match the acks taken"
   forall s : Slot do
-    live(s) ->
+    (enabled & live(s)) ->
       forall a : Agent do
         (fresh[s] & reference[s].acked[a] = 0)
         | (!fresh[s] & sram[s][a] = reference[s].acked[a])
@@ -674,7 +803,7 @@ invariant "scoreboard words match the acks taken"
 
 invariant "complete bit matches the counts"
   forall s : Slot do
-    live(s) -> (complete[s] = acked_all(s))
+    (enabled & live(s)) -> (complete[s] = acked_all(s))
   end;
 
 cover "window full"

@@ -20,15 +20,19 @@ MODEL_RUMUR   := rumur --colour off --deadlock-detection stuttering
 
 MODEL_BUGS := \
   ivh_messages.BUG_RELEASE_AT_RETIRE \
+  ivh_messages.BUG_ENABLE_UNDRAINED \
   ivh_scoreboard.BUG_NO_FREE_STATE \
   ivh_scoreboard.BUG_LATE_CLEAR \
   ivh_scoreboard.BUG_ISSUE_LOSES \
   ivh_scoreboard.BUG_DROP_CLEARS_FRESH \
   ivh_scoreboard.BUG_DROP_LOADS_BYPASS \
   ivh_scoreboard.BUG_ONE_RETIRE \
-  ivh_scoreboard.BUG_SERIAL_RELEASE
+  ivh_scoreboard.BUG_SERIAL_RELEASE \
+  ivh_scoreboard.BUG_RETIRE_WAITS \
+  ivh_scoreboard.BUG_COUNT_DISABLED
 
 MODEL_EXPECT.ivh_messages.BUG_RELEASE_AT_RETIRE   := window never exceeded
+MODEL_EXPECT.ivh_messages.BUG_ENABLE_UNDRAINED    := ack from before the port was disabled
 MODEL_EXPECT.ivh_scoreboard.BUG_NO_FREE_STATE     := retired an epoch that is not closed
 MODEL_EXPECT.ivh_scoreboard.BUG_LATE_CLEAR        := complete bit matches the counts
 MODEL_EXPECT.ivh_scoreboard.BUG_ISSUE_LOSES       := complete bit matches the counts
@@ -36,6 +40,8 @@ MODEL_EXPECT.ivh_scoreboard.BUG_DROP_CLEARS_FRESH := scoreboard words match the 
 MODEL_EXPECT.ivh_scoreboard.BUG_DROP_LOADS_BYPASS := ack drop decision differs from the reference
 MODEL_EXPECT.ivh_scoreboard.BUG_ONE_RETIRE        := sync completion late
 MODEL_EXPECT.ivh_scoreboard.BUG_SERIAL_RELEASE    := sync completion late
+MODEL_EXPECT.ivh_scoreboard.BUG_RETIRE_WAITS      := closed epoch held by a disabled port
+MODEL_EXPECT.ivh_scoreboard.BUG_COUNT_DISABLED    := ack counted on a disabled port
 
 # ---------------------------------------------------------------- targets
 # The two checks use up to four threads each, so their runs are kept serial.
