@@ -7,13 +7,18 @@ Gossamer-IVH design review
 ==========================
 
 The table below keeps the faults shown in the plan by concrete cases before
-design work began (R1 to R13), two later cases (S1 and S2) and the findings
-of the closure of the frozen design (C1 to C7). Each has its failing case,
-its severity, the fix now in the Gossamer-IVH specification or the
-Gossamer-IVH interface specification, or the reason for none, and the test
-or run that covers it. A serious case fixed in the RTL names the planted
-fault that undoes its fix, which sign-off's faults check plants and the
-named run must catch.
+design work began (R1 to R13), two later cases (S1 and S2), the findings of
+the closure of the frozen design (C1 to C7) and the faults of the agent
+port isolation of release 1.1, found by reading its rules against the RTL
+(I1 to I11). Each has its failing case, its severity, the fix now in the
+Gossamer-IVH specification or the Gossamer-IVH interface specification, or
+the reason for none, and the test or run that covers it. A serious case
+fixed in the RTL names the planted fault that undoes its fix, which
+sign-off's faults check plants and the named run must catch. The I cases
+are covered in the sign-off configuration of release 1.1, which alone runs
+``+test=isolation``, and a fault named ``isolation/...`` is one of its
+patches in ``tests/faults/isolation``, planted into the patched register
+unit.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -60,11 +65,11 @@ named run must catch.
      - serious
      - A slot is released only in the cycle in which the completion unit
        reads its sync entry.
-     - ``+test=window``, message model. The fault
-       ``release_before_sync_read.patch`` is caught by no run and is not
-       planted: in this RTL a sync-table write comes at least three edges
-       after a release, so the fault shows only in ``EPOCH`` and
-       ``STATUS.idle`` while retired syncs drain.
+     - ``+test=window``, message model (fault
+       ``release_before_sync_read.patch``). In this RTL a sync-table write
+       comes at least three edges after a release, so the fault shows only
+       in ``EPOCH`` and ``STATUS.idle`` while retired syncs drain, which the
+       window run reads against the model.
    * - R5
      - A wrong ack to a reopened word clears the fresh bit without a write,
        so every correct ack then adds to the old word, is dropped, and the
@@ -115,7 +120,8 @@ named run must catch.
      - minor
      - None in the rule, because a port that joined in mid-epoch would never
        complete that epoch. Software reaches the idle state with a final
-       sync, and a fabric reset recovers a silent port.
+       sync, and a fabric reset recovers a silent port. Release 1.1 lets
+       software isolate such a port instead (I1 to I4).
      - ``+test=enables``
    * - R11
      - Agents acknowledge epochs E2 to E10 first and E1 last. With one
@@ -152,7 +158,8 @@ named run must catch.
      - Every credit must have returned before a port's enable or limit
        changes, credits are still accepted while the port is disabled, and
        each port's outstanding credits are in status (Gossamer-IVH
-       interface specification, sections 5 and 6).
+       interface specification, sections 5 and 6). In release 1.1 a clear
+       no longer waits for the credits, and a set still does (I5).
      - ``+test=credits``, ``+test=enables`` (fault
        ``enable_ignores_credits.patch``)
    * - S2
@@ -223,3 +230,134 @@ named run must catch.
      - Hold repair aims at 15 ps, and the specification, section 12, gives
        the margin that die integration can rely on.
      - sign-off slack of run record 07
+   * - I1
+     - An isolated port that still holds messages keeps ``STATUS.idle`` at 0,
+       so every later write that sets an agent port enable is refused until
+       its skid drains. A port whose agents never return credits, or whose
+       limit is 0, never drains, and then only a fabric reset lets any port be
+       enabled again.
+     - minor
+     - None in the logic. It is a stated restriction of release 1.1
+       (Gossamer-IVH interface specification, section 6.4).
+     - ``+test=isolation``, an enable refused while the isolated skid holds
+       messages
+   * - I2
+     - A credit limit written while an isolated port still sends from its skid
+       meets a compare registered a cycle earlier, so the port sends past its
+       new limit (the S1 failure). At a limit of 0 a new limit releases the
+       six messages that the full skid held.
+     - serious
+     - A credit limit write is refused also while its port is busy, its skid
+       holding a message or its output register valid (Gossamer-IVH interface
+       specification, section 6.3, and specification, section 7.3).
+     - ``+test=isolation``, a limit write to the isolated port while it is
+       busy and once it is empty (fault
+       ``isolation/limit_ignores_busy``)
+   * - I3
+     - An isolated port's agents can owe acks for up to 64 epochs. Once the
+       port is enabled again, an owed ack that arrives after its epoch number
+       is reused is counted, and that epoch completes before the agent has
+       performed its invalidations.
+     - serious
+     - The port's agents must be reset or drained after ``STATUS.idle`` reads
+       1 and before the write that enables the port, as after a fabric reset
+       (Gossamer-IVH interface specification, section 6.4). The fix is a rule
+       for software, so no planted fault undoes it.
+     - ``+test=isolation``, the agent models reset and the port enabled again
+       once its credits have returned and the hub is idle, with traffic that
+       reuses the scoreboard words that it held
+   * - I4
+     - No register names a port whose agents stop acknowledging. ``EPOCH``
+       shows only the oldest epoch held, and ``CREDIT_OUT_P`` held at its
+       limit names only a port that stops returning credits. Isolating a
+       working port takes its 16 agents out of every later sync and leaves the
+       held epochs held.
+     - minor
+     - The interface specification lists what software can see, in which
+       ``EPOCH`` shows that a port holds the hub and ``CREDIT_OUT_P`` or a
+       report outside the hub names it, and states the cost of a wrong
+       choice (section 6.4).
+     - ``+test=isolation``, ``STATUS``, ``EPOCH`` and ``CREDIT_OUT_P`` read
+       against the model while the port holds the hub and after it is isolated
+   * - I5
+     - The enables run expects a clear of a port with credits out to be
+       refused, which release 1.1 accepts, so the run fails on the patched
+       RTL. Dropping that case would leave the planted fault of S1 uncaught in
+       the configuration of release 1.1.
+     - minor
+     - In the release 1.1 configuration the enables run expects that clear to
+       be accepted, a set with credits out to be refused and a set after the
+       credits return to be accepted. The bench of release 1.0 stays as it is.
+     - ``+test=enables`` of the release 1.1 configuration (faults
+       ``isolation/clear_needs_idle`` and, for S1 planted again,
+       ``isolation/enable_ignores_credits``)
+   * - I6
+     - A port cleared in traffic still sends what its skid holds, up to six
+       messages after the write, and takes the message issued in the write's
+       own cycle. A model that takes a disabled port as silent, as that of
+       release 1.0 does, reports each as a multicast on a disabled port, and
+       one that drops them loses messages that the agents did receive.
+     - minor
+     - The port receives every message issued up to and including the cycle of
+       the write, in order and as credits allow, and no later one
+       (Gossamer-IVH interface specification, section 5).
+     - ``+test=isolation``, the clear in the cycle of an issue to the port
+   * - I7
+     - An ack that reached the ack register before the clear was judged
+       against the enabled port and is counted a cycle after it, while one
+       that arrives in the write's cycle is dropped. Without a stated cycle a
+       checker cannot tell a right drop from a wrong one.
+     - minor
+     - An ack that arrives in the cycle of the write or later is dropped and
+       flagged, and an earlier one follows the drop rules. A count on the
+       isolated port changes nothing, because the port counts as complete.
+       Credits are counted as on an enabled port (Gossamer-IVH interface
+       specification, section 6.4).
+     - ``+test=isolation``, the clear in the cycle of an ack and of a credit,
+       and acks and credits from the isolated port afterwards (fault of S2,
+       ``disabled_port_counts_acks``, also caught by ``+test=errors``)
+   * - I8
+     - The retire pointer reads the enables directly, so an epoch that waited
+       only on the port retires in the cycle after the write, while one
+       completed by its own last ack retires in the write's cycle. The first
+       sync then completes before the write's ``reg_ack``, which a checker
+       that waits for the acknowledge reports as too early.
+     - minor
+     - The port counts as complete from the cycle after the write, each epoch
+       retires once and in order, and the first sync completes at most 8
+       cycles after the write without contention (Gossamer-IVH interface
+       specification, section 4.4).
+     - ``+test=isolation``, the clear in the cycle of the retirement of the
+       epoch that the port holds back (fault
+       ``isolation/clear_needs_idle``)
+   * - I9
+     - Software that isolates a stopped port and enables another in one write
+       gets neither, since the set breaks its rule while the hub is busy and
+       the write is refused whole. The stopped port keeps holding every sync.
+     - minor
+     - Such a write is refused whole with ``WRITE_ERROR`` set, and isolation
+       is a write of its own that sets no enable (Gossamer-IVH interface
+       specification, sections 6.3 and 6.4).
+     - ``+test=isolation``, a clear and a set in one write while the hub is
+       busy
+   * - I10
+     - With every agent port cleared in traffic, messages are still ordered
+       and retired but reach no agent, and every sync completes as soon as its
+       epoch closes. The reference model of release 1.0 reports a message
+       ordered with no agent port enabled.
+     - minor
+     - The outcome is stated, and software takes no such completion as
+       covering any agent (Gossamer-IVH interface specification, sections 4.4
+       and 9).
+     - ``+test=isolation``, every port cleared in traffic
+   * - I11
+     - A fabric reset while a port is isolated drops its held messages and
+       credits, while its agents still hold messages and owe acks and credits
+       from before. Enabled again at once, the port counts them as new, as in
+       S2.
+     - minor
+     - It is a fabric reset as any other: every port is disabled, and the
+       agents of every port, the isolated one included, are reset or drained
+       before their port is enabled (Gossamer-IVH interface specification,
+       section 7.1).
+     - ``+test=isolation``, a fabric reset while a port is isolated

@@ -782,7 +782,61 @@ rebuilt (``make handoff``), and the timing of the paths through the
 register files, the IR check and DRC and LVS of the merged GDS are run
 again.
 
-11. Known weaknesses
+11. Release 1.1
+===============
+
+Release 1.1 adds the isolation of an agent port (Gossamer-IVH interface
+specification, section 6.4) as a metal-only change of the release 1.0
+layout. The ports, the outline, the pins and their order, every cell and
+its place, the fill, the decap and the supply straps on M8 and M9 are those
+of release 1.0. ``make eco-isolation`` builds the changed layout into
+``build/isolation/ivh_hub`` from the routed database that ``make final``
+rebuilds, and ``make handoff-isolation`` writes the same set of views as
+section 2 into ``build/isolation/ivh_hub/handoff``. What changes for die
+integration is listed below.
+
+.. table:: Changes of release 1.1 for die integration
+
+   ==================  ==============================================================================
+   Item                Release 1.1 against release 1.0
+   ==================  ==============================================================================
+   function            an agent port enable clears at any time, and a credit limit write is also
+                       refused while its port is busy (interface specification, section 6.3)
+   netlist             17 spare gates of 8 clusters connected, 25 pins of existing gates moved to
+                       other nets, 17 new nets; no cell added, removed, moved or resized
+   masks               M1 to M7 and the vias V1 to V6 change; M8, M9, V7, V8 and every base layer
+                       stay as released
+   abstract            equal in outline, pins and obstructions (``make check-lef-pins`` passes)
+   timing views        rebuilt; the changed paths are internal, and the 44 arcs of each corner stay
+                       within 10 ps of flat timing (``make handoff-compare``)
+   constraints         unchanged
+   bus plan            unchanged, and ``make check-bus-plan`` passes on the changed layout
+   ==================  ==============================================================================
+
+The changed paths run from the agent ports' skid and output registers and
+from the port enables to the credit limit gates, the write error flag and
+the control register gate, all inside the block. The block's worst slack
+and that of the changed paths are listed below, from the sign-off of run
+record 09 and the ECO's own report (``make report-isolation``).
+
+.. table:: Slack of release 1.1
+
+   ==============================  ===========  ===========
+   Path                            Release 1.0  Release 1.1
+   ==============================  ===========  ===========
+   worst setup at SS, ``func``     +38.6 ps     +38.8 ps
+   worst hold at FF                +10.1 ps     +11.4 ps
+   changed paths, setup at SS      n/a          +54.5 ps
+   changed paths, hold at FF       n/a          +42.3 ps
+   ==============================  ===========  ===========
+
+The hold margin of section 9.7 therefore still stands. The die takes the
+netlist, the parasitics, the timing views and the GDS of release 1.1 in
+place of those of release 1.0, and keeps the abstract, the constraints and
+the bus plan, since no pin moves and no arc of the block changes beyond the
+tolerance of ``make handoff-compare``.
+
+12. Known weaknesses
 ====================
 
 The points below are open or were found and left as they are.
@@ -815,6 +869,6 @@ The points below are open or were found and left as they are.
   bits.
 - A register access caught by a fabric reset may be performed twice
   (Gossamer-IVH interface specification, section 7.1).
-- The pipeline model leaves out the liveness of every sync, credits, port
-  enables, the register port and resets (Gossamer-IVH specification,
-  section 14.3).
+- The pipeline model leaves out the liveness of every sync, and neither
+  model covers credits, the register port's write rules or resets
+  (Gossamer-IVH specification, section 14.3).

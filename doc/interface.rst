@@ -15,6 +15,11 @@ This document states what is seen at the ports and registers, fully enough
 to verify the block from. Timing is given in cycles of ``clk`` unless a
 register port signal is named.
 
+Releases 1.0 and 1.1 have the same ports and registers. Release 1.1
+changes the write rules of the agent port enables and credit limits
+(section 6.3), so that software can isolate an agent port whose agents have
+stopped (section 6.4). A rule that names no release holds for both.
+
 1. Conventions
 ==============
 
@@ -96,8 +101,9 @@ Messages are ordered when the arbiter grants them. Messages from one
 ingress port keep their arrival order. Between ports the order is the
 arbiter's round robin, and it is not specified further, but it is the same
 at every agent port: every enabled agent port receives every ordered
-message exactly once, in the global order. With all four ports requesting,
-each port is granted once in every four grants.
+message exactly once, in the global order. A port isolated in release 1.1
+receives a prefix of that order (section 5). With all four ports
+requesting, each port is granted once in every four grants.
 
 4.2 Epochs
 ----------
@@ -152,6 +158,16 @@ cycle. When an epoch that a sync closed retires, the hub pulses
 ``cpl_epoch`` = the epoch. Completions leave in epoch order, at most one a
 cycle.
 
+In release 1.1 a port can be disabled while epochs are outstanding
+(section 6.4). It counts as complete from the cycle after the one in which
+the clearing write is performed, so the epochs that waited only on it
+retire, in epoch order, and their syncs complete. Without contention the
+first of those syncs completes at most 8 cycles after the cycle in which
+the write is performed, and the others follow one a cycle. A completion
+covers the agents of a port only if the port was enabled in the cycle in
+which the epoch retired. Software must therefore take no completion seen
+after it presents the clearing write as covering the agents of that port.
+
 4.5 Latency and throughput
 --------------------------
 
@@ -176,11 +192,24 @@ credit limit. Each message raises the outstanding count by one, and each
 cycle with ``mcP_credit`` high lowers it by one. A credit that arrives with
 no credit outstanding is dropped and sets bit P of ``CREDIT_ERROR``.
 Credits are accepted while a port is disabled, so that messages sent
-before the port was disabled can return theirs. A disabled port sends
-nothing and takes no part in the issue decision. An enabled port with a
-credit limit of 0 holds the head once its skid is full, and then only a
-fabric reset recovers it, because its enable can change only while the hub
-holds no message.
+before the port was disabled can return theirs. A disabled port takes no
+new message and no part in the issue decision.
+
+In release 1.0 a port is disabled only while the hub holds no message, so
+a disabled port sends nothing. In release 1.1 a port disabled in traffic
+still sends the messages that its skid holds, in order and while its
+credits allow. These are every message issued to it up to and including
+the cycle in which the clearing write is performed, and at most six of them
+appear on ``mcP_valid`` after that cycle. The port therefore receives a
+prefix of the global order, and no message issued later. Its full skid
+stops holding the queue head from the cycle after the write.
+
+An enabled port with a credit limit of 0 holds the head once its skid is
+full. In release 1.0 only a fabric reset recovers it, because its enable
+can change only while the hub holds no message. In release 1.1 clearing
+its enable releases the head, but the messages that it holds keep
+``STATUS.idle`` at 0 until a fabric reset, because its limit cannot change
+while it holds them (section 6.3).
 
 A port whose skid is full stalls the queue head, and so every port, until
 it has room again. A slow port therefore holds back the others only once
@@ -229,24 +258,143 @@ The registers are listed below. Bits not listed read 0 and ignore writes.
 
 Ingress enables can change at any time. A disabled ingress port holds
 ``ingN_ready`` low, and messages that it has accepted are still ordered.
-An agent port enable can change only while ``STATUS.idle`` is 1 and the
-port has no credit outstanding, and a credit limit only while its port is
-disabled and has no credit outstanding. A write to ``CTRL`` that would
-change an agent port enable against this rule is refused whole (the
-ingress enables are not written either), and a refused write sets
-``WRITE_ERROR``. A write of 1 to an error bit clears it. An error bit set
-by an event in the same cycle as its clearing write stays set. The fabric
-performs each access once, in a ``clk`` cycle that ends more than two
-``mgmt_clk`` cycles before ``reg_ack`` rises, because the acknowledge
-returns through a two-stage synchronizer and a register. An error event
-after that cycle sets its bit again, also while the clearing write still
-waits for ``reg_ack``. Section 7.1 gives the exception of an access that a
-fabric reset meets.
+The agent port enables and the credit limits follow the rules below. A
+``CTRL`` write that writes an agent port enable with its current value
+neither sets nor clears it.
+
+.. table:: Agent port write rules
+
+   =========================  ======================================  ======================================
+   Write                      Release 1.0 accepts it while            Release 1.1 accepts it while
+   =========================  ======================================  ======================================
+   agent port enable cleared  ``STATUS.idle`` is 1 and the port has   always
+                              no credit outstanding
+   agent port enable set      ``STATUS.idle`` is 1 and the port has   ``STATUS.idle`` is 1 and the port has
+                              no credit outstanding                   no credit outstanding
+   ``CREDIT_LIMIT_P``         port P is disabled and has no credit    port P is disabled, is not busy and
+                              outstanding                             has no credit outstanding
+   =========================  ======================================  ======================================
+
+A port is busy while its skid holds a message or its multicast output
+register holds a valid message. No register shows this for one port, but
+``STATUS.idle`` at 1 means that no port is busy. The busy term matters
+only for a port isolated in release 1.1, because release 1.0 disables a
+port only at idle, and it is then never busy. A ``CTRL`` write that breaks a rule for any agent port enable is
+refused whole, so neither the other agent port enables nor the ingress
+enables are written, and a refused write sets ``WRITE_ERROR``.
+
+A write of 1 to an error bit clears it. An error bit set by an event in the
+same cycle as its clearing write stays set. The fabric performs each access
+once, in a ``clk`` cycle that ends more than two ``mgmt_clk`` cycles before
+``reg_ack`` rises, because the acknowledge returns through a two-stage
+synchronizer and a register. An error event after that cycle sets its bit
+again, also while the clearing write still waits for ``reg_ack``. The
+exception of an access that a fabric reset meets is given in section 7.1.
 
 Software reaches the idle state by stopping its requesters, sending a final
 sync, disabling the ingress ports, waiting for the sync's completion, and
-waiting for the credits to return. An agent port whose agents stop acknowledging holds its epochs
-open, and only a fabric reset recovers it.
+waiting for the credits to return. An agent port whose agents stop
+acknowledging holds its epochs open. In release 1.0 only a fabric reset
+recovers it, and in release 1.1 software can isolate it (section 6.4).
+
+6.4 Agent port isolation
+------------------------
+
+In release 1.1 software can isolate an agent port whose agents have stopped
+acknowledging or returning credits, and the rest of the hub carries on
+without a fabric reset. Isolation is a ``CTRL`` write that clears the
+port's enable.
+
+Software finds a stopped port from the signs below, read several times over
+an interval long enough that a slow port is not taken for a stopped one, or
+from a report outside the hub that names a failed agent, in which case it
+isolates that agent's port. No register names a port whose agents stop
+acknowledging, because ``EPOCH`` names an epoch, not a port, so such a port
+is named only by a report from outside the hub.
+
+.. table:: Signs of a stopped agent port
+
+   ===========================  ==================================================  ==============
+   Agents of port P             Registers                                           Port named
+   ===========================  ==================================================  ==============
+   stop acknowledging           ``EPOCH`` bits 15:8 keep one value while bits       no
+                                22:16 read 2 or more, so the oldest outstanding
+                                epoch is closed, and no sync completes
+   stop returning credits       ``CREDIT_OUT_P`` stays at ``CREDIT_LIMIT_P`` while  yes, P
+                                the other ports' counts fall, and
+                                ``QUEUE_LEVEL`` does not fall
+   ===========================  ==================================================  ==============
+
+A wrong choice isolates a port whose agents work. Those 16 agents miss
+every message issued after the write and are no longer covered by a sync
+completion, while the stopped port keeps holding its epochs, so syncs stay
+held until that port is isolated too. The working port can then be enabled
+again only by the procedure at the end of this section, which needs the
+whole hub idle. Isolation always takes out all 16 agents of a port, also
+those that still work.
+
+Software isolates port P by reading ``CTRL`` and writing it back with bit
+8 + P at 0 and every other bit unchanged. A write that also sets another
+agent port enable is refused whole while the hub is busy (section 6.3). The
+port's state after the write is listed below.
+
+.. table:: Isolated agent port
+
+   =========================  ======================================================================
+   Item                       After the clearing write
+   =========================  ======================================================================
+   new messages               the port takes no message issued after the cycle in which the write
+                              is performed, and no part in the issue decision (section 5)
+   skid                       sends what it holds, in order and while credits allow (section 5)
+   acks on ``ackP``           an ack that arrives in the cycle of the write or later is dropped and
+                              sets bit P of ``ACK_ERROR``, and an earlier one follows section 4.3
+   credits on ``mcP_credit``  counted as on an enabled port (section 5)
+   ``CREDIT_OUT_P``           rises with each message that the skid sends and falls with each
+                              credit
+   retirement                 the port counts as complete from the cycle after the write (section
+                              4.4)
+   sync completion            covers no agent of the port once the write is presented
+   ``EPOCH``                  bits 15:8 move past the epochs that waited only on the port, and bits
+                              22:16 fall with them
+   ``STATUS.idle``            0 while the port is busy (section 6.3)
+   ``CREDIT_LIMIT_P``         a write is refused while the port is busy
+   =========================  ======================================================================
+
+The agents of an isolated port may not have performed the invalidations
+delivered to them before the write, or those that its skid still sends,
+and they miss every later one. The system must stop using the translations
+and instructions that those agents hold until they are reset.
+
+Release 1.1 has one restriction. While an isolated port is busy,
+``STATUS.idle`` stays at 0, so every write that sets an agent port enable,
+for any port, is refused. If its agents never return the credits that it
+waits for, or its credit limit is 0, the port never empties, and only a
+fabric reset (section 7.1) lets an agent port be enabled again.
+
+An agent of an isolated port can owe acks for up to 64 epochs. An owed ack
+that arrives once the port is enabled again is dropped while no epoch with
+its number is outstanding, but it is counted once that number is reused,
+256 epochs on, and that epoch then completes before the agent has performed
+its invalidations. The port's agents must therefore hold no message and owe
+no ack or credit when the port is enabled again, as after a fabric reset.
+Software enables an isolated port again as follows:
+
+1. Bring the hub to the idle state (section 6.3).
+2. Wait until ``STATUS.idle`` reads 1 and ``CREDIT_OUT_P`` reads 0. The
+   port has then sent every message that it held, and each has returned
+   its credit. If ``CREDIT_OUT_P`` stays above 0, only a fabric reset lets
+   the port be enabled again.
+3. Reset the port's agents, or let them drain, performing every message
+   that they hold and sending every ack that they owe, which the hub drops
+   and flags.
+4. Clear bit P of ``ACK_ERROR`` and of ``CREDIT_ERROR``, and write
+   ``CREDIT_LIMIT_P`` if it is to change.
+5. Write ``CTRL`` with bit 8 + P set, and read ``WRITE_ERROR`` to confirm
+   that the write was accepted.
+6. Enable the ingress ports.
+
+The port then receives every message ordered after the write, as after any
+enable at idle.
 
 7. Resets
 =========
@@ -265,6 +413,13 @@ numbering at 0. Agents keep their own state, so after a fabric reset their
 interfaces must be reset or drained before any agent port is enabled.
 Acks and credits on a port that has not been enabled since the reset are
 dropped and flagged.
+
+A fabric reset while a port is isolated (release 1.1) is no different. It
+empties that port's skid with every other buffer, clears its outstanding
+credits and leaves every port disabled, and the agents of that port, like
+those of every other, must be reset or drained before it is enabled. It is
+the only way to enable an agent port again once an isolated port can no
+longer empty (section 6.4).
 
 A register access that is pending when ``rst_n`` asserts, or is presented
 during the fabric reset, waits and is performed after the release, on the
@@ -334,13 +489,39 @@ statement that the order is free.
    Credit and a send on one port in one cycle            both counted, outstanding unchanged
    Register write to ``CTRL`` while traffic flows        a write that changes only ingress enables takes effect before
                                                          ``reg_ack``, and one that would change an agent enable is
-                                                         refused whole and sets ``WRITE_ERROR``
+                                                         refused whole and sets ``WRITE_ERROR``, except that release
+                                                         1.1 takes a clear and refuses only a set
    Credit limit write while the port is enabled          refused, ``WRITE_ERROR`` set
    Error event and clearing write in one cycle           the bit stays set
-   Error event in the last two ``mgmt_clk`` cycles       the bit stays set
-   before a clearing write's ``reg_ack``
+   Error event late in a clearing write's access         the bit stays set if the event falls in the last two
+                                                         ``mgmt_clk`` cycles before ``reg_ack``
    Fabric reset during a register access                 access performed after the release, then acknowledged
    Management reset during a register access             acknowledge lost, write may or may not take effect
    Message presented during a fabric reset               not accepted (``ingN_ready`` low)
    Full window and a message that opens an epoch         held at the arbiter until a slot is released
+   ===================================================  ==========================================================
+
+The cases below arise only in release 1.1, where an agent port enable can
+be cleared while the hub is busy (section 6.4).
+
+.. table:: Outcomes of concurrent requests in release 1.1
+
+   ===================================================  ==========================================================
+   Case                                                 Outcome
+   ===================================================  ==========================================================
+   Clear and set of agent enables in one write           accepted whole if the set meets its rule, otherwise refused
+                                                         whole with ``WRITE_ERROR`` set, the clear included
+   Credit limit write to a busy disabled port            refused, ``WRITE_ERROR`` set
+   Agent enable set while an isolated port is busy       refused, ``WRITE_ERROR`` set
+   Agent enable cleared in the cycle of an issue         the message enters the port's skid and is delivered, and no
+                                                         later message is
+   Agent enable cleared with an ack on that port         an ack that arrives in the write's cycle or later is dropped
+                                                         and flagged, an earlier one follows section 4.3
+   Agent enable cleared with a credit on that port       the credit is counted
+   Clear and completion of the epoch the port holds      the epoch retires once, by its acks in the write's cycle or as
+                                                         complete in the next, and completions keep epoch order
+   Every agent enable cleared while traffic flows        messages are still ordered and retired but reach no agent
+                                                         port, and each sync completes once its epoch and every
+                                                         earlier one are closed
+   Fabric reset while a port is isolated                 as any fabric reset, every port disabled afterwards
    ===================================================  ==========================================================

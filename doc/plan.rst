@@ -14,7 +14,9 @@ ports. Agents acknowledge invalidations by epoch, and a sync completes to its
 requester once every agent has acknowledged every earlier invalidation. The
 hub is one flat ASAP7 block at 1.0 GHz with 18 SRAM macros and about 50,000
 standard cells. Its ports, registers and ordering rules are given in the
-Gossamer-IVH interface specification and are not repeated here.
+Gossamer-IVH interface specification and are not repeated here. Release
+1.1 keeps the layout of release 1.0 and adds the isolation of an agent port
+through a metal-only change on spare cells (section 16).
 
 1. Design
 =========
@@ -221,6 +223,17 @@ it, whatever an earlier epoch of the slot left behind. One retirement a
 cycle would not do, because acks to older epochs may arrive last
 (Gossamer-IVH design review, R11).
 
+Release 1.1 lets a port's enable clear while epochs are outstanding
+(section 16). The retire pointer reads the enables straight from the
+register unit, so a cleared port counts as complete from the cycle after
+the write, and the epochs that waited only on it retire in that cycle.
+Every scoreboard applies every issue whether its port is enabled or not, so
+a disabled port's fresh and complete bits stay current, and a port enabled
+again at idle needs no clearing of its words. The acks that its agents
+still owe are the one state that the hub cannot clear, which is why the
+interface specification requires those agents to be reset or drained first
+(Gossamer-IVH design review, I3).
+
 The pointer reaches the completion unit through the west-bound station. In
 each cycle the completion unit releases the retired epochs from the oldest
 not yet released up to and including the first that holds a sync, whose
@@ -383,6 +396,17 @@ and to no more than the agents' buffer. A lower limit gives the port limit /
 ``mcP_valid`` and a credit one cycle after ``mcP_credit``, so it never reads
 below the count at the port.
 
+The send decision reads a compare of the next outstanding count with the
+limit, registered a cycle ahead so that the decision starts from flops, and
+a new limit therefore reaches it one cycle after the write. Release 1.0
+disables a port only at idle, so a port whose limit may change holds no
+message and the old compare is never used. In release 1.1 a port cleared in
+traffic can still hold messages, so its limit write is refused also while
+its skid holds a message or its output register is valid. Without that term
+the port could send one message past a lowered limit, and a port that held
+six messages at a limit of 0 would send them all at a new limit
+(Gossamer-IVH design review, I2).
+
 8. Reset of one domain
 ======================
 
@@ -517,9 +541,10 @@ rounding that is a core of 252.288 x 99.360 um (2.54:1, 46.0% starting
 utilization) and a die of 256.608 x 103.680 um, and the macros take 17.2%
 of the core. The flow's settings fix this outline from the freeze on, and
 an RTL change after it needs a reason from a report, a review or a failing
-test. The one change so far, the defined zero of the skid read (section
-7.1), was made so that the equivalence proof need not take an unknown read
-as any value.
+test. The one change before release 1.0, the defined zero of the skid read
+(section 7.1), was made so that the equivalence proof need not take an
+unknown read as any value. Release 1.1 changes the register unit after
+release and keeps the released RTL as it is (section 16).
 
 10. Floorplan
 =============
@@ -731,7 +756,7 @@ from each unit's registers to the nearest cluster.
    ============  =========  ==============  ==============
 
 The layout holds 29 clusters of 377 cells, 58 of them flops, about 0.7% of
-the cells.
+the cells. Release 1.1 is made on these spares (section 16).
 
 11. Power grid
 ==============
@@ -874,10 +899,11 @@ are listed below.
                              credit limit of 0, over 64 epochs then idle,          full skid, never more than the limit
                              traffic behind a port without credits                 outstanding, refused writes (S1),
                                                                                    recovery by fabric reset
-   ``+test=window``          over 256 epochs with wrap, a full window with a       order, completions, ``EPOCH`` (R1, R4)
-                             sync held at an ingress port, acks newest first,
-                             release one epoch at a time, most of a window
-                             retiring at once past the slot wrap
+   ``+test=window``          over 256 epochs with wrap, a full window with a       order, completions, ``EPOCH`` and
+                             sync held at an ingress port, acks newest first,      ``STATUS`` while retired syncs drain
+                             release one epoch at a time, most of a window         (R1, R4)
+                             retiring at once past the slot wrap, 63 syncs
+                             behind one held epoch
    ``+test=races``           the 15th invalidation issued as the last ack of 14    completions wait for every ack (R2,
                              arrives, a closing sync racing its last ack,          R3), bypass
                              back-to-back acks of count 1, partial acks out of
@@ -886,17 +912,32 @@ are listed below.
                              final sync, writes while an epoch is open or          stale acks and credits flagged
                              credits are out, ingress enables in traffic, stale
                              acks and credits after a fabric reset (S2)
+   ``+test=isolation``       release 1.1 only, a port whose agents stop acking     completions in order after the clear,
+                             and returning credits isolated with a sync waiting,   refusals and ``WRITE_ERROR`` (I1, I2,
+                             the clear in the cycle of an issue, an ack, a credit  I9), ``STATUS``, ``EPOCH``,
+                             and a retirement, a clear and a set in one write,     ``CREDIT_OUT_P`` and error flags
+                             enables and limit writes while the port is busy and   against the model, the port's
+                             once it is empty, its acks and credits afterwards,    scoreboard words reused (I3)
+                             its agents reset and the port enabled again, every
+                             port cleared in traffic, a fabric reset while a
+                             port is isolated
    ``+test=random``, twice   three phases of random port enables, credit limits    reference model, register values
                              from 2 to 40, partial acks, gaps and register reads
    ========================  ====================================================  ========================================
 
 The runs from ``+test=fabric_reset`` on take the seeds 3 to 11 in turn, and
 the two reset runs drive the resets at the minimum lengths of section 8.3.
+The isolation run, which only the release 1.1 configuration runs, takes
+seed 12. In that configuration the enables run expects a clear of a port
+with credits out to be accepted, a set with credits out to be refused and a
+set after the credits return to be accepted (Gossamer-IVH design review,
+I5), while the release 1.0 configuration keeps the run as it is.
 Sign-off repeats every run on the synthesized and the final netlist from
 three random start states and from all ones. The runs stay under 40
 seconds together, because sign-off repeats them on both netlists and for
 every mutant, and they took 5.8 s on the RTL in the sign-off of run record
-06.
+06. With the isolation run, the release 1.1 configuration took
+[[FIGURE: bench time of the release 1.1 configuration on the patched RTL]].
 
 The errors run sweeps an ack error event across the whole access of its
 clearing write, and the model holds set every bit whose event falls in the
@@ -969,21 +1010,56 @@ are part of this specification:
 ---------------------------
 
 Both models pass under ``make model`` (rumur 2025.02.02, four threads).
-The message model explores 2,815,104 states in about 63 s, and the
-scoreboard pipeline model 1,108,206 states in about 26 s. The sizes are
+The message model explores 3,595,776 states in about 108 s, and the
+scoreboard pipeline model 691,555 states in about 23 s. The sizes are
 the smallest at which requests collide: two requesters on two ingress
 ports, one agent on each of two agent ports, an epoch closed at 2
 invalidations and a window of 2 epochs with epoch numbers wrapping at 4.
 The pipeline model covers one agent port with two agents and at most one
-wrong ack a run. Neither model covers credits, port enables, the register
-port or resets. The pipeline model checks deadlock, the complete bits and
-the latency bound, but not the liveness of every sync, whose pass alone
-took 180 s of a 208 s run.
+wrong ack a run. It checks deadlock, the complete bits and the latency
+bound, but not the liveness of every sync, whose pass alone took 180 s of
+a 208 s run.
+
+Both models cover the agent port isolation of release 1.1. In the message
+model either agent port can be disabled at any step and enabled again at
+idle. A disabled port takes no new message and counts as complete for
+retirement, its skid sends what it held, and the hub drops its agent's
+acks. The model checks that an epoch retires only once every enabled port
+has acknowledged it, that syncs still complete in order and only after
+every earlier invalidation is acknowledged on the enabled ports, and that
+every sync completes. It also checks that a port enabled again receives no
+ack that its agent owed from before the clear, which holds only because
+its agents are reset or drained first (Gossamer-IVH design review, I3).
+In the pipeline model the enable of its one port can be cleared in any
+cycle, together with an issue, an ack or a retirement, and set again at
+idle in a cycle without an issue, while the other seven ports are taken as
+complete. It checks that an ack which arrives in the cycle of the clearing
+write or later is never counted, that an earlier ack still follows the
+drop rules of an enabled port, that a closed epoch never holds the retire
+pointer once the port is disabled, and that a sync held only by the port
+completes within the same bound as after a last ack. A word that no ack
+can reach, and the reference counts of a disabled port, are left
+undefined, so that any read of one fails the run, which shows that a port
+enabled again at idle needs no clearing of its words.
+
+Neither model covers credits, the credit limit rule of a busy port, the
+write rules and error flags of the register unit, the one-cycle lag of
+``STATUS.idle``, the register port or resets, which the testbench covers.
+The message model sends a disabled port's held messages in the step that
+disables it, and its agent then owes nothing, so the timing of those
+messages and of the dropped acks is left out. The pipeline model follows
+one port, and its agents send no ack after the cycle of the clearing
+write. The count of an owed ack once its epoch number is reused follows
+from the failing switch, not from the drop rules of the hub, which the
+message model does not contain.
 
 ``make model-bugs`` turns each review fix off in turn (R1, R2, R3, R4, R5
-twice, R11 and serial completion) and requires the named property to fail,
-and all eight do. The models settled the following points, which this
-specification states in its sections on the scoreboard and completion.
+twice, R11 and serial completion), and three more switches enable a port
+again while its agent owes acks, keep retirement waiting on a disabled
+port and count an ack on a disabled port. Each must fail its named
+property, and all eleven do. The models settled the following points,
+which this specification states in its sections on the scoreboard and
+completion.
 
 - Completion releases every retired epoch up to and including the first
   that holds a sync in one cycle. Handling one epoch a cycle made a sync
@@ -1051,3 +1127,112 @@ at FF, with the 10% derate on the SRAMs.
    scan                  eight chains within 1%, one lockup latch                floorplan check, scan simulation
    die area              at most 26,606 um2, the frozen outline                  sign-off goals
    ====================  ======================================================  ====================================
+
+Release 1.1 is signed off against the same targets and locked limits in a
+configuration of its own (section 16.3).
+
+16. Release 1.1
+===============
+
+16.1 Change
+-----------
+
+Release 1.1 lets software isolate an agent port whose agents have stopped,
+without a fabric reset (Gossamer-IVH interface specification, section 6.4).
+It changes two rules of the register unit, ``ivh_regs``. A ``CTRL`` write is
+refused only for an agent port enable that it sets, so a clear is taken at
+any time, and a credit limit write is refused also while its port is busy.
+The other units already treat a disabled port as isolation needs:
+
+- the fan-out leaves it out of the issue decision and writes nothing to its
+  skid,
+- its skid still sends what it holds as credits return,
+- its scoreboard drops its acks and keeps applying every issue,
+- the retire pointer counts it as complete (section 4.4),
+- its busy signal, which the register unit already takes for
+  ``STATUS.idle``, keeps the hub from idle while it holds a message.
+
+The RTL of release 1.0 stays as released, so that release 1.0 still builds
+and signs off from the same checkout. The change is a patch of ``ivh_regs``
+in ``eco/isolation/``, applied into a build folder of its own for
+synthesis, the testbench, equivalence and sign-off.
+
+16.2 Metal-only change
+----------------------
+
+Release 1.1 keeps every instance of release 1.0 in place, with its fill,
+decap and M8 and M9 power straps, and changes only metal and via
+connections. The scripted stage ``make eco-isolation`` starts from the
+routed database of release 1.0 that ``make final`` rebuilds from the
+committed files, applies the committed edit list, routes the touched nets
+again and stops if any cell was added, removed, moved or resized. The edit
+list is written by a script from the release netlist, its DEF and the
+setup slack of each port enable's branches, and ``make
+check-isolation-edits`` writes it again from the rebuilt layout and
+requires it to be the same.
+
+The clear rule needs no gate. Each port's term of the ``CTRL`` check is an
+AO332 whose product of the enable and its data bit, with both high, accepts
+an unchanged enable. Moving that product's data-bit pins onto the enable
+makes it accept every write that leaves the enable set or clears it, which
+is the rule of section 16.1. The busy term takes two spare gates a port: a
+NAND of the port's empty-skid test and its idle output register, in a
+cluster beside the port's registers, and a NOR of that with the enable, in
+a cluster beside the register unit. The NOR's output replaces the disabled
+enable in the limit gate's enable and in the next state of the write error
+flag. Port 7 has no net that holds its whole empty-skid test, so it takes
+three gates. The port's state is taken from the branches that run to the
+idle test, because the registers' own outputs drive the ``mc`` ports, and
+the enable from the branch of its tree with the most setup slack. On those
+outputs a first mapping lost 168 ps on ``mc1_valid``, and on the tightest
+enable branch it lost 38 ps on the port enable bus. The spare use is
+listed below, from ``make report-isolation`` on the layout of run record
+09.
+
+.. table:: Spare use of release 1.1
+
+   ================================  ==============================================================
+   Item                              Release 1.1
+   ================================  ==============================================================
+   spare gates used                  17 (9 NAND2, 8 NOR2) in 8 clusters, tiles 2_0 to 5_0 in the
+                                     centre of the core
+   pins of existing gates moved      25 (15 for the clear rule, 10 for the busy term)
+   spares left                       331 of 348, and in each cluster that served at least one
+                                     NAND2 or NOR2, the AOI21, OAI21, XOR2, both inverters, the
+                                     buffer and both flops
+   nets rerouted                     71, 17 of them new
+   masks changed                     M1 to M7 and V1 to V6; M8, M9 and the base layers unchanged
+   ================================  ==============================================================
+
+The changed paths must keep a setup slack of zero or more at SS and a hold
+slack of 10 ps or more at FF, with the uncertainties of the locked limits,
+so that the margin that section 12 gives die integration still stands. The
+worst slacks of both releases are listed below, those of release 1.0 from
+run record 07 and those of release 1.1 from run record 09. The changed
+paths are every path through a used spare, a moved pin or the driver of a
+net that gained a load.
+
+.. table:: Slack of both releases
+
+   ============================  ===========  ===========
+   Path                          Release 1.0  Release 1.1
+   ============================  ===========  ===========
+   worst setup at SS, ``func``   +38.6 ps     +38.8 ps
+   worst hold at FF              +10.1 ps     +11.4 ps
+   changed paths, setup at SS    n/a          +54.5 ps
+   changed paths, hold at FF     n/a          +42.3 ps
+   ============================  ===========  ===========
+
+16.3 Sign-off
+-------------
+
+Release 1.1 has a sign-off configuration of its own. It includes the locked
+limits of release 1.0, is frozen against the routed database of release
+1.0, and keeps its placement, base layers, pins, pin order and outline. It
+proves the changed netlist equivalent to a synthesis of the patched RTL, in
+the strict equivalence job too, and runs the testbench with the isolation
+run on that netlist. Its planted faults undo the clear rule and the busy
+term of the limit rule (Gossamer-IVH design review, I2 and I5), and those
+of release 1.0 are planted again in it. Mutation and coverage run on the
+patched RTL at the bars of release 1.0, and the hand-off views, the LEF
+pins and the bus plan are checked on the changed layout as for release 1.0.
