@@ -25,6 +25,7 @@ def arguments():
     parser.add_argument("--out", required=True)
     parser.add_argument("--sources", nargs="+", required=True)
     parser.add_argument("--tests", nargs="+", required=True)
+    parser.add_argument("--figures", nargs="+", help="tests that must print a figure (default: every test)")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--limits", required=True)
     parser.add_argument("--edit", help="sed script applied to the netlist copy")
@@ -106,7 +107,7 @@ def simulate(options, test, plusargs):
     return status, seconds, lines, log_path
 
 
-def judge(test, status, lines, bounds):
+def judge(test, status, lines, bounds, need_figure=True):
     faults = []
     figures = {}
     if status is None:
@@ -127,7 +128,7 @@ def judge(test, status, lines, bounds):
         faults.append(f"{test}: {verdicts[-1]}")
     elif status != 0:
         faults.append(f"{test}: simulator exit {status} after a passing verdict")
-    if not figures:
+    if need_figure and not figures:
         faults.append(f"{test}: no figure printed")
 
     for name, value in figures.items():
@@ -153,7 +154,8 @@ def main():
     printed = set()
     for test, plusargs in runs:
         status, seconds, lines, log_path = simulate(options, test, plusargs)
-        figures, found, messages = judge(test, status, lines, bounds)
+        figures, found, messages = judge(test, status, lines, bounds,
+                                        options.figures is None or test in options.figures)
         errors += messages
         print(f"{options.name}: {test} {'PASS' if not found else 'FAIL'} in {seconds:.1f} s, log {log_path}")
         printed.update(figures)

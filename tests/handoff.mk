@@ -17,12 +17,13 @@ LIMITS_FILE     := signoff/$(DESIGN_TOP).limits.toml
 # The latency and workload runs in zero-delay gate simulation, with the
 # kit's cell models as libraries and the bench's own clock gate model
 BENCH_NETLIST       ?= $(BUILD)/final.v
-BENCH_NETLIST_TESTS := latency workload
+BENCH_NETLIST_TESTS   := latency workload
+BENCH_NETLIST_FIGURES := latency workload
 BENCH_NETLIST_BAD   := tests/cases/bench_netlist_bad
 
 # $(call bench_netlist_run,NAME,OPTIONS)
 bench_netlist_run = $(PYTHON) tests/bench_netlist.py --name $(1) --netlist $(BENCH_NETLIST) \
-  --out $(HANDOFF_CHECKS)/$(1) --tests $(BENCH_NETLIST_TESTS) --design $(DESIGN_JSON) --limits $(LIMITS_FILE) \
+  --out $(HANDOFF_CHECKS)/$(1) --tests $(BENCH_NETLIST_TESTS) --figures $(BENCH_NETLIST_FIGURES) --design $(DESIGN_JSON) --limits $(LIMITS_FILE) \
   --timeout $(HANDOFF_TIMEOUT) --sources $(CHECK_MACROS) $(BENCH_CELLS) $(BENCH_SOURCES) $(2) \
   -- $(call CHECK_SIM_RUN,$(HANDOFF_CHECKS)/$(1)/files.f,$(CHECK_KIT),$(BENCH_TOP))
 
