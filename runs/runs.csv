@@ -18,3 +18,9 @@ route-9,2026-12-24 03:17,f12d5e8 plus a bound for each east port slice,global_ro
 route-10,2026-12-24 03:20,slice bounds; unit spares; decap; hold 15 ps,route,n/a,n/a,n/a,none,n/a,n/a,stopped by DPL-0002: decap widths alone cannot fill every gap
 route-11,2026-12-24 03:24,slice bounds; unit spares; decap with fillers; hold 15 ps,final,87.8,0.0,11.2,none,0,n/a,spare clusters by unit left registers up to 173 um away
 route-12,2026-12-24 03:38,b1cf123 (tile spares),final,38.9,0.0,11.4,none; 705 edges over adjusted capacity with free tracks,0,8489.6,layout of run record 07
+eco-1,2026-12-24 07:31,02eb857 patch; spares fed from the output-valid registers' own outputs,eco_isolation,-129.4,-794.9,11.5,none,0,8489.6,mc1_valid lost 168 ps to the new load on its register output (record 09)
+eco-2,2026-12-24 07:38,idle-test branches as sources; write error flag's copies of the limit term not edited,eco_isolation,38.9,0.0,11.4,none,0,8489.6,equivalence ended without an answer; limit refusal missed the write error flag
+eco-3,2026-12-24 07:51,e5c01cc (write error flag's limit terms edited too),eco_isolation,38.9,0.0,11.4,none,0,8489.6,proved equivalent to the patched RTL
+eco-4,2026-12-24 08:05,93a404f (port 6 from the idle test's own leaf),eco_isolation,38.9,0.0,11.4,none,0,8489.6,bus plan check failed: port enable bus +81.0 ps against +119.1 ps
+eco-5,2026-12-24 08:38,enable from a branch serving only the write checks,eco_isolation,38.9,0.0,11.4,none,0,8489.6,port enable bus +79.3 ps; the branches chosen also fed the bus
+eco-6,2026-12-24 08:52,38077da (enable from the branch with the most slack),eco_isolation,38.9,0.0,11.4,none,0,8489.6,layout of run record 09; bus plan matches (+117.3 ps)

@@ -15,3 +15,19 @@ ivh_hub,setup_slack_ns,0.03861
 ivh_hub,synth_cells,38263
 ivh_hub,timed_endpoints,70693
 ivh_hub,wire_length_um,586040
+ivh_hub_isolation,bench_ingress_latency_cycles,6
+ivh_hub_isolation,bench_messages_per_16_cycles,15
+ivh_hub_isolation,bench_sync_latency_cycles,7
+ivh_hub_isolation,cell_area_um2,8489.58
+ivh_hub_isolation,core_area_um2,25067.3
+ivh_hub_isolation,die_area_um2,26605.1
+ivh_hub_isolation,excepted_endpoints,152
+ivh_hub_isolation,exceptions,12
+ivh_hub_isolation,hold_slack_ns,0.011374
+ivh_hub_isolation,max_delays_ns,1
+ivh_hub_isolation,period_ns,1
+ivh_hub_isolation,power_mw,153.821
+ivh_hub_isolation,setup_slack_ns,0.03875
+ivh_hub_isolation,synth_cells,38210
+ivh_hub_isolation,timed_endpoints,70693
+ivh_hub_isolation,wire_length_um,587171
