@@ -41,7 +41,6 @@ include tools/tools.mk
 -include tests/checks.mk
 -include tests/decap.mk
 -include tests/handoff.mk
--include eco/isolation/isolation.mk
 
 # ---------------------------------------------------------------- content stamps
 
@@ -193,7 +192,7 @@ port-report: $(FINAL) $(HANDOFF_TIMING) flow/port_report.tcl
 # A clean rebuild to GDS, the ECO included, then the sign-off command and
 # the project's own scripts. Every script runs whatever the command found,
 # and the target fails if either failed.
-SIGNOFF_CONFIG  ?= signoff/$(DESIGN_TOP).toml
+SIGNOFF_CONFIG  ?= signoff/$(DESIGN_TOP)_1100.toml
 SIGNOFF_ARGS    ?=
 SIGNOFF_SCRIPTS ?= check-scan check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad \
                    check-floorplan check-floorplan-bad check-bus-plan check-bus-plan-bad \
@@ -203,6 +202,7 @@ SIGNOFF_SCRIPTS ?= check-scan check-scan-bad check-reset-x check-reset-x-bad che
 
 signoff:
 	$(MAKE) clean-flow
+	$(MAKE) release10-layout
 	$(MAKE) final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
@@ -215,14 +215,11 @@ signoff:
 
 # ---------------------------------------------------------------- continuous integration
 
-# The sign-off groups that need no layout for release 1.0 and for release
-# 1.1 on its patched RTL, the flow through global placement with its
-# checks, the equivalence proof and its bad case, the placed design's own
-# checks, and the early sign-off on the placed DEF
+# The sign-off groups that need no layout, the flow through global
+# placement with its checks, the equivalence proof and its bad case, the
+# placed design's own checks, and the early sign-off on the placed DEF
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
-	$(MAKE) bench-isolation
-	signoff run signoff/ivh_hub_isolation.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) place
 	$(MAKE) check-slvt check-slvt-bad SLVT_DEF=$(BUILD)/detail_place.def
@@ -309,6 +306,29 @@ ci-flow: $(BUILD)/scan_stitch.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ---------------------------------------------------------------- release 1.0's footprint
+
+# The 1100 grade keeps release 1.0's outline and pins. Its layout is rebuilt
+# from a clean clone of its release commit, in an environment of its own, so
+# that sign-off's frozen check compares against it.
+RELEASE10_COMMIT := e3da2ae
+RELEASE10        := $(BUILD_ROOT)/release10
+RELEASE10_DEF    := $(RELEASE10)/layout/ivh_hub/final.def
+
+.PHONY: release10-layout
+release10-layout: $(RELEASE10_DEF)
+
+$(RELEASE10_DEF):
+	rm -rf $(RELEASE10)
+	mkdir -p $(RELEASE10)
+	git clone -q --no-checkout . $(RELEASE10)/source
+	git -C $(RELEASE10)/source checkout -q $(RELEASE10_COMMIT)
+	cd $(RELEASE10)/source && env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp \
+	  FLOW_HOME=$(FLOW_HOME) PDK_ROOT="$${PDK_ROOT:-/opt/pdk}" \
+	  make final THREADS=$(THREADS) BUILD_ROOT=$(abspath $(RELEASE10))/layout \
+	  > $(abspath $(RELEASE10))/build.log 2>&1 || { tail -20 $(RELEASE10)/build.log; exit 1; }
+	@echo "release10-layout: release 1.0 ($(RELEASE10_COMMIT)) rebuilt to $@"
 
 # ---------------------------------------------------------------- bus plan
 

@@ -22,7 +22,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
     {"port": "mgmt_clk", "period_ns": 4.0, "target_ns": 4.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -47,8 +47,10 @@
       "+test=races +seed=8",
       "+test=enables +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11"
-    ]
+      "+test=random +seed=11",
+      "+test=isolation +seed=12"
+    ],
+    "defines": ["IVH_ISOLATION"]
   },
   "spec": "doc/plan.rst",
   "model": "model/ivh_ref_model.sv",

@@ -2,9 +2,13 @@
 # ivh_hub_func.sdc  Functional mode constraints, times in ps
 # ============================================================================
 
+# The 1100 speed grade: the fabric clock at 1.1 GHz. Every fabric port
+# budget is a share of its period, as the specification's limits give it.
+set fabric_period 909.0
+
 # ---------------------------------------------------------------- clocks
 
-create_clock -name clk      -period 1000 [get_ports clk]
+create_clock -name clk      -period $fabric_period [get_ports clk]
 create_clock -name mgmt_clk -period 4000 [get_ports mgmt_clk]
 
 set_clock_uncertainty -setup 30  [get_clocks clk]
@@ -39,33 +43,33 @@ set fabric [at_mean_arrival clk]
 
 set ingress_inputs  [get_ports {ing*_valid ing*_msg[*]}]
 set ingress_outputs [get_ports ing*_ready]
-set_input_delay  {*}$fabric -max 500 $ingress_inputs
+set_input_delay  {*}$fabric -max [expr {$fabric_period * 0.50}] $ingress_inputs
 set_input_delay  {*}$fabric -min 0   $ingress_inputs
-set_output_delay {*}$fabric -max 500 $ingress_outputs
+set_output_delay {*}$fabric -max [expr {$fabric_period * 0.50}] $ingress_outputs
 set_output_delay {*}$fabric -min 0   $ingress_outputs
 
 set completion_outputs [get_ports cpl_*]
-set_output_delay {*}$fabric -max 400 $completion_outputs
+set_output_delay {*}$fabric -max [expr {$fabric_period * 0.40}] $completion_outputs
 set_output_delay {*}$fabric -min 0   $completion_outputs
 
 set multicast_outputs [get_ports {mc*_valid mc*_msg[*]}]
 set credit_inputs     [get_ports mc*_credit]
-set_output_delay {*}$fabric -max 550 $multicast_outputs
+set_output_delay {*}$fabric -max [expr {$fabric_period * 0.55}] $multicast_outputs
 set_output_delay {*}$fabric -min 0   $multicast_outputs
-set_input_delay  {*}$fabric -max 500 $credit_inputs
+set_input_delay  {*}$fabric -max [expr {$fabric_period * 0.50}] $credit_inputs
 set_input_delay  {*}$fabric -min 0   $credit_inputs
 
 set ack_inputs [get_ports ack*]
-set_input_delay {*}$fabric -max 450 $ack_inputs
+set_input_delay {*}$fabric -max [expr {$fabric_period * 0.45}] $ack_inputs
 set_input_delay {*}$fabric -min 0   $ack_inputs
 
 # The scan ports carry no function in this mode and keep the shift budget
 # of 30% of the fabric period, so that no port is left untimed.
 set scan_inputs  [get_ports {scan_en test_mode scan_in[*]}]
 set scan_outputs [get_ports scan_out[*]]
-set_input_delay  {*}$fabric -max 300 $scan_inputs
+set_input_delay  {*}$fabric -max [expr {$fabric_period * 0.30}] $scan_inputs
 set_input_delay  {*}$fabric -min 0   $scan_inputs
-set_output_delay {*}$fabric -max 300 $scan_outputs
+set_output_delay {*}$fabric -max [expr {$fabric_period * 0.30}] $scan_outputs
 set_output_delay {*}$fabric -min 0   $scan_outputs
 
 # ---------------------------------------------------------------- management clock ports
@@ -94,13 +98,13 @@ set_disable_timing -from RESETN -to QN [get_lib_cells */DFFASRHQNx1_ASAP7_75t_*]
 
 # rst_n asserts asynchronously and is released through its reset
 # synchronizer, so its paths get a bound of one fabric period, not a clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports rst_n]
 # Removal of the asynchronous reset is held by the synchronizer, not by a hold check
 set_false_path -hold -from [get_ports rst_n]
 
 # mgmt_rst_n asserts asynchronously and is released through its reset
 # synchronizer, so its paths get a bound of one fabric period, not a clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports mgmt_rst_n]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports mgmt_rst_n]
 # Removal of the asynchronous reset is held by the synchronizer, not by a hold check
 set_false_path -hold -from [get_ports mgmt_rst_n]
 
@@ -109,12 +113,12 @@ set_false_path -hold -from [get_ports mgmt_rst_n]
 # The register port crosses by a four-phase handshake through two-flop
 # synchronizers while address and data are held, so each path from the
 # management clock is bounded to one fabric period and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks clk]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks clk]
 # Hold between asynchronous clocks has no meaning; the handshake holds the data
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
 
 # The acknowledge and the read data cross back the same way, bounded to
 # one fabric period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mgmt_clk]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mgmt_clk]
 # Hold between asynchronous clocks has no meaning; the handshake holds the data
 set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]

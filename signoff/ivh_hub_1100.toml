@@ -1,14 +1,25 @@
 # ============================================================================
-# ivh_hub.toml  Sign-off configuration of the Gossamer-IVH hub
+# ivh_hub_1100.toml  Sign-off of the hub's 1100 speed grade (release 2.0)
 # ============================================================================
 
-include = "signoff/ivh_hub.limits.toml"
+include = "signoff/ivh_hub_1100.limits.toml"
 design  = "design.json"
 
 [files]
 synth = "build/ivh_hub/synth.v"
 def   = "build/ivh_hub/final.def"
 gds   = "build/ivh_hub/final.gds"
+
+# ---------------------------------------------------------------- footprint
+# The footprint of release 1.0, rebuilt from its release commit by
+# 'make release10-layout': the same outline, and every pin on the same
+# edge and layer, in the same place and order. Inside it, the floorplan
+# and placement are the grade's own.
+
+[frozen]
+start  = "build/release10/layout/ivh_hub/final.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "the die takes either speed grade without a new floorplan"
 
 # ---------------------------------------------------------------- modes
 
@@ -46,8 +57,8 @@ reason = "scan chains are stitched after global placement"
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
 
 # ---------------------------------------------------------------- structure
 
@@ -116,7 +127,8 @@ from   = ["rst_n", "mgmt_rst_n",
 reason = "one tester clock source for both clocks and reset bypass in test mode; timed by the shift constraints"
 
 # ---------------------------------------------------------------- faults
-# Each patch undoes the RTL fix of one serious design review case
+# Each patch undoes the RTL fix of one serious design review case, or one
+# rule of agent port isolation
 
 [[fault]]
 patch = "tests/faults/retire_ignores_epoch_state.patch"
@@ -153,3 +165,11 @@ fails = "bench:run/test=enables,seed=9"
 [[fault]]
 patch = "tests/faults/enable_ignores_credits.patch"
 fails = "bench:run/test=enables,seed=9"
+
+[[fault]]
+patch = "tests/faults/clear_needs_idle.patch"
+fails = "bench:run/test=isolation,seed=12"
+
+[[fault]]
+patch = "tests/faults/limit_ignores_busy.patch"
+fails = "bench:run/test=isolation,seed=12"
