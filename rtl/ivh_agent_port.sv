@@ -41,6 +41,10 @@ module ivh_agent_port
   logic                    credit_q;
   logic                    credit_taken;
   logic [CREDIT_BITS-1:0]  outstanding_next;
+  logic [CREDIT_BITS-1:0]  outstanding_up;
+  logic [CREDIT_BITS-1:0]  outstanding_down;
+  logic                    count_up;
+  logic                    count_down;
   logic                    below_limit;
   logic                    none_outstanding;
   logic                    one_outstanding;
@@ -140,11 +144,21 @@ module ivh_agent_port
   assign credit_taken = credit_q && !(none_outstanding || (one_outstanding && output_valid));
   assign credit_error = credit_q && !credit_taken;
 
+  // The three counts that a cycle can end with, and their compares, are
+  // formed from the count register and the limit alone, beside the credit
+  // test. The east-edge registers then reach the counter through the credit
+  // test and one select, and the loop keeps its cycle count (1100 grade,
+  // credit loop class).
+  assign count_up         = send && !credit_taken;
+  assign count_down       = credit_taken && !send;
+  assign outstanding_up   = credit_outstanding + 1'b1;
+  assign outstanding_down = credit_outstanding - 1'b1;
+
   always_comb begin
-    if (send && !credit_taken) begin
-      outstanding_next = credit_outstanding + 1'b1;
-    end else if (credit_taken && !send) begin
-      outstanding_next = credit_outstanding - 1'b1;
+    if (count_up) begin
+      outstanding_next = outstanding_up;
+    end else if (count_down) begin
+      outstanding_next = outstanding_down;
     end else begin
       outstanding_next = credit_outstanding;
     end
@@ -161,9 +175,19 @@ module ivh_agent_port
       one_outstanding    <= 1'b0;
     end else begin
       credit_outstanding <= outstanding_next;
-      below_limit        <= (outstanding_next < credit_limit);
-      none_outstanding   <= (outstanding_next == '0);
-      one_outstanding    <= (outstanding_next == CREDIT_BITS'(1));
+      if (count_up) begin
+        below_limit      <= (outstanding_up < credit_limit);
+        none_outstanding <= (outstanding_up == '0);
+        one_outstanding  <= (outstanding_up == CREDIT_BITS'(1));
+      end else if (count_down) begin
+        below_limit      <= (outstanding_down < credit_limit);
+        none_outstanding <= (outstanding_down == '0);
+        one_outstanding  <= (outstanding_down == CREDIT_BITS'(1));
+      end else begin
+        below_limit      <= (credit_outstanding < credit_limit);
+        none_outstanding <= (credit_outstanding == '0);
+        one_outstanding  <= (credit_outstanding == CREDIT_BITS'(1));
+      end
     end
   end
 

@@ -56,6 +56,8 @@ module ivh_ingress
 
   logic [INGRESS_LEVEL_BITS-1:0] occupancy;
   logic [INGRESS_LEVEL_BITS-1:0] occupancy_next;
+  logic [INGRESS_LEVEL_BITS-1:0] occupancy_up;
+  logic [INGRESS_LEVEL_BITS-1:0] occupancy_down;
   logic                          ready_hold;
   logic                          ready_rise;
   logic                          ready_fall;
@@ -183,11 +185,16 @@ module ivh_ingress
   assign ready_rise = (occupancy < INGRESS_LEVEL_BITS'(INGRESS_CAPACITY + 1));
   assign ready_fall = (occupancy < INGRESS_LEVEL_BITS'(INGRESS_CAPACITY - 1));
 
+  // The count's two neighbours are formed from the count register alone, so
+  // the port's valid passes only the select (1100 grade, ingress class).
+  assign occupancy_up   = occupancy + 1'b1;
+  assign occupancy_down = occupancy - 1'b1;
+
   always_comb begin
     if (accept && !head_pop) begin
-      occupancy_next = occupancy + 1'b1;
+      occupancy_next = occupancy_up;
     end else if (head_pop && !accept) begin
-      occupancy_next = occupancy - 1'b1;
+      occupancy_next = occupancy_down;
     end else begin
       occupancy_next = occupancy;
     end

@@ -32,7 +32,9 @@ module ivh_scoreboard
   output logic                   ack_error
 );
 
-  localparam int WORD_BITS = AGENTS * COUNT_BITS;
+  localparam int WORD_BITS  = AGENTS * COUNT_BITS;
+  // One copy of the registered complete set for each group of eight slots
+  localparam int SET_COPIES = EPOCH_SLOTS / 8;
 
   logic                   ack_valid_q;
   logic [AGENT_BITS-1:0]  ack_agent_q;
@@ -74,9 +76,10 @@ module ivh_scoreboard
   logic                   bypass_clk;
 
   logic [SLOT_BITS-1:0]   written_slot_q;
+  logic [EPOCH_SLOTS-1:0] written_decoded_q;
   logic                   clear_valid_q;
   logic                   clear_pending;
-  logic                   set_valid_q;
+  logic [SET_COPIES-1:0]  set_valid_q;
   logic [EPOCH_SLOTS-1:0] fresh;
   logic [EPOCH_SLOTS-1:0] complete_q;
   logic [EPOCH_SLOTS-1:0] issue_hit;
@@ -215,8 +218,14 @@ module ivh_scoreboard
     end
   end
 
+  // The written slot is also kept decoded, from the update register that
+  // the loop starts with, so that the complete bits that the retire search
+  // reads pass no decoder (1100 grade, retire search class).
   always_ff @(posedge clk) begin
     written_slot_q <= update_slot;
+    for (int slot = 0; slot < EPOCH_SLOTS; slot++) begin
+      written_decoded_q[slot] <= (update_slot == SLOT_BITS'(slot));
+    end
   end
 
   assign clear_pending = clear_valid_q && (written_slot_q == ack_slot);
@@ -235,15 +244,16 @@ module ivh_scoreboard
 
   // The complete set is registered with its slot and merged into the
   // output, which is the same bit in the same cycle as a direct set, while
-  // the loop drives one flop instead of 64. An invalidation issued in the
-  // update cycle wins over the set.
+  // the loop drives eight flops instead of 64: one copy for each group of
+  // eight slots, so that no copy drives more than eight merges. An
+  // invalidation issued in the update cycle wins over the set.
   assign update_issue = issue_valid && issue_invalidation && (issue_epoch[SLOT_BITS-1:0] == update_slot);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      set_valid_q <= 1'b0;
+      set_valid_q <= '0;
     end else begin
-      set_valid_q <= complete_set && !update_issue;
+      set_valid_q <= {SET_COPIES{complete_set && !update_issue}};
     end
   end
 
@@ -263,7 +273,7 @@ module ivh_scoreboard
 
   always_comb begin
     for (int slot = 0; slot < EPOCH_SLOTS; slot++) begin
-      complete[slot] = complete_q[slot] || (set_valid_q && written_slot_q == SLOT_BITS'(slot));
+      complete[slot] = complete_q[slot] || (set_valid_q[slot / 8] && written_decoded_q[slot]);
     end
   end
 
