@@ -124,9 +124,12 @@ GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
+# $(call gds_stream,DEF,GDS,LOG)
+gds_stream = GDS_DEF=$(1) GDS_OUT=$(2) GDS_CELLS="$(GDS_CELLS)" GDS_EMPTY='$(GDS_EMPTY)' \
+  GDS_LEFS="$(GDS_LEFS)" $(PYTHON_EXE) flow/stream_gds.py > $(3) 2>&1
+
 $(BUILD)/final.gds: $(BUILD)/final.def flow/stream_gds.py
-	GDS_DEF=$< GDS_OUT=$@ GDS_CELLS="$(GDS_CELLS)" GDS_EMPTY='$(GDS_EMPTY)' \
-	  GDS_LEFS="$(GDS_LEFS)" $(PYTHON_EXE) flow/stream_gds.py > $(BUILD)/logs/gds.log 2>&1 || \
+	$(call gds_stream,$<,$@,$(BUILD)/logs/gds.log) || \
 	  { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	@grep -h -E '^gds:' $(BUILD)/logs/gds.log || true
 
@@ -168,12 +171,21 @@ $(HANDOFF_VIEWS) &: $(FINAL) flow/handoff_views.tcl $(FLOW_COMMON)
 	HANDOFF_DIR=$(HANDOFF) $(LAYOUT_RUN) -log $(BUILD)/logs/handoff_views.log flow/handoff_views.tcl > /dev/null 2>&1 || \
 	  { tail -30 $(BUILD)/logs/handoff_views.log; exit 1; }
 
-$(HANDOFF)/$(DESIGN_TOP)_%.lib $(HANDOFF)/$(DESIGN_TOP)_%.spef: $(FINAL) $(HANDOFF)/model.sdc flow/handoff_timing.tcl $(FLOW_COMMON)
-	@mkdir -p $(HANDOFF) $(BUILD)/logs
+# The writer's own view keeps its clock to output and clock tree arcs
+# without the derate, so the hand-off view is that file with the block's
+# factors put on them.
+HANDOFF_MODELS := $(BUILD)/timing_models
+
+$(HANDOFF)/$(DESIGN_TOP)_%.lib $(HANDOFF)/$(DESIGN_TOP)_%.spef $(HANDOFF_MODELS)/$(DESIGN_TOP)_%.lib: \
+  $(FINAL) $(HANDOFF)/model.sdc flow/handoff_timing.tcl flow/derate_view.py $(FLOW_COMMON)
+	@mkdir -p $(HANDOFF) $(HANDOFF_MODELS) $(BUILD)/logs
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF)/model.sdc \
+	  HANDOFF_MODEL=$(HANDOFF_MODELS)/$(DESIGN_TOP)_$*.lib \
 	  $(LAYOUT_RUN) -log $(BUILD)/logs/handoff_$*.log flow/handoff_timing.tcl > /dev/null 2>&1 || \
 	  { tail -30 $(BUILD)/logs/handoff_$*.log; exit 1; }
 	@grep -h -E '^handoff:' $(BUILD)/logs/handoff_$*.log || true
+	$(PYTHON) flow/derate_view.py --model $(HANDOFF_MODELS)/$(DESIGN_TOP)_$*.lib --sdc $(HANDOFF)/model.sdc \
+	  --out $(HANDOFF)/$(DESIGN_TOP)_$*.lib
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(BUILD)/final.gds
 	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN_TOP).gds
@@ -198,7 +210,8 @@ SIGNOFF_SCRIPTS ?= check-scan check-scan-bad check-reset-x check-reset-x-bad che
                    check-floorplan check-floorplan-bad check-bus-plan check-bus-plan-bad \
                    equiv check-equiv-bad bench-netlist bench-netlist-bad \
                    check-lef-pins check-lef-pins-bad handoff-sdc-check handoff-sdc-check-bad \
-                   handoff-compare handoff-compare-bad port-report decap-capacitance decap-capacitance-bad
+                   handoff-compare handoff-compare-bad handoff-compare-derate-bad port-report \
+                   decap-capacitance decap-capacitance-bad check-gds-repeat check-gds-repeat-bad
 
 signoff:
 	$(MAKE) clean-flow

@@ -10,14 +10,15 @@ import sys
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|/\*.*?\*/|\\\n|[{}();:,]|[^\s{}();:,"\\]+', re.S)
 
-ARC_NAMES = {"setup": "setup", "hold": "hold", "late": "clock to output, late", "early": "clock to output, early"}
+ARC_NAMES = {"setup": "setup", "hold": "hold", "late": "clock to output, late", "early": "clock to output, early",
+             "tree_late": "clock tree, late", "tree_early": "clock tree, early"}
+EARLY = ("early", "tree_early")
 
 
 def arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--view", required=True, help="timing view of the block")
     parser.add_argument("--flat", required=True, help="arcs measured by flat timing")
-    parser.add_argument("--sdc", required=True, help="constraints of the flat timing")
     parser.add_argument("--cell", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
@@ -136,7 +137,12 @@ def view_value(pins, templates, port, clock, kind, transition, clock_slew, data_
     if pin is None:
         return None, "no pin"
     timings = [group for group in pin.children("timing") if group.attributes.get("related_pin") == clock]
-    if kind in ("setup", "hold"):
+    if kind in ("tree_late", "tree_early"):
+        side = "min" if kind == "tree_early" else "max"
+        wanted = [group for group in pin.children("timing")
+                  if group.attributes.get("timing_type") == f"{side}_clock_tree_path"]
+        table_kind = f"cell_{transition}"
+    elif kind in ("setup", "hold"):
         wanted = [group for group in timings if group.attributes.get("timing_type") == f"{kind}_rising"]
         table_kind = f"{transition}_constraint"
     else:
@@ -158,7 +164,7 @@ def view_value(pins, templates, port, clock, kind, transition, clock_slew, data_
         "total_output_net_capacitance": capacitance + load,
     }
     results = [look_up(table, templates, inputs) for table in tables]
-    chosen = min(results) if kind == "early" else max(results)
+    chosen = min(results) if kind in EARLY else max(results)
     return chosen, ""
 
 
@@ -181,25 +187,12 @@ def read_flat(path):
     return arcs
 
 
-# The top times a view's delay arcs under its own derate, as flat timing
-# does every cell and net of the block, while the view's checks already
-# hold the block's derate
-def derates(path):
-    with open(path) as handle:
-        text = handle.read()
-    found = {"early": 1.0, "late": 1.0}
-    for side, factor in re.findall(r"^\s*set_timing_derate\s+-(early|late)\s+([\d.]+)\s*$", text, re.M):
-        found[side] = float(factor)
-    return found
-
-
 # ---------------------------------------------------------------- table
 
 def main():
     options = arguments()
     templates, pins = read_view(options.view, options.cell)
     arcs = read_flat(options.flat)
-    factors = derates(options.sdc)
 
     # One row for each port and arc, at the transition that flat timing
     # finds worst
@@ -207,7 +200,7 @@ def main():
     for arc in arcs:
         interface, port, clock, kind, transition, value = arc[:6]
         key = (interface, port, clock, kind)
-        better = (lambda new, old: new < old) if kind == "early" else (lambda new, old: new > old)
+        better = (lambda new, old: new < old) if kind in EARLY else (lambda new, old: new > old)
         if key not in worst or better(value, worst[key][5]):
             worst[key] = arc
 
@@ -219,19 +212,17 @@ def main():
         if view is None:
             faults.append(f"{port} {ARC_NAMES[kind]}: {missing} in the view")
             continue
-        timed = view * factors[kind] if kind in ("early", "late") else view
-        difference = timed - flat
-        rows.append((interface, port, ARC_NAMES[kind], transition, view, timed, flat, difference))
+        difference = view - flat
+        rows.append((interface, port, ARC_NAMES[kind], transition, view, flat, difference))
         if abs(difference) > options.tolerance:
-            faults.append(f"{port} {ARC_NAMES[kind]}: the view gives {timed:.1f} ps, flat timing {flat:.1f} ps, "
+            faults.append(f"{port} {ARC_NAMES[kind]}: the view gives {view:.1f} ps, flat timing {flat:.1f} ps, "
                           f"{difference:+.1f} ps apart")
 
-    header = ("Interface", "Port", "Arc", "Edge", "View (ps)", "Derated (ps)", "Flat (ps)", "Difference (ps)")
+    header = ("Interface", "Port", "Arc", "Edge", "View (ps)", "Flat (ps)", "Difference (ps)")
     cells = [[f"{cell:.1f}" if isinstance(cell, float) else cell for cell in row] for row in rows]
     widths = [max([len(header[n])] + [len(row[n]) for row in cells]) for n in range(len(header))]
-    lines = [f"Corner {options.corner}, view {options.view}. The view's clock to output arcs are derated by "
-             f"{factors['early']:g} early and {factors['late']:g} late, as a top times them; its setup and hold "
-             f"arcs hold the block's derate already.", ""]
+    lines = [f"Corner {options.corner}, view {options.view}. Every arc of the view is taken as it stands, "
+             f"against flat timing under the block's derate.", ""]
     rule = "  ".join("=" * width for width in widths)
     lines += [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)), rule]
     for row in cells:
@@ -242,7 +233,7 @@ def main():
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
 
-    largest = max((abs(row[7]) for row in rows), default=0.0)
+    largest = max((abs(row[6]) for row in rows), default=0.0)
     print(f"handoff-compare: {options.corner}, {len(rows)} arcs, largest difference {largest:.1f} ps, "
           f"table in {options.table}")
     for fault in faults:

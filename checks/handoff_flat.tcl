@@ -91,6 +91,34 @@ foreach {interface clock inputs outputs} $interfaces {
   }
 }
 
+# The view's clock tree arcs are the latest and the earliest clock
+# arrival over the registers of each clock
+foreach clock {clk mgmt_clk} {
+  set source [lindex [get_property [get_clocks $clock] sources] 0]
+  set clock_slew [get_property $source slew_max]
+  foreach transition {rise fall} edge [lmap time [[lindex [get_clocks $clock] 0] waveform] {ui $time}] {
+    set late  {}
+    set early {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set latest   [get_property $pin arrival_max_$transition]
+      set earliest [get_property $pin arrival_min_$transition]
+      if {$latest ne "" && ($late eq "" || $latest > [lindex $late 0])} {
+        set late [list $latest [get_full_name $pin]]
+      }
+      if {$earliest ne "" && ($early eq "" || $earliest < [lindex $early 0])} {
+        set early [list $earliest [get_full_name $pin]]
+      }
+    }
+    if {$late eq "" || $early eq ""} {
+      error "no clock arrival at the registers of $clock"
+    }
+    foreach {kind extreme} [list tree_late $late tree_early $early] {
+      lappend lines [list clock [get_full_name $source] $clock $kind $transition [expr {[lindex $extreme 0] - $edge}] \
+        $clock_slew 0.0 0.0 [lindex $extreme 1]]
+    }
+  }
+}
+
 # ---------------------------------------------------------------- figures
 
 set handle [open $out_file w]

@@ -29,7 +29,22 @@ read_spef $handoff/${top}_$corner.spef
 # into every arc
 set ::clock_tree_built 1
 read_constraints $::env(HANDOFF_SDC)
-write_timing_model -library_name ${top}_$corner -cell_name $top $handoff/${top}_$corner.lib
+
+# The writer leaves the derate off the clock to output and clock tree arcs,
+# which the make rule puts on afterwards with the block's factors. The
+# register files take a larger derate, so none may lie on an output's path.
+set macros [get_cells -quiet -filter "ref_name =~ fakeregfile_*" *]
+if {![llength $macros]} {
+  error "no register file found in the design"
+}
+set macro_outputs [get_pins -quiet -of_objects $macros -filter "direction == output"]
+foreach side {max min} {
+  if {[llength [find_timing_paths -through $macro_outputs -to [all_outputs] -path_delay $side -group_path_count 1]]} {
+    error "a register file lies on a path of an output, which the view's derate would not cover"
+  }
+}
+
+write_timing_model -library_name ${top}_$corner -cell_name $top $::env(HANDOFF_MODEL)
 
 puts [format "handoff: %s view, setup WNS %.1f ps, hold WNS %.1f ps" $corner \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

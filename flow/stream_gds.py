@@ -15,6 +15,7 @@ OUT_FILE = os.environ["GDS_OUT"]
 CELL_GDS = os.environ["GDS_CELLS"].split()
 LEF_FILES = os.environ["GDS_LEFS"].split()
 EMPTY = re.compile(os.environ.get("GDS_EMPTY", "^$"))
+STAMPED = os.environ.get("GDS_TIMESTAMPS", "0") == "1"
 
 # Metal layers of the kit by GDS number; DEF pins land on datatype 251,
 # and the decks read metal on datatype 0
@@ -112,6 +113,13 @@ for name, number in METALS.items():
     top.shapes(metal_layer).insert(shapes)
     copied += shapes.size()
 
-layout.write(OUT_FILE)
+# ---------------------------------------------------------------- write
+
+# The library and every structure get zero dates instead of the time of
+# writing, so that one DEF always streams to the same bytes
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = STAMPED
+layout.write(OUT_FILE, save)
 print(f"gds: {OUT_FILE}, {len(wanted)} cell masters merged, {copied} pin shapes on metal, "
       f"{len(empty)} without layout ({', '.join(sorted(empty))})")

@@ -5,12 +5,14 @@
 # ---------------------------------------------------------------- settings
 
 VIEWS_DIR        = $(BUILD)/handoff
+MODELS_DIR       = $(BUILD)/timing_models
 HANDOFF_CHECKS   = $(BUILD)/handoff_checks
 HANDOFF_TIMEOUT ?= 900
 LIMITS_FILE     := signoff/$(DESIGN_TOP).limits.toml
 
 .PHONY: bench-netlist bench-netlist-bad check-lef-pins check-lef-pins-bad \
-  handoff-compare handoff-compare-bad handoff-sdc-check handoff-sdc-check-bad
+  handoff-compare handoff-compare-bad handoff-compare-derate-bad handoff-sdc-check handoff-sdc-check-bad \
+  check-gds-repeat check-gds-repeat-bad
 
 # ---------------------------------------------------------------- testbench on the routed netlist
 
@@ -65,10 +67,12 @@ check-lef-pins-bad: $(LEF_PINS)
 
 # Each corner's view against flat timing of the routed netlist with that
 # corner's parasitics, one corner a session. The flat constraints are the
-# functional ones without the input driver, as the views were written.
-# The views come from the router's own timer, which takes some conditional
-# cell arcs up to 6 ps slower than OpenSTA, so an arc may be 10 ps off. A
-# view without the derate, or with the driver counted, is 20 ps or more off.
+# functional ones without the input driver, as the views were written,
+# and every arc of the view, clock to output and clock tree arcs included,
+# must match flat timing under the block's derate as it stands. The views
+# come from the router's own timer, which takes some conditional cell arcs
+# up to 6 ps slower than OpenSTA, so an arc may be 10 ps off. At SS every
+# clock to output arc of a view without the derate is 15 ps or more off.
 COMPARE_CORNERS   ?= slow fast
 COMPARE_TOLERANCE ?= 10
 COMPARE_NETLIST   ?= $(BUILD)/final.v
@@ -80,9 +84,9 @@ flat_timing = FLAT_CORNER=$(1) FLAT_OUT=$(2)/flat_$(1).txt FLAT_NETLIST=$(COMPAR
   timeout $(HANDOFF_TIMEOUT) sta -no_init -no_splash -threads $(THREADS) -exit checks/handoff_flat.tcl \
   > $(2)/flat_$(1).log 2>&1 || { grep -h -E '^(Error|handoff)' $(2)/flat_$(1).log; echo "flat timing at $(1) failed"; exit 1; }
 
-# $(call view_compare,VIEW CORNER,FLAT CORNER,OUTPUT FOLDER)
-view_compare = $(PYTHON) checks/handoff_compare.py --view $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).lib \
-  --flat $(3)/flat_$(2).txt --sdc $(3)/flat.sdc --cell $(DESIGN_TOP) --corner $(2) \
+# $(call view_compare,VIEW,FLAT CORNER,OUTPUT FOLDER)
+view_compare = $(PYTHON) checks/handoff_compare.py --view $(1) \
+  --flat $(3)/flat_$(2).txt --cell $(DESIGN_TOP) --corner $(2) \
   --tolerance $(COMPARE_TOLERANCE) --table $(3)/compare_$(2).txt
 
 handoff-compare: $(COMPARE_NETLIST) $(foreach corner,$(COMPARE_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
@@ -91,7 +95,7 @@ handoff-compare: $(COMPARE_NETLIST) $(foreach corner,$(COMPARE_CORNERS),$(VIEWS_
 	@status=0; \
 	for corner in $(COMPARE_CORNERS); do \
 	  ( $(call flat_timing,$$corner,$(HANDOFF_CHECKS)/handoff-compare) ) || { status=1; continue; }; \
-	  $(call view_compare,$$corner,$$corner,$(HANDOFF_CHECKS)/handoff-compare) || status=1; \
+	  $(call view_compare,$(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.lib,$$corner,$(HANDOFF_CHECKS)/handoff-compare) || status=1; \
 	done; \
 	exit $$status
 
@@ -101,7 +105,7 @@ handoff-compare-bad: $(COMPARE_NETLIST) $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib
 	@mkdir -p $(HANDOFF_CHECKS)/handoff-compare-bad
 	@grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_CHECKS)/handoff-compare-bad/flat.sdc
 	@$(call flat_timing,fast,$(HANDOFF_CHECKS)/handoff-compare-bad)
-	@if $(call view_compare,slow,fast,$(HANDOFF_CHECKS)/handoff-compare-bad) \
+	@if $(call view_compare,$(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib,fast,$(HANDOFF_CHECKS)/handoff-compare-bad) \
 	    > $(HANDOFF_CHECKS)/handoff-compare-bad/compare.log 2>&1; then \
 	  echo "handoff-compare-bad: the comparison passed a view of the wrong corner"; exit 1; \
 	fi
@@ -112,6 +116,30 @@ handoff-compare-bad: $(COMPARE_NETLIST) $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib
 	done
 	@grep -h -E 'FAIL|largest' $(HANDOFF_CHECKS)/handoff-compare-bad/compare.log | tail -4
 	@echo "handoff-compare-bad: failed as expected"
+
+# The writer's own slow view, before the derate is put on its clock to
+# output and clock tree arcs, must fail on those arcs and on no check arc
+COMPARE_DERATE_BAD := tests/cases/handoff_compare_derate_bad
+
+handoff-compare-derate-bad: $(COMPARE_NETLIST) $(MODELS_DIR)/$(DESIGN_TOP)_slow.lib
+	@mkdir -p $(HANDOFF_CHECKS)/handoff-compare-derate-bad
+	@grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_CHECKS)/handoff-compare-derate-bad/flat.sdc
+	@$(call flat_timing,slow,$(HANDOFF_CHECKS)/handoff-compare-derate-bad)
+	@if $(call view_compare,$(MODELS_DIR)/$(DESIGN_TOP)_slow.lib,slow,$(HANDOFF_CHECKS)/handoff-compare-derate-bad) \
+	    > $(HANDOFF_CHECKS)/handoff-compare-derate-bad/compare.log 2>&1; then \
+	  echo "handoff-compare-derate-bad: the comparison passed a view without the derate"; exit 1; \
+	fi
+	@grep -q -v '^#' $(COMPARE_DERATE_BAD)/expected.txt || \
+	  { echo "handoff-compare-derate-bad: no expected faults in $(COMPARE_DERATE_BAD)"; exit 1; }
+	@grep -v '^#' $(COMPARE_DERATE_BAD)/expected.txt | while read -r expected; do \
+	  grep -q -F -- "$$expected" $(HANDOFF_CHECKS)/handoff-compare-derate-bad/compare.log || \
+	    { echo "handoff-compare-derate-bad: no fault '$$expected'"; exit 1; }; \
+	done
+	@if grep -E 'FAIL .* (setup|hold):' $(HANDOFF_CHECKS)/handoff-compare-derate-bad/compare.log; then \
+	  echo "handoff-compare-derate-bad: a check arc failed too, so the case tests more than the derate"; exit 1; \
+	fi
+	@grep -h -E 'FAIL|largest' $(HANDOFF_CHECKS)/handoff-compare-derate-bad/compare.log | tail -4
+	@echo "handoff-compare-derate-bad: failed as expected"
 
 # ---------------------------------------------------------------- hand-off constraints
 
@@ -155,3 +183,39 @@ handoff-sdc-check-bad: $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc
 	done
 	@grep -h 'FAIL' $(HANDOFF_CHECKS)/handoff-sdc-check-bad/check.log
 	@echo "handoff-sdc-check-bad: failed as expected"
+
+# ---------------------------------------------------------------- GDS repeatability
+
+# The final DEF streamed twice must give the same bytes. The bad case
+# streams one copy with the dates of writing, so the first difference must
+# lie in the library's dates (bytes 11 to 34, after the header record).
+GDS_REPEAT_DEF ?= $(BUILD)/final.def
+GDS_REPEAT      = $(HANDOFF_CHECKS)/check-gds-repeat
+GDS_REPEAT_BAD  = $(HANDOFF_CHECKS)/check-gds-repeat-bad
+
+# $(call gds_twice,FOLDER,FIRST,SECOND,SETTING OF THE SECOND)
+gds_twice = mkdir -p $(1) && rm -f $(1)/$(2).gds $(1)/$(3).gds && \
+  { $(call gds_stream,$(GDS_REPEAT_DEF),$(1)/$(2).gds,$(1)/$(2).log) || \
+    { tail -5 $(1)/$(2).log; echo "$@: the stream to $(2).gds failed"; exit 1; }; } && \
+  { $(4) $(call gds_stream,$(GDS_REPEAT_DEF),$(1)/$(3).gds,$(1)/$(3).log) || \
+    { tail -5 $(1)/$(3).log; echo "$@: the stream to $(3).gds failed"; exit 1; }; } && \
+  { { test -s $(1)/$(2).gds && test -s $(1)/$(3).gds; } || { echo "$@: a stream is empty"; exit 1; }; } && \
+  sha256sum $(1)/$(2).gds $(1)/$(3).gds
+
+check-gds-repeat: $(GDS_REPEAT_DEF) flow/stream_gds.py
+	@$(call gds_twice,$(GDS_REPEAT),first,second,)
+	@cmp $(GDS_REPEAT)/first.gds $(GDS_REPEAT)/second.gds || \
+	  { echo "check-gds-repeat: FAIL two streams of $(GDS_REPEAT_DEF) differ"; exit 1; }
+	@echo "check-gds-repeat: PASS two streams of $(GDS_REPEAT_DEF) are identical, $$(stat -c %s $(GDS_REPEAT)/first.gds) bytes"
+
+check-gds-repeat-bad: $(GDS_REPEAT_DEF) flow/stream_gds.py
+	@$(call gds_twice,$(GDS_REPEAT_BAD),fixed,dated,GDS_TIMESTAMPS=1)
+	@cmp $(GDS_REPEAT_BAD)/fixed.gds $(GDS_REPEAT_BAD)/dated.gds > $(GDS_REPEAT_BAD)/cmp.log 2>&1; status=$$?; \
+	cat $(GDS_REPEAT_BAD)/cmp.log; \
+	if [ $$status = 0 ]; then echo "check-gds-repeat-bad: the comparison passed two different streams"; exit 1; fi; \
+	if [ $$status != 1 ]; then echo "check-gds-repeat-bad: cmp could not compare the streams"; exit 1; fi; \
+	byte=$$(sed -n -E 's/.* differ: (byte|char) ([0-9]+),.*/\2/p' $(GDS_REPEAT_BAD)/cmp.log); \
+	if [ -z "$$byte" ] || [ $$byte -lt 11 ] || [ $$byte -gt 34 ]; then \
+	  echo "check-gds-repeat-bad: the first difference lies outside the library's dates"; exit 1; \
+	fi; \
+	echo "check-gds-repeat-bad: failed as expected, first difference at byte $$byte, in the library's dates"
