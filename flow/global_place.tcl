@@ -107,6 +107,73 @@ if {$flow(port_bounds)} {
   }
 }
 
+# ---------------------------------------------------------------- west port bounds
+
+# The registers of each west pin group, those that take one of its pins
+# straight in or drive one through at most one gate, and the ingress
+# count, ready and valid registers that the port's valid reaches through
+# one select, go into a bound of their own along the west edge, as tall as
+# the group's pins and as wide as its registers need at the bound density.
+# The strip between the edge and the ingress macros is free along the
+# whole edge.
+proc pin_span {bterms} {
+  set low  {}
+  set high {}
+  foreach bterm $bterms {
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      set low  [expr {$low  eq "" ? [$box yMin] : min($low,  [$box yMin])}]
+      set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+    }
+  }
+  list $low $high
+}
+
+if {$flow(west_bounds)} {
+  set margin [expr {round($flow(west_bound_margin) * $dbu)}]
+  set groups {}
+  for {set port 0} {$port < 4} {incr port} {
+    lappend groups ingress_$port "^ing${port}_" "^g_ingress\\\[$port\\\]\\.u_ingress\\.($flow(west_bound_extra))"
+  }
+  lappend groups completion "^cpl_" {^$}
+  foreach {name pattern extra} $groups {
+    set members {}
+    set bterms  {}
+    foreach bterm [$block getBTerms] {
+      if {[regexp $pattern [$bterm getName]]} {
+        lappend bterms $bterm
+        foreach inst [port_registers $bterm] {
+          dict set members [$inst getName] $inst
+        }
+      }
+    }
+    if {$extra ne {^$}} {
+      foreach inst [$block getInsts] {
+        if {[is_flop $inst] && [regexp $extra [plain_name $inst]]} {
+          dict set members [$inst getName] $inst
+        }
+      }
+    }
+    lassign [pin_span $bterms] low high
+    set low    [expr {max([$core yMin], $low - $margin)}]
+    set high   [expr {min([$core yMax], $high + $margin)}]
+    set area 0
+    foreach inst [dict values $members] {
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+    set width  [expr {round($area / $flow(port_bound_density) / ($high - $low))}]
+    set region [odb::dbRegion_create $block west_$name]
+    odb::dbBox_create $region [$core xMin] $low [expr {[$core xMin] + $width}] $high
+    foreach inst [dict values $members] {
+      $region addInst $inst
+    }
+    puts [format "placement: west %s bound, %d registers in %.1f x %.1f um at y %.1f to %.1f um" \
+      $name [dict size $members] [expr {$width / double($dbu)}] [expr {($high - $low) / double($dbu)}] \
+      [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+  }
+}
+
 # ---------------------------------------------------------------- placement
 
 global_placement \

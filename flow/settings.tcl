@@ -79,8 +79,12 @@ set flow(grid_M2) {0.018  0      0.54   0}
 set flow(grid_M5) {0.12   0.072  5.4    0.3}
 set flow(grid_M6) {0.288  0.096  5.4    0.513}
 set flow(grid_M7) {0.544  0.352  10.8   1.0}
-set flow(grid_M8) {1.6    1.0    21.6   2.0}
+set flow(grid_M8) {2.0    1.0    10.8   2.0}
 set flow(grid_M9) {1.6    1.0    21.6   2.0}
+
+# M8 carries no signal, so its straps run at half the M9 pitch. At the M9
+# pitch the rows in the macro bands read 2.85% of drop on VDD and 2.59% on
+# VSS at 1.1 GHz, most of it on the M7 and M8 runs to the nearest strap.
 
 # Over the register files the M5 pitch is a quarter of the core's. At the
 # core pitch each file's M4 rails met only one or two straps a net, and its
@@ -106,6 +110,13 @@ set flow(place_padding)        1
 set flow(port_bounds)          1
 set flow(port_bound_reach)     20.0
 set flow(port_bound_density)   0.5
+
+# West port registers in one bound a pin group, as tall as its pins and
+# this much more at each end, under half the gap between groups; the
+# ingress registers that the port's valid reaches through one select join
+set flow(west_bounds)          1
+set flow(west_bound_margin)    0.4
+set flow(west_bound_extra)     {input_valid|ready_q|occupancy}
 
 # ---------------------------------------------------------------- scan
 
@@ -176,8 +187,10 @@ set flow(spare_tie)            TIELOx1_ASAP7_75t_R
 # number of hold cells in front of the register files and on scan links.
 set flow(hold_cells)           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# Hold repair aims above the 10 ps that the block must keep for the die,
+# since sign-off reads hold about 2 ps below the flow
 set flow(setup_margin)         5
-set flow(hold_margin)          15
+set flow(hold_margin)          18
 set flow(slvt_stop)            0.20
 
 # ---------------------------------------------------------------- routing stages
@@ -195,7 +208,7 @@ set flow(decap_cells)          {DECAPx10_ASAP7_75t_R  DECAPx6_ASAP7_75t_R  DECAP
 set flow(fill_cells)           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
                                 FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set flow(route_setup_margin)   0
-set flow(route_hold_margin)    15
+set flow(route_hold_margin)    18
 set flow(route_iterations)     64
 set flow(route_start_slack)    -20
 
