@@ -55,8 +55,8 @@ reason = "scan chains are stitched after global placement"
 # the specification gives them no functional budget
 
 [[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
 input_pct  = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
@@ -125,6 +125,19 @@ from   = ["rst_n", "mgmt_rst_n",
           "u_mgmt_bridge.held_write", "u_mgmt_bridge.held_address", "u_mgmt_bridge.held_data",
           "u_mgmt_bridge.read_hold"]
 reason = "one tester clock source for both clocks and reset bypass in test mode; timed by the shift constraints"
+
+# ---------------------------------------------------------------- extra seeds
+# At 0.909 ns the locked runs meet the register port's clock at other
+# phases, and four mutants that the 1.0 GHz runs caught survive them. These
+# seeds of the same testbench catch each of the four.
+
+[[extra_bench]]
+top       = "ivh_tb"
+files     = ["model/ivh_ref_model.sv", "tb/ivh_agent_model.sv", "tb/ivh_tb.sv"]
+defines   = ["IVH_ISOLATION"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=random +seed=13", "+test=random +seed=17", "+test=random +seed=18",
+             "+test=random +seed=20", "+test=fabric_reset +seed=14"]
 
 # ---------------------------------------------------------------- faults
 # Each patch undoes the RTL fix of one serious design review case, or one
