@@ -343,6 +343,22 @@ $(RELEASE10_DEF):
 	  > $(abspath $(RELEASE10))/build.log 2>&1 || { tail -20 $(RELEASE10)/build.log; exit 1; }
 	@echo "release10-layout: release 1.0 ($(RELEASE10_COMMIT)) rebuilt to $@"
 
+# ---------------------------------------------------------------- trial re-timing
+
+# Release 1.0's routed layout timed at SS under this revision's constraints,
+# every endpoint under RETIME_SLACK ps listed, then counted by class
+RETIME_DIR   := $(BUILD_ROOT)/retime
+RETIME_SLACK ?= 45
+
+.PHONY: trial-retime
+trial-retime: $(RELEASE10_DEF)
+	@mkdir -p $(RETIME_DIR)
+	RETIME_DB=$(RELEASE10)/layout/ivh_hub/final.odb RETIME_OUT=$(RETIME_DIR)/endpoints.txt RETIME_SLACK=$(RETIME_SLACK) \
+	  BUILD_DIR=$(RETIME_DIR) $(LAYOUT_RUN) -log $(RETIME_DIR)/retime.log flow/retime.tcl > /dev/null 2>&1 || \
+	  { tail -20 $(RETIME_DIR)/retime.log; exit 1; }
+	@grep -h '^retime:' $(RETIME_DIR)/retime.log
+	$(PYTHON) flow/retime_classes.py $(RETIME_DIR)/endpoints.txt 0
+
 # ---------------------------------------------------------------- bus plan
 
 # The bus plan against the routed design, its figures rewritten from it,

@@ -7,14 +7,15 @@
 
 source [file dirname [info script]]/common.tcl
 
-set spef   $::env(RETIME_SPEF)
 set out    $::env(RETIME_OUT)
 set margin [expr {[info exists ::env(RETIME_SLACK)] ? $::env(RETIME_SLACK) : 0.0}]
 
-open_stage final
+read_db $::env(RETIME_DB)
 read_libraries SS
 source $platform/setRC.tcl
-read_spef $spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef [file rootname $out].spef
+read_spef [file rootname $out].spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

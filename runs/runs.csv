@@ -24,3 +24,8 @@ eco-3,2026-12-24 07:51,e5c01cc (write error flag's limit terms edited too),eco_i
 eco-4,2026-12-24 08:05,93a404f (port 6 from the idle test's own leaf),eco_isolation,38.9,0.0,11.4,none,0,8489.6,bus plan check failed: port enable bus +81.0 ps against +119.1 ps
 eco-5,2026-12-24 08:38,enable from a branch serving only the write checks,eco_isolation,38.9,0.0,11.4,none,0,8489.6,port enable bus +79.3 ps; the branches chosen also fed the bus
 eco-6,2026-12-24 08:52,38077da (enable from the branch with the most slack),eco_isolation,38.9,0.0,11.4,none,0,8489.6,layout of run record 09; bus plan matches (+117.3 ps)
+trial-1,2026-12-24 16:16,release 1.0 layout (e3da2ae) re-timed under the 1100 constraints,final (re-timed),-28.7,-347.7,n/a,n/a,n/a,n/a,34 endpoints below 0 ps: retire search -28.7; ack update -27.4; reset to bridge -23.1; credit loop -22.0; ingress -11.6 (record 10)
+trial-2,2026-12-24 16:28,dc79b95 (isolation in the RTL; synthesis at 0.909 ns; no cure),detail_place,-30.2,-166.0,7.4,n/a,n/a,7996.2,9 endpoints failing: 7 retire search from set_valid_q; 2 ack update
+trial-2r,2026-12-24 16:40,dc79b95 carried through the flow,final,31.7,0.0,12.4,none; 836 edges over adjusted capacity with free tracks,0,n/a,reference only; not signed off
+trial-3,2026-12-24 16:52,03345b8 (retire; credit and ingress cures) with a 2 um west margin,final,13.4,0.0,12.4,none; 531 edges over adjusted capacity with free tracks,0,n/a,placed +14.1 ps; sign-off timing +27.2 ps and +11.0 ps; IR 2.85% VDD and 2.59% VSS: FAIL
+layout-1,2026-12-24 17:01,2d6d56a (west bounds; M8 at 10.8 um pitch; hold repair at 18 ps),final,47.0,0.0,14.8,none; 803 edges over adjusted capacity with free tracks,0,n/a,placed +43.2 ps; sign-off timing +46.1 ps and +13.7 ps; IR 1.95% VDD and 1.56% VSS
