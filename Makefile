@@ -211,7 +211,8 @@ SIGNOFF_SCRIPTS ?= check-scan check-scan-bad check-reset-x check-reset-x-bad che
                    equiv check-equiv-bad bench-netlist bench-netlist-bad \
                    check-lef-pins check-lef-pins-bad handoff-sdc-check handoff-sdc-check-bad \
                    handoff-compare handoff-compare-bad handoff-compare-derate-bad port-report \
-                   decap-capacitance decap-capacitance-bad check-gds-repeat check-gds-repeat-bad
+                   decap-capacitance decap-capacitance-bad check-gds-repeat check-gds-repeat-bad \
+                   check-ir-rails check-ir-rails-bad
 
 signoff:
 	$(MAKE) clean-flow
@@ -238,6 +239,24 @@ ci:
 	$(MAKE) check-slvt check-slvt-bad SLVT_DEF=$(BUILD)/detail_place.def
 	$(MAKE) check-scan check-scan-bad check-reset-x check-reset-x-bad
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/detail_place.def
+
+# ---------------------------------------------------------------- rail drops
+
+# Sign-off holds both rails to one bar; the VSS bar of the specification is
+# read from its report
+IR_REPORT ?= $(BUILD_ROOT)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json
+IR_BAD    := tests/cases/ir_rails_bad/report.json
+
+.PHONY: check-ir-rails check-ir-rails-bad
+
+check-ir-rails:
+	$(PYTHON) checks/ir_rails.py $(IR_REPORT)
+
+check-ir-rails-bad:
+	@if $(PYTHON) checks/ir_rails.py $(IR_BAD) > /dev/null; then \
+	  echo "check-ir-rails-bad: the check passed a VSS drop over its bar"; exit 1; \
+	fi
+	@echo "check-ir-rails-bad: failed as expected"
 
 # ---------------------------------------------------------------- SLVT share
 
