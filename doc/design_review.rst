@@ -10,15 +10,16 @@ The table below keeps the faults shown in the plan by concrete cases before
 design work began (R1 to R13), two later cases (S1 and S2), the findings of
 the closure of the frozen design (C1 to C7) and the faults of the agent
 port isolation of release 1.1, found by reading its rules against the RTL
-(I1 to I11). Each has its failing case, its severity, the fix now in the
+(I1 to I11). A second table keeps the faults of the 1100 speed grade (G1
+to G6). Each has its failing case, its severity, the fix now in the
 Gossamer-IVH specification or the Gossamer-IVH interface specification, or
 the reason for none, and the test or run that covers it. A serious case
-fixed in the RTL names the planted fault that undoes its fix, which
-sign-off's faults check plants and the named run must catch. The I cases
-are covered in the sign-off configuration of release 1.1, which alone runs
-``+test=isolation``, and a fault named ``isolation/...`` is one of its
-patches in ``tests/faults/isolation``, planted into the patched register
-unit.
+fixed in the RTL names the planted fault that undoes its fix, a patch in
+``tests/faults`` that sign-off's faults check plants and the named run
+must catch. The I cases were first covered in the sign-off configuration
+of release 1.1. At this revision the isolation change is in the RTL, and
+the 1100 grade's configuration runs ``+test=isolation`` and plants every
+fault into the RTL itself.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -252,7 +253,7 @@ unit.
        specification, section 6.3, and specification, section 7.3).
      - ``+test=isolation``, a limit write to the isolated port while it is
        busy and once it is empty (fault
-       ``isolation/limit_ignores_busy``)
+       ``limit_ignores_busy.patch``)
    * - I3
      - An isolated port's agents can owe acks for up to 64 epochs. Once the
        port is enabled again, an owed ack that arrives after its epoch number
@@ -289,8 +290,8 @@ unit.
        be accepted, a set with credits out to be refused and a set after the
        credits return to be accepted. The bench of release 1.0 stays as it is.
      - ``+test=enables`` of the release 1.1 configuration (faults
-       ``isolation/clear_needs_idle`` and, for S1 planted again,
-       ``isolation/enable_ignores_credits``)
+       ``clear_needs_idle.patch`` and, for S1 planted again,
+       ``enable_ignores_credits.patch``)
    * - I6
      - A port cleared in traffic still sends what its skid holds, up to six
        messages after the write, and takes the message issued in the write's
@@ -329,7 +330,7 @@ unit.
        specification, section 4.4).
      - ``+test=isolation``, the clear in the cycle of the retirement of the
        epoch that the port holds back (fault
-       ``isolation/clear_needs_idle``)
+       ``clear_needs_idle.patch``)
    * - I9
      - Software that isolates a stopped port and enables another in one write
        gets neither, since the set breaks its rule while the hub is busy and
@@ -361,3 +362,106 @@ unit.
        before their port is enabled (Gossamer-IVH interface specification,
        section 7.1).
      - ``+test=isolation``, a fabric reset while a port is isolated
+
+Review of the 1100 speed grade (release 2.0)
+============================================
+
+The plan of the 1.1 GHz grade and its limits were read against the
+released design's specification, interface specification, integration
+notes, bus plan, run records and RTL, and against the testbench to be
+locked (G1 to G5). The port budget shares, the crossings at 0.909 ns, the
+locked testbench and model at 0.909 ns, the west input registers within
+about 20 um of their pins, scan shift and the management clock were found
+sound. G6 was found in the placed timing of trial 2 of run record 10. The
+cures and figures are those of the Gossamer-IVH specification, section 17.
+
+.. list-table:: Findings of the 1100 grade
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The slow timing view of release 1.0 gives ``clk`` a minimum period of
+       937.7 ps, so an internal path misses 0.909 ns before any port does,
+       yet the plan's cure list held only classes with +97.7 ps or more. The
+       two loops that the records name as tightest were missing: the agent
+       port's credit loop (+54.5 ps after release 1.1's change, -57.4 ps
+       before repair in an early placement) and the retire search (+3.6 ps
+       in the first placement). Re-timed at 0.909 ns they read -22.0 ps and
+       -28.7 ps (trial 1). A station on either changes a cycle count, the
+       credit loop from T + 3 to T + 4, which software programs, or the sync
+       latency, which has one cycle left.
+     - serious
+     - Both loops are classes of the grade, each with a cure inside its
+       cycle. Release 1.0's layout was re-timed at 0.909 ns and every path
+       under +91 ps listed by class before any change (specification,
+       section 17.5).
+     - path list of trial 1 (run record 10), ``+test=credits`` and
+       ``+test=latency`` of the locked testbench
+   * - G2
+     - Block and die grid together keep 3% a rail. At 1.0 GHz the block
+       read 2.59% on VDD and 2.36% on VSS, which left the die 0.41% and
+       0.64%. With about 10% more current at 1.1 GHz the block reads near
+       2.85% and 2.60% and still passes a block limit of 3%, while the die
+       grid needs 0.45% and 0.70% and the sum reaches about 3.3%.
+     - serious
+     - The block is held to 2.55% on VDD, a locked limit, and 2.30% on VSS,
+       the specification's bar, with 2.2 mW for each SRAM (specification,
+       section 17.2). The Gossamer-IVH integration notes, section 12, give
+       the die grid's share for each grade.
+     - sign-off's IR check at 2.2 mW for each SRAM, and ``make
+       check-ir-rails``, which reads its VSS figure against 2.30%
+   * - G3
+     - The plan asked for 10 ps of block hold slack, since flat timing of a
+       die reads hold inside the block up to 6 ps worse, but the limits held
+       only a slack of 0 ps or more after 8 ps of uncertainty. A layout at
+       +2 ps would pass sign-off and read -4 ps in the die.
+     - serious
+     - A locked goal, ``hold_slack_ns`` at least 0.010 at every corner.
+     - sign-off's goals check
+   * - G4
+     - With the isolation change written into the RTL, release 1.1's build
+       patches a register unit that already holds it and the patch is
+       rejected. Release 1.0's testbench expects a clear with credits out to
+       be refused (I5), which the new RTL accepts, and release 1.1's edit
+       list maps onto release 1.0's netlist, which the head no longer builds.
+     - serious
+     - The levels of releases 1.0 and 1.1 are retired at the head, and each
+       release is rebuilt from a clean clone of its release commit, 1.0 from
+       e3da2ae with ``make signoff`` and 1.1 from 821e7d5 with ``make
+       signoff-isolation``. The head's ``make signoff`` signs off the 1100
+       grade.
+     - the release 2.0 run from a clean clone, and the rebuilds of releases
+       1.0 and 1.1 in run records 08 and 09
+   * - G5
+     - The second of two syncs in a row reads 7 cycles in the latency run.
+       Moving the complete-bit reduction out of the ack update cycle makes
+       it 8, and a station on the way west as well makes it 9, over the
+       bound of 8, which fails both the locked testbench and the goal on
+       ``bench_max_sync_latency_cycles``.
+     - serious
+     - The path from the last ack to completion has one free cycle in all,
+       for the reduction, the retire search's inputs or a west-bound station,
+       whichever takes it. The grade takes none, and the sync latency stays
+       7 cycles (specification, section 17.7).
+     - ``+test=latency`` of the locked testbench on the RTL and the final
+       netlist
+   * - G6
+     - The complete bits that the retire search reads passed a 6-to-64
+       decoder of the written slot, and one flop, ``set_valid_q``, drove all
+       64 merges. In the placement of trial 2 the path from
+       ``g_port[7].u_scoreboard.set_valid_q`` to ``u_retire.retire_epoch[2]``
+       read -30.2 ps, of which 260 ps were buffers for that fanout before the
+       first gate. A station here would spend the free cycle of G5.
+     - minor
+     - The scoreboard keeps the written slot also decoded, in a 64-bit
+       register (``written_decoded_q``) loaded from ``update_slot``, and the
+       registered complete set in eight copies, one for each group of eight
+       slots, so the bits pass no decoder and no copy drives more than eight
+       merges. The cycle counts stay as they were.
+     - placed timing of trial 3 (run record 10), ``+test=window``,
+       ``+test=races`` and ``+test=latency``

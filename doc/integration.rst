@@ -21,7 +21,9 @@ The layout figures below belong to the routed layout of 24 December 2026,
 that gave it. The logs are those of ``build/ivh_hub/logs``. Ports,
 registers and ordering rules are those of the Gossamer-IVH interface
 specification, and the design, floorplan and clocking those of the
-Gossamer-IVH specification.
+Gossamer-IVH specification. Sections 1 to 11 give the 1.0 GHz grade,
+releases 1.0 and 1.1, and section 12 what changes for the die with the
+1100 grade, release 2.0, whose fabric clock runs at 1.1 GHz.
 
 1. Block
 ========
@@ -664,10 +666,12 @@ at SS and 52.4 ps against 47.7 ps at FF.
 9.2 Derate of the clock-to-output arcs
 --------------------------------------
 
-The views' clock-to-output arcs carry no OCV derate, while their setup and
-hold arcs hold the block's derate already. A top must therefore time the
-block's clock-to-output arcs with the same 5% derate (1.05 late, 0.95
-early) and its setup and hold arcs as they stand. The comparison applies
+This section holds for the views of releases 1.0 and 1.1. Their
+clock-to-output arcs carry no OCV derate, while their setup and hold arcs
+hold the block's derate already. A top must therefore time the block's
+clock-to-output arcs with the same 5% derate (1.05 late, 0.95 early) and
+its setup and hold arcs as they stand. Release 2.0's views carry the
+derate on these arcs and on the clock-tree arcs (section 12.3). The comparison applies
 it, and the valid outputs' arcs come out as below.
 
 .. table:: Clock-to-output arcs of the valid outputs
@@ -836,7 +840,149 @@ place of those of release 1.0, and keeps the abstract, the constraints and
 the bus plan, since no pin moves and no arc of the block changes beyond the
 tolerance of ``make handoff-compare``.
 
-12. Known weaknesses
+12. Speed grades
+================
+
+12.1 Grades
+-----------
+
+The hub comes in two speed grades with one footprint. The 1100 grade runs
+the fabric clock at 1.1 GHz, one quarter of the DDR5-8800 memory clock,
+with the function of release 1.1, and keeps the macro name, the outline
+and every pin of release 1.0 on the same edge, layer and place, in the same
+order. The die therefore takes either grade's views without a new
+floorplan. What changes for die integration is listed below.
+
+.. table:: Speed grades for die integration
+
+   ======================  =====================================  =======================================
+   Item                    1.0 GHz grade                          1100 grade
+   ======================  =====================================  =======================================
+   releases                1.0 (commit e3da2ae), 1.1 (commit      2.0
+                           821e7d5)
+   ``clk``                 1.0 ns, setup uncertainty 30 ps, hold  0.909 ns, setup uncertainty 30 ps, hold
+                           8 ps                                   8 ps
+   ``mgmt_clk``, shift     4.0 ns, 10 ns                          unchanged
+   crossings, reset paths  at most 1.0 ns, no hold check          at most 0.909 ns, no hold check
+   function                release 1.1 adds the isolation of an   that of release 1.1
+                           agent port
+   macro, outline, pins    ``ivh_hub``, 256.608 x 103.680 um,     unchanged, held by sign-off's frozen
+                           pins of section 3                      check against release 1.0's layout
+   layout and its views    release 1.0's, and release 1.1's       the grade's own, the abstract equal to
+                           metal-only change of it                release 1.0's in outline and pins
+   block IR drop limit     3% a rail, 2 mW for each SRAM          2.55% on VDD, 2.30% on VSS, 2.2 mW
+                                                                  for each SRAM
+   block hold slack        0 ps or more                           at least 10 ps at every corner
+   cycles at the ports     those of the interface specification   unchanged
+   ======================  =====================================  =======================================
+
+12.2 Port budgets
+-----------------
+
+Each fabric port budget keeps its share of the fabric period, because the
+request concentrators and the agent distribution tree run on the same
+clock as the hub. The budgets are measured as in section 4.1, and both
+grades are listed below.
+
+.. table:: Port budgets of both grades, functional mode
+
+   =================  =====================================================  ==========  ==========  ==========
+   Interface          Pins                                                   Share of    1.0 GHz     1100 grade
+                                                                             the period  grade (ps)  (ps)
+   =================  =====================================================  ==========  ==========  ==========
+   ingress N, in      ``ingN_valid``, ``ingN_msg``                           50%         500         454.5
+   ingress N, out     ``ingN_ready``                                         50%         500         454.5
+   completion, out    ``cpl_valid``, ``cpl_source``, ``cpl_epoch``           40%         400         363.6
+   multicast P, in    ``mcP_credit``                                         50%         500         454.5
+   multicast P, out   ``mcP_valid``, ``mcP_msg``                             55%         550         500.0
+   ack return P, in   ``ackP_valid``, ``ackP_agent``, ``ackP_epoch``,        45%         450         409.1
+                      ``ackP_count``
+   register port      every ``reg_*`` pin, on ``mgmt_clk``                   fixed       1,600       1,600
+   scan, ``func``     ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  30%         300         272.7
+   every port, shift  all, 30% of 10 ns                                      30%         3,000       3,000
+   =================  =====================================================  ==========  ==========  ==========
+
+The hand-off constraints of each grade refer the port delays to the
+register nearest the mean clock arrival of its own layout (section 4.1),
+which release 2.0 may place elsewhere than release 1.0 did.
+
+12.3 Timing views
+-----------------
+
+Each grade has its own set of hand-off views, and the die reads the set of
+the grade that it builds, never a mix. ``make handoff`` writes each
+corner's timing view and parasitics in a run of the layout tool of its
+own, as in section 2, so that a view holds its own corner's delays only. The
+abstract of release 2.0 equals release 1.0's in outline and signal pins,
+which sign-off's frozen check holds, and ``make check-lef-pins`` checks
+every pin on its edge, layer and place in the order.
+
+The clock-to-output and clock-tree arcs of release 2.0's views carry the
+5% OCV derate (1.05 late, 0.95 early), as their setup and hold arcs do, so
+a top times them as they stand and must not derate them again, for
+example by a derate of 1.0 on the block's cell
+(``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on
+``[get_lib_cells */ivh_hub]``). The layout tool writes these arcs without
+the derate, and ``flow/derate_view.py`` puts the factors of the
+constraints on them and marks the view in its header; the writer's own
+file stays in ``build/ivh_hub/timing_models``. ``make handoff-compare``
+reads the views as they stand against derated flat timing (48 arcs with
+the clock-tree arcs), and ``make handoff-compare-derate-bad`` fails on the
+writer's own slow view. The derate of section 9.2 applies to the views
+of releases 1.0 and 1.1 only. The worst slacks of the three releases are
+listed below.
+
+.. table:: Slack of the releases
+
+   ===========================  ==============  ==============  =================================================================
+   Figure                       Release 1.0     Release 1.1     Release 2.0
+   ===========================  ==============  ==============  =================================================================
+   worst setup at SS, ``func``  +38.6 ps        +38.8 ps        +46.1 ps
+   worst hold, every corner     +10.1 ps at FF  +11.4 ps at FF  +13.7 ps at FF
+   hold margin for flat timing  +4.1 ps         +5.4 ps         the figure above less 6 ps, at least 4 ps
+   ===========================  ==============  ==============  =================================================================
+
+12.4 Static drop
+----------------
+
+Every current of the block and of the die grows by about 10% at 1.1 GHz.
+Block and die grid together keep 3% a rail, so the die grid's share grows
+from 0.41% to 0.45% of VDD and from 0.64% to 0.70% of VSS (section 6.4),
+and the block is held to the rest. Sign-off's IR check counts 2.2 mW for
+each register file, the 2 mW of section 6.4 scaled with the clock. The
+limits and figures are listed below.
+
+.. table:: Static IR drop of the 1100 grade
+
+   ====  ===========  =======================================================  =========================
+   Rail  Block limit  Block, release 2.0                                       Die grid share at 1.1 GHz
+   ====  ===========  =======================================================  =========================
+   VDD   2.55%        1.95% (13.7 mV)  0.45% (3.15 mV)
+   VSS   2.30%        1.56% (10.9 mV)  0.70% (4.9 mV)
+   ====  ===========  =======================================================  =========================
+
+12.5 Hold margin
+----------------
+
+Release 2.0 is signed off with a hold slack of at least 10 ps at every
+corner, a locked goal, where releases 1.0 and 1.1 needed only 0 ps or
+more. Flat timing of a die reads hold inside the block up to 6 ps worse
+than the block alone (section 9.7), so flat timing at the die can rely on
+the signed-off slack less 6 ps, at least 4 ps, and must repair any path
+inside the block that reads less.
+
+12.6 Cycles
+-----------
+
+Every cycle of the interface specification is the same in both grades.
+The latencies, the holdoff after a fabric reset, the reset lengths in
+cycles of each clock and the credit loop's T + 3 rule (section 7.2 and
+Gossamer-IVH specification, section 7.3) are unchanged. T counts ``clk``
+cycles, so an agent whose turnaround is fixed in time rather than in
+cycles needs about 10% more of them at 1.1 GHz, and its port's credit
+limit is recomputed from that.
+
+13. Known weaknesses
 ====================
 
 The points below are open or were found and left as they are.
@@ -850,7 +996,8 @@ The points below are open or were found and left as they are.
   die (section 9.7).
 - Read in OpenSTA, the hand-off constraints give outputs about 32 ps more
   setup slack at SS than the port report (section 4.2).
-- The views' clock-to-output arcs need the 5% derate of the top, the late
+- The clock-to-output arcs of the views of releases 1.0 and 1.1 need the
+  5% derate of the top (release 2.0's carry it), the late
   arcs of the valid outputs come from the reset release path, the views
   hold no ``-through`` or ``-to`` exception, the constraints read only
   with the netlist, and the three parasitics corners are one extraction

@@ -12,11 +12,18 @@ instruction-cache invalidations and syncs of every core and system MMU into
 one global order and delivers each message to 128 agents on eight agent
 ports. Agents acknowledge invalidations by epoch, and a sync completes to its
 requester once every agent has acknowledged every earlier invalidation. The
-hub is one flat ASAP7 block at 1.0 GHz with 18 SRAM macros and about 50,000
-standard cells. Its ports, registers and ordering rules are given in the
-Gossamer-IVH interface specification and are not repeated here. Release
-1.1 keeps the layout of release 1.0 and adds the isolation of an agent port
-through a metal-only change on spare cells (section 16).
+hub is one flat ASAP7 block with 18 SRAM macros and about 50,000 standard
+cells. Its ports, registers and ordering rules are given in the
+Gossamer-IVH interface specification and are not repeated here.
+
+At this revision the hub is the 1100 speed grade, release 2.0, whose fabric
+clock runs at 1.1 GHz (section 17). Release 1.0 ran the same design at
+1.0 GHz, and release 1.1 kept its layout and added the isolation of an
+agent port through a metal-only change on spare cells (section 16). The
+1100 grade has the function of release 1.1 in its RTL and the footprint of
+release 1.0. Sections 1 to 16 give the design with the periods, budgets and
+figures of the 1.0 GHz grade, and section 17 gives what the 1100 grade
+changes.
 
 1. Design
 =========
@@ -677,8 +684,9 @@ density. A single 10 um band along the whole edge overflowed global
 routing at 165% over the southern scoreboard macros and at the mouths of
 the channel beside them (run record 07, which maps the overflow), because
 the registers of ports 0, 1, 6 and 7 then sat beside the macros and their
-wires to the port logic crossed them on M6. The west ports keep no bound,
-since their registers sit beside the ingress logic that they feed.
+wires to the port logic crossed them on M6. In releases 1.0 and 1.1 the
+west ports keep no bound, since their registers sit beside the ingress
+logic that they feed; the 1100 grade bounds them (section 17.6).
 
 The table below gives, for each interface, the largest distance from a
 pin to one of its registers and the worst slack of its port paths, from
@@ -1096,27 +1104,39 @@ design. Each script is seen to fail once on a bad input from
 ====================
 
 The targets below come from the requirements and the locked sign-off
-limits. Timing is signed off at SS, 0.63 V and 100 C with 5% OCV, hold also
-at FF, with the 10% derate on the SRAMs.
+limits of each grade. Timing is signed off at SS, 0.63 V and 100 C with 5%
+OCV, hold also at FF, with the 10% derate on the SRAMs. The fabric port
+budgets are shares of the fabric period, and section 17.2 gives them in
+picoseconds for both grades.
 
 .. table:: Sign-off targets
 
    ====================  ======================================================  ====================================
    Target                Value                                                   Judged by
    ====================  ======================================================  ====================================
-   fabric clock          1.0 GHz, setup uncertainty 30 ps, hold 8 ps             sign-off timing
+   fabric clock          1.1 GHz (0.909 ns) in the 1100 grade, 1.0 GHz in        sign-off timing
+                         releases 1.0 and 1.1, setup uncertainty 30 ps, hold
+                         8 ps
    management clock      250 MHz, setup uncertainty 100 ps, hold 8 ps            sign-off timing
    scan shift            100 MHz on both clock pins, ports at 30% of the period  sign-off timing, ``shift``
-   ingress ports         500 ps in, 500 ps out for ``ingN_ready``                sign-off timing
-   ack returns           450 ps in                                               sign-off timing
-   multicast ports       550 ps out, 500 ps in for ``mcP_credit``                sign-off timing
-   sync completion       400 ps out                                              sign-off timing
+   ingress ports         50% of the fabric period in, and out for                sign-off timing
+                         ``ingN_ready``
+   ack returns           45% of the fabric period in                             sign-off timing
+   multicast ports       55% of the fabric period out, 50% in for                sign-off timing
+                         ``mcP_credit``
+   sync completion       40% of the fabric period out                            sign-off timing
+   scan pins, ``func``   30% of the fabric period in and out                     sign-off timing
    register port         1.6 ns in and out, on ``mgmt_clk``                      sign-off timing
    port drive and load   BUFx2_ASAP7_75t_R, 5 fF                                 sign-off timing
-   crossings             at most 1.0 ns, no hold check                           sign-off timing
+   crossings             at most one fabric period, no hold check                sign-off timing
+   hold slack            at least 10 ps at every corner in the 1100 grade, at    sign-off goals, sign-off timing
+                         least 0 ps in releases 1.0 and 1.1, after the 8 ps
+                         uncertainty
    clock-pin slew        60 ps at typical, sign-off's limit                      sign-off clocks
    SLVT cells            at most 25% of cells, for the server power budget       SLVT share script
-   static IR drop        at most 3% of the supply per rail, 2 mW for each SRAM   sign-off IR
+   static IR drop        1100 grade: at most 2.55% on VDD and 2.30% on VSS,      sign-off IR, and ``make
+                         2.2 mW for each SRAM. Releases 1.0 and 1.1: at most     check-ir-rails`` for VSS
+                         3% per rail, 2 mW for each SRAM
    routing               signals on M1 to M7, M8 and M9 power only               sign-off routing, floorplan check
    size                  about 50,000 cells, synthesized cells at most 1.5       sign-off
                          times the locked size of 100,000
@@ -1126,10 +1146,14 @@ at FF, with the 10% derate on the SRAMs.
    utilization           46% at RTL freeze, each zone under 60% at placement     floorplan check
    scan                  eight chains within 1%, one lockup latch                floorplan check, scan simulation
    die area              at most 26,606 um2, the frozen outline                  sign-off goals
+   footprint             1100 grade: outline, pins and pin order of release      sign-off's frozen check
+                         1.0
    ====================  ======================================================  ====================================
 
-Release 1.1 is signed off against the same targets and locked limits in a
-configuration of its own (section 16.3).
+Releases 1.0 and 1.1 were signed off against the targets of the 1.0 GHz
+grade, release 1.1 in a configuration of its own (section 16.3). At this
+revision ``make signoff`` signs off the 1100 grade against its own locked
+limits (section 17.1).
 
 16. Release 1.1
 ===============
@@ -1236,3 +1260,284 @@ term of the limit rule (Gossamer-IVH design review, I2 and I5), and those
 of release 1.0 are planted again in it. Mutation and coverage run on the
 patched RTL at the bars of release 1.0, and the hand-off views, the LEF
 pins and the bus plan are checked on the changed layout as for release 1.0.
+
+17. Speed grade 1100 (release 2.0)
+==================================
+
+17.1 Grade
+----------
+
+The 1100 speed grade runs the fabric clock at 1.1 GHz, a period of
+0.909 ns, which is one quarter of the 4,400 MHz memory clock of DDR5-8800
+systems. It is release 2.0 and the level ``ivh_hub_1100``, with the
+sign-off configuration ``signoff/ivh_hub_1100.toml`` and the locked limits
+``signoff/ivh_hub_1100.limits.toml``. ``clk`` keeps 30 ps of setup and
+8 ps of hold uncertainty, ``mgmt_clk`` stays at 4.0 ns and scan shift at
+10 ns, and every crossing and reset path is bounded to one fabric period.
+The targets stand in section 15, and the sections below derive those that
+change with the period.
+
+At this revision ``make signoff`` signs off the 1100 grade, and the levels
+of releases 1.0 and 1.1 are retired. The isolation change is in the RTL,
+so release 1.1's patch of the register unit no longer applies, release
+1.0's enables run fails on the new clear rule, and release 1.1's edit list
+maps onto release 1.0's netlist, which this revision no longer builds
+(Gossamer-IVH design review, G4). Release 1.0 is rebuilt from a clean
+clone of its release commit e3da2ae with ``make signoff``, and release 1.1
+from one of 821e7d5 with ``make signoff-isolation`` (run records 08 and
+09).
+
+17.2 Budgets
+------------
+
+The fabric port budgets keep the 1.0 GHz grade's share of the period,
+because the request concentrators and the agent distribution tree run on
+the same faster clock. The register port runs on ``mgmt_clk`` and keeps
+its 1.6 ns. Each budget is listed below with its derivation.
+
+.. table:: Budgets of both grades
+
+   ===================================  =======================  =============  ==========
+   Budget                               Share                    1.0 GHz grade  1100 grade
+   ===================================  =======================  =============  ==========
+   ``ingN_valid``, ``ingN_msg`` in      50% of the period        500 ps         454.5 ps
+   ``ingN_ready`` out                   50% of the period        500 ps         454.5 ps
+   ``ackP_*`` in                        45% of the period        450 ps         409.1 ps
+   ``mcP_credit`` in                    50% of the period        500 ps         454.5 ps
+   ``mcP_valid``, ``mcP_msg`` out       55% of the period        550 ps         500.0 ps
+   ``cpl_*`` out                        40% of the period        400 ps         363.6 ps
+   scan pins in ``func``                30% of the period        300 ps         272.7 ps
+   register port in and out             fixed, on ``mgmt_clk``   1.6 ns         1.6 ns
+   crossings and reset paths            one period               1.0 ns         0.909 ns
+   every port in ``shift``              30% of 10 ns             3.0 ns         3.0 ns
+   SRAM power for the IR check          scaled with the clock    2 mW each      2.2 mW each
+   ===================================  =======================  =============  ==========
+
+Block and die grid together keep 3% a rail, since their drops add. At
+1.0 GHz the block read 2.59% on VDD and 2.36% on VSS (run record 07),
+which left the die grid 0.41% and 0.64%. At 1.1 GHz every current grows by
+about 10%, so the die grid needs 0.45% and 0.70%, and the block keeps the
+rest, as listed below.
+
+.. table:: IR drop shares
+
+   =====  ===================  ===================  =================================
+   Rail   Die grid at 1.0 GHz  Die grid at 1.1 GHz  Block limit of the 1100 grade
+   =====  ===================  ===================  =================================
+   VDD    0.41%                0.45%                2.55%, locked
+   VSS    0.64%                0.70%                2.30%, this specification's bar
+   =====  ===================  ===================  =================================
+
+Release 1.0's block with 10% more current would read about 2.85% on VDD
+and 2.60% on VSS (Gossamer-IVH design review, G2), above both limits, so
+the grade must take about 0.3% off each rail inside the block. The closure
+reads 1.95% on VDD and 1.56% on VSS, after the M8 straps were put at half
+the M9 pitch (section 17.6, run record 10).
+
+Hold slack of the block must be at least 10 ps at every corner, a locked
+goal, because flat timing of a die reads hold inside a block up to 6 ps
+worse than the block alone (section 12). The die can then rely on at least
+4 ps.
+
+17.3 Unchanged from release 1.1
+-------------------------------
+
+The function is exactly that of release 1.1, with the isolation of an
+agent port (Gossamer-IVH interface specification, section 6.4) written into
+the register unit's RTL (``rtl/ivh_regs.sv``) instead of a patch. The 18
+macros, both modes, both clocks, the port names, the eight scan chains and
+the units of sections 1 to 14 stay as they are, apart from the changes of
+section 17.6. Every latency keeps its count in cycles (section 6), and the
+credit loop keeps its T + 3 cycles (section 7.3), so software programs the
+same limits in cycles. Throughput stays at least 15 messages in 16 cycles,
+and SLVT cells stay at most 25%.
+
+The testbench and reference model are locked as they stood at release 1.1
+and run at the design file's period of 0.909 ns. All 12 runs pass on the
+RTL. A run that fails is listed with its cause, and the locked testbench is
+never edited to pass.
+
+17.4 Footprint
+--------------
+
+The footprint is that of release 1.0: a die of 256.608 x 103.680 um with
+the same outline, and every pin on the same edge, layer and place, in the
+same order (section 10.3). The macro keeps the name ``ivh_hub``, so the die
+takes either grade's views without a new floorplan. Sign-off's frozen check
+holds pins, pin order and outline against release 1.0's layout, which
+``make release10-layout`` rebuilds from its release commit e3da2ae. Inside
+the outline the floorplan and placement are the grade's own.
+
+17.5 Where each cycle goes
+--------------------------
+
+Release 1.0 signed off with +38.6 ps at SS, but repair stops once a path
+meets its target, so many paths have less than 91 ps of slack, the
+difference between the two periods, and fail at 0.909 ns. Two trials of run record 10
+found them by class. Trial 1 re-timed release 1.0's routed layout under
+the grade's constraints at SS, with its own slow-corner parasitics and
+propagated clocks. It read -28.7 ps worst, with 34 endpoints below 0 ps,
+where the same layout at 1.0 GHz reads +33.9 ps worst with 65 endpoints
+under +91 ps. Trial 2 synthesized the RTL with the isolation change and
+none of the cures at 0.909 ns, to 38,887 cells and 13,003 registers, and
+timed its placement at SS with scan flops, clock gates, OCV and
+uncertainty on ideal clocks. It read -30.2 ps worst and -166.0 ps in
+total, with 9 endpoints failing, 7 in the retire search and 2 in the
+scoreboard update. Carried on through the whole flow for reference, it
+routed at +31.7 ps of setup and +12.4 ps of hold slack.
+
+The classes are listed below. The 1.0 GHz and trial 1 figures are trial
+1's worst slack of the class at each period, with the endpoints below 0 ps
+in parentheses. Trial 2 gives the placed slack, and a class marked met had
+no failing endpoint there. Internal paths lose 91 ps from the first figure
+to the second, and port paths only their share of it.
+
+.. table:: Where each cycle goes
+
+   ===============  ==========================================  ========  ==========  =========  ================================  =================
+   Class            Worst path                                  1.0 GHz   Trial 1     Trial 2    Cure                              Cycles kept
+                                                                (ps)      (ps)        (ps)
+   ===============  ==========================================  ========  ==========  =========  ================================  =================
+   ingress input    ``ing3_valid`` to                           +33.9     -11.6 (2)   met        count neighbours formed from its  ingress 6 of 10
+                    ``g_ingress[3].u_ingress.occupancy[5]``                                      register, west bounds
+   retire search    ``g_port[7].u_scoreboard.set_valid_q`` to   +62.3     -28.7 (6)   -30.2 (7)  written slot kept decoded, eight  sync 7 of 8
+                    ``u_retire.retire_epoch[2]``                                                 copies of the complete set
+   ack update       ``ack_epoch_q`` to ``update_issued_q``      +63.6     -27.4 (21)  -25.9 (2)  none, the flow's repair           one cycle
+                    through the epoch table read                                                                                   (section 4.3)
+   credit loop      ``g_port[5].u_agent_port.output_valid`` to  +69.0     -22.0 (3)   met        next counts and compares formed   T + 3
+                    ``below_limit``                                                              from the count and the limit
+   reset to bridge  synchronized fabric reset to the register   +67.9     -23.1 (1)   met        none                              reset lengths
+                    bridge's request synchronizer                                                                                  (section 8.3)
+   port to valid    agent port to ``mcP_valid``                 +64.7     +23.8       met        none                              ingress 6 of 10
+   port to message  agent port to ``mcP_msg``                   +76.5     +35.6       met        none                              ingress 6 of 10
+   retire pointer   retire pointer loop                         +88.7     -2.3 (1)    met        none of its own                   sync 7 of 8
+   issue to epochs  fan-out to the epoch table                  over +91  +40.0       met        none                              one issue station
+   completion       inside the completion unit                  over +91  +13.4       met        none                              sync 7 of 8
+   issue to boards  fan-out to the scoreboards                  over +91  +6.7        met        none                              one issue station
+   ===============  ==========================================  ========  ==========  =========  ================================  =================
+
+The ack update had 21 endpoints under +91 ps at 1.0 GHz, and the credit
+loop 11. The ack update's path in the table is that of trial 2. At
+0.909 ns the period leaves about 834 ps after the uncertainty and OCV of
+section 4.3, so the planned complete-bit path of 806 ps keeps about 28 ps.
+With the cures, trial 3 placed at +14.1 ps with no failing endpoint.
+
+17.6 RTL and floorplan changes
+------------------------------
+
+Each change below cures one class of section 17.5, and none changes a
+cycle count. The registers that they add or load differently are listed
+below, with their flops in each copy of the unit.
+
+.. table:: Changed registers
+
+   ======================  =========================  =====  ==========================================
+   Unit                    Register                   Flops  Change
+   ======================  =========================  =====  ==========================================
+   ``ivh_scoreboard``      ``written_decoded_q``      64     new, the written slot decoded
+   ``ivh_scoreboard``      ``set_valid_q``            8      eight copies instead of one
+   ``ivh_agent_port``      ``below_limit``,           3      loaded from compares formed ahead
+                           ``none_outstanding``,             compares
+                           ``one_outstanding``
+   ======================  =========================  =====  ==========================================
+
+Retire search. The scoreboard keeps the written slot also decoded, in a
+64-bit register (``written_decoded_q``) loaded from ``update_slot``, the
+update register that the loop starts with. It keeps its registered
+complete set in eight copies (``set_valid_q``), one for each group of
+eight slots. The complete bits that the retire search reads then pass no
+6-to-64 decoder, and no copy drives more than eight merges. The bits still
+act as if set at the write's edge (section 4.2). In trial 2 the worst path,
+``g_port[7].u_scoreboard.set_valid_q`` to ``u_retire.retire_epoch[2]`` at
+-30.2 ps, spent 260 ps buffering the fanout of 64 of ``set_valid_q``
+before its first gate. Synthesis keeps every register, so the eight
+copies are not merged again.
+
+Credit loop. The agent port forms the three counts that a cycle can end
+with (one more, one less and unchanged) and their compares
+(``below_limit``, ``none_outstanding``, ``one_outstanding``) from the
+count register and the limit alone. The credit test, which starts at the
+east-edge registers ``output_valid`` and ``credit_q``, then passes only a
+select. The loop stays T + 3 cycles, and a new limit still reaches the
+compare one cycle after its write (section 7.3). Trial 1 read
+``g_port[5].u_agent_port.output_valid`` to ``below_limit`` at -22.0 ps.
+
+Ingress. The ingress port forms ``occupancy`` + 1 and ``occupancy`` - 1 from
+the count register alone, so the port's valid passes only the select.
+Every west port register is also held within about 20 um of its pins. The
+floorplan gives each west pin group (ing0, ing1, the completion port, ing2,
+ing3) a placement bound along the west edge, as tall as the group's pins
+and 0.4 um more at each end, which is under half the 1 um gap between
+groups so that no two bounds overlap. Each bound is as wide as its
+registers need at half density. It holds the registers that take one of
+the group's pins straight in or drive one through at most one gate, and
+the ingress ``input_valid``, ``ready_q`` and ``occupancy`` registers that
+the port's valid reaches through one select. Release 1.0 left these
+registers unbounded, up to 104.7 um from their pins (section 10.5), and
+trial 1 read ``ing3_valid`` to ``g_ingress[3].u_ingress.occupancy[5]`` at
+-11.6 ps.
+
+Scoreboard ack update. The update with its bypass stays one cycle and is
+not pipelined (section 4.3). The RTL does not change, and the flow's
+repair closes the -25.9 ps of trial 2's placement, from ``ack_epoch_q`` to
+``update_issued_q`` through the epoch table read.
+
+Completion. The path back west gets no station, since it read +13.4 ps in
+trial 1, and the free cycle of section 17.7 stays unspent.
+
+Power grid. Trial 3, with the cures and release 1.0's grid, read 2.85% of
+static drop on VDD and 2.59% on VSS at 2.2 mW for each register file, as
+the design review's G2 predicts. The worst points lie in the macro bands
+along the north and south edges, 2.2% for the cells there, so most of the
+drop is in the M7 and M8 runs to the nearest M8 strap rather than in the
+macros' own M5 straps. M8 carries no signal, so its straps now run at
+10.8 um pitch and 2.0 um wide, half the M9 pitch, where they ran at
+21.6 um and 1.6 um. The M9 straps and supply pins are unchanged. The block
+then reads 1.95% on VDD and 1.56% on VSS.
+
+Hold. Hold repair aims at 18 ps instead of 15 ps, because trial 3 signed
+off at +11.0 ps against the goal of 10 ps. The closure signs off at
++13.7 ps at FF.
+
+The port registers of the closure are listed below, from the port report
+of run record 10 on the hand-off parasitics. The west registers now lie
+within 23.4 um of their pins, where release 1.0 had up to 104.7 um.
+
+.. table:: Port registers of the 1100 grade
+
+   =========  ====  =============  ===========  ==========
+   Interface  Pins  Distance (um)  Setup at SS  Hold at FF
+   =========  ====  =============  ===========  ==========
+   ing0       130   20.1           +83.7 ps     +22.3 ps
+   ing1       130   7.6            +86.5 ps     +21.5 ps
+   ing2       130   7.0            +64.6 ps     +20.4 ps
+   ing3       130   23.4           +47.0 ps     +22.4 ps
+   cpl        17    6.4            +189.2 ps    +48.0 ps
+   mc0 to 7   130   26.1 to 55.2   +64.0 ps     +30.4 ps
+   ack0 to 7  17    25.9 to 55.5   +143.0 ps    +22.2 ps
+   reg        83    70.7           +1,825.5 ps  +17.8 ps
+   =========  ====  =============  ===========  ==========
+
+17.7 Latency budget
+-------------------
+
+The latency budget of the grade is listed below in cycles. The figures are
+those of section 6, which no change of section 17.6 moves.
+
+.. table:: Latency budget
+
+   ============================  =====  ====  ====  ====================
+   Path                          Bound  Used  Free  Spent by the grade
+   ============================  =====  ====  ====  ====================
+   ingress to multicast          10     6     4     none
+   last ack to sync completion   8      7     1     none
+   ============================  =====  ====  ====  ====================
+
+The one free cycle from the last ack to completion can be taken only once,
+by moving the complete-bit reduction out of the update cycle, by
+registering the retire search's inputs or by a station on the way west,
+since two of them make the second of two syncs in a row 9 cycles
+(Gossamer-IVH design review, G5). The grade takes none of them, so the
+sync latency stays 7 cycles, and every rule of the interface
+specification that names a cycle keeps it. The latency run reads
+6 and 7 cycles on the RTL and on the final netlist (run record 10).
