@@ -15,6 +15,22 @@ ivh_hub,setup_slack_ns,0.03861
 ivh_hub,synth_cells,38263
 ivh_hub,timed_endpoints,70693
 ivh_hub,wire_length_um,586040
+ivh_hub_1100,bench_ingress_latency_cycles,6
+ivh_hub_1100,bench_messages_per_16_cycles,15
+ivh_hub_1100,bench_sync_latency_cycles,7
+ivh_hub_1100,cell_area_um2,8715.11
+ivh_hub_1100,core_area_um2,25067.3
+ivh_hub_1100,die_area_um2,26605.1
+ivh_hub_1100,excepted_endpoints,152
+ivh_hub_1100,exceptions,12
+ivh_hub_1100,hold_slack_ns,0.013694
+ivh_hub_1100,max_delays_ns,0.909
+ivh_hub_1100,period_ns,0.909
+ivh_hub_1100,power_mw,169.441
+ivh_hub_1100,setup_slack_ns,0.04607
+ivh_hub_1100,synth_cells,38090
+ivh_hub_1100,timed_endpoints,73533
+ivh_hub_1100,wire_length_um,556613
 ivh_hub_isolation,bench_ingress_latency_cycles,6
 ivh_hub_isolation,bench_messages_per_16_cycles,15
 ivh_hub_isolation,bench_sync_latency_cycles,7
