@@ -129,16 +129,68 @@ releases 1.0 and 1.1. Extra benches do not count at a release.
 4. Verdicts
 ===========
 
-The runs of the release commit from a clean clone, ``make signoff`` and
-``signoff run signoff/ivh_hub_1100.toml --release``, are recorded here
-once they end.
+Release 2.0 is commit 97e25cb. A clean clone of it, started 18:26 UTC on
+24 December 2026, ran ``make signoff THREADS=8`` and then ``signoff run
+signoff/ivh_hub_1100.toml --release`` in the same folder. ``make signoff``
+rebuilt release 1.0's layout from e3da2ae for the frozen check, rebuilt
+the 1100 layout and ended in SIGNOFF PASS with every own check passing.
+The release run failed on the mutants check alone, because at a release
+only the locked testbench counts, and it catches 23 of the 30 drawn
+mutants at 0.909 ns (section 3). ``signoff/pending`` and ``tb/pending``
+hold no row, since a row for the mutants would stand under a check that
+passes in ``make signoff``.
+
+.. table:: Runs on the release commit
+
+   ======================================  ========  =============================================
+   Run                                     Time      Verdict
+   ======================================  ========  =============================================
+   ``make signoff``                        2,296 s   SIGNOFF PASS, faults 11 of 11, exit 0
+   ``signoff run ... --release``           1,110 s   SIGNOFF FAIL on mutants (23 of 30), exit 1
+   ======================================  ========  =============================================
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 226 s
+   PASS  mutants      2 of 2 items passed, 697 s
+   PASS  ir           2 of 2 items passed, 780 s
+   PASS  faults       11 of 11 items passed, 222 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ivh_hub_1100: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+   FAIL  mutants      1 of 2 items passed, 642 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   PASS  faults       11 of 11 items passed, 235 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL ivh_hub_1100 (not signed off): 29 passed; failed: mutants; not applicable: lock, antenna, rebuilt, levels
+
+Some lines of the own checks of ``make signoff`` are below; each with a bad
+case also saw that case fail.
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0)                  (make equiv)
+   bench-netlist: PASS 2 runs, every figure within its bound
+   lef-pins: PASS 1818 signal pins on their edge, layer and place in the order
+   bus-plan: PASS, 15 buses match the bus plan
+   handoff-compare: PASS every arc within 10 ps at slow
+   handoff-compare: PASS every arc within 10 ps at fast
+   check-gds-repeat: PASS two streams of build/ivh_hub/final.def are identical, 81137556 bytes
+   ir-rails: PASS every rail within its bar
+
+Both protocol models pass (``make model``: 3,595,776 and 691,555 states,
+133 s and 44 s), and each of the 11 switches of ``make model-bugs`` fails
+its property. The lock check had nothing to compare in the clone, which
+lies outside the project's folder.
 
 5. Hand-off views
 =================
 
 ``make handoff`` writes the views below into ``build/ivh_hub/handoff``.
 The GDS is written without dates, and ``make check-gds-repeat`` streamed
-the final DEF twice into byte-identical files. The Liberty views carry
+the final DEF twice into byte-identical files. The clean clone of section
+4, in another folder, built all eleven views byte for byte equal to those
+of the run of section 2. The Liberty views carry
 the block's derate on their clock-to-output and clock-tree arcs, and
 ``make handoff-compare`` put 48 arcs within 6.6 ps at SS and 2.6 ps at FF
 of derated flat timing. The GDS sha256 of run record 09 names that one
@@ -161,3 +213,12 @@ build of release 1.1, whose writer still put the build time into it.
    ``ivh_hub_typical.spef``    3d6e3cdada88df1adbd3eea7f543498c2400a5d85531d99e62da56b2d0043e7e
    ``ivh_hub_fast.spef``       ea74a4c89b6fa6d461154e8752e1ef100ed7e73c85487808190c1e60743d76fd
    ==========================  ================================================================
+
+6. Not run or not checked
+=========================
+
+The credit-rate testbench gives every port one limit and one turnaround,
+and shows the stall of mutant 100 only where the limit is below T + 3.
+The three surviving mutants were not proved unobservable. The register
+files' figures remain estimates, as in release 1.0. The typical timing
+view is written but not compared with flat timing.
