@@ -35,6 +35,9 @@ module ivh_tb;
 
   real          period_ns;
   real          mgmt_phase_ns;
+  real          mgmt_stretch_ns;
+  realtime      clk_rise_last;
+  realtime      clk_rise_before;
   logic         clk        = 1'b0;
   logic         mgmt_clk   = 1'b0;
   logic         rst_n      = 1'b1;
@@ -204,8 +207,17 @@ module ivh_tb;
   logic [31:0]    result_data [64];
   longint         result_start [64];
   longint         result_finish [64];
+  int             result_waited [64];
   int             requests;
   bit             stale_expected;
+  int             mgmt_edge;
+  int             ack_edge;
+  int             disturb_edge;
+  int             take_edge;
+  bit             take_known;
+  longint         result_perform [64];
+  bit             ready_last [INGRESS];
+  longint         ready_change [INGRESS];
 
   // --------------------------------------------------------------------------
   // Utilities
@@ -281,10 +293,54 @@ module ivh_tb;
         while (1) begin
           mgmt_clk = ~mgmt_clk;
           #(MGMT_PERIOD_NS / 2.0);
+          if (!mgmt_clk && mgmt_stretch_ns > 0.0) begin
+            #(mgmt_stretch_ns);
+            mgmt_stretch_ns = 0.0;
+          end
         end
       end
     join_none
   endtask
+
+  always @(posedge clk) begin
+    clk_rise_before = clk_rise_last;
+    clk_rise_last   = $realtime;
+  end
+
+  // The simulator rounds each half period to its time step, so the period
+  // is measured from the last two edges rather than taken from period_ns.
+  function automatic real clk_period_measured();
+    return clk_rise_last - clk_rise_before;
+  endfunction
+
+  // Called in the low phase of mgmt_clk, just after its falling edge. The
+  // low phase is lengthened, never shortened, so that the next rising edge
+  // falls at the given time.
+  function automatic void mgmt_rise_at(realtime when);
+    real stretch;
+    stretch = when - ($realtime + MGMT_PERIOD_NS / 2.0);
+    stretch = $floor(stretch * 1000.0 + 0.5) / 1000.0;
+    if (stretch < 0.0) begin
+      fail($sformatf("bench: mgmt_clk edge asked for at %0t, before the next one is due", when));
+      stretch = 0.0;
+    end
+    mgmt_stretch_ns = stretch;
+    mgmt_phase_ns  += stretch;
+  endfunction
+
+  // the same, for a rising edge phase_ns after a rising edge of clk
+  function automatic void mgmt_rise_at_phase(real phase_ns);
+    real     period;
+    realtime rise;
+    real     offset;
+    real     stretch;
+    period  = clk_period_measured();
+    rise    = $realtime + MGMT_PERIOD_NS / 2.0;
+    offset  = (rise - clk_rise_last) - period * $floor((rise - clk_rise_last) / period);
+    stretch = phase_ns - offset;
+    if (stretch < 0.0) stretch += period;
+    mgmt_rise_at(rise + stretch);
+  endfunction
 
   // --------------------------------------------------------------------------
   // Fabric cycle: sample at the edge, then drive the next cycle
@@ -320,6 +376,10 @@ module ivh_tb;
 
     // ingress transfers
     for (int i = 0; i < INGRESS; i++) begin
+      if (ing_ready[i] !== ready_last[i]) begin
+        ready_last[i]   = ing_ready[i];
+        ready_change[i] = now;
+      end
       if (ing_valid[i] && ing_ready[i] === 1'b1) begin
         model.accept(i, ing_msg[i]);
         void'(send_queue[i].pop_front());
@@ -454,9 +514,23 @@ module ivh_tb;
   // Register port
   // --------------------------------------------------------------------------
 
+  // The port takes a request at the first edge that samples reg_req high
+  // once its handshake with the fabric has returned to rest, which is
+  // TAKE_AFTER_ACK edges after the one that sampled the last reg_ack. The
+  // fabric performs the access in the cycle that ends PERFORM_AFTER_TAKE
+  // clk edges after the taking edge, outside a reset and its holdoff.
+  localparam int TAKE_AFTER_ACK     = 4;
+  localparam int PERFORM_AFTER_TAKE = 4;
+
   // requests wait in a queue; the requester presents the next one in the cycle after reg_ack
   always @(posedge mgmt_clk) begin : requester
     if (running) begin
+      mgmt_edge++;
+      if (!mgmt_rst_n || !rst_n) disturb_edge = mgmt_edge;
+      if (requester_busy && take_known && mgmt_edge == take_edge) begin
+        result_perform[completed % 64] = now + PERFORM_AFTER_TAKE;
+      end
+
       // sample the port
       if (!mgmt_rst_n) begin
         if (reg_ack !== 1'b0) fail("reg_ack high during the management reset");
@@ -490,6 +564,8 @@ module ivh_tb;
               fail($sformatf("%s access (write %0d) presented at cycle %0d acknowledged during the fabric reset",
                              register_name(reg_addr), reg_write, result_start[completed % 64]));
             end
+            ack_edge = mgmt_edge;
+            if (fabric_resets != requester_resets) result_perform[completed % 64] = -1;
             finish_access(1'b1, reg_rdata);
           end else if (requester_waited > 400) begin
             fail($sformatf("%s access not acknowledged after 400 mgmt_clk cycles", register_name(reg_addr)));
@@ -510,6 +586,9 @@ module ivh_tb;
         requester_resets    = fabric_resets;
         requester_in_reset  = !rst_n;
         result_start[requests % 64] = now;
+        result_perform[requests % 64] = -1;
+        take_edge  = ack_edge + TAKE_AFTER_ACK > mgmt_edge + 1 ? ack_edge + TAKE_AFTER_ACK : mgmt_edge + 1;
+        take_known = mgmt_edge > disturb_edge + 20 && now > model.reset_cycle + 40;
         void'(queue_write.pop_front());
         void'(queue_address.pop_front());
         void'(queue_data.pop_front());
@@ -522,6 +601,7 @@ module ivh_tb;
     result_done[completed % 64]   = done;
     result_data[completed % 64]   = data;
     result_finish[completed % 64] = now;
+    result_waited[completed % 64] = requester_waited;
     result_abort[completed % 64]  = !done && mgmt_abort;
     completed++;
     requester_busy = 1'b0;
@@ -1201,6 +1281,127 @@ module ivh_tb;
     final_sync(2, 8'h99);
     wait_done(8000, "management reset sweep");
     check_registers();
+    register_port_phases();
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register port at every phase of mgmt_clk against clk
+  // --------------------------------------------------------------------------
+
+  localparam int PHASES     = 16;
+  localparam int ACK_CYCLES = 5;
+
+  // The port's own handshake has ended some cycles after each reg_ack, so a
+  // request presented now is taken at the next edge.
+  task automatic port_quiet();
+    while (requester_busy || queue_write.size() != 0) @(negedge mgmt_clk);
+    mgmt_cycles(5);
+    @(negedge mgmt_clk);
+  endtask
+
+  // The edge that takes the request falls request_phase after a clk edge,
+  // and each later edge up to reg_ack falls return_phase after one.
+  task automatic steer_access(int number, real request_phase, real return_phase);
+    wait (requests > number);
+    @(negedge mgmt_clk);
+    mgmt_rise_at_phase(request_phase);
+    while (completed <= number) begin
+      @(negedge mgmt_clk);
+      mgmt_rise_at_phase(return_phase);
+    end
+  endtask
+
+  // reg_ack in the fifth mgmt_clk cycle of the request, counting the cycle
+  // in which reg_req rises as the first
+  function automatic void check_ack_cycles(int number, string what);
+    if (!result_done[number % 64]) begin
+      fail($sformatf("%s: not acknowledged", what));
+    end else if (result_waited[number % 64] != ACK_CYCLES) begin
+      fail($sformatf("%s: reg_ack in cycle %0d of the request, expected cycle %0d", what,
+                     result_waited[number % 64], ACK_CYCLES));
+    end
+  endfunction
+
+  task automatic phased_write(logic [15:0] address, logic [31:0] data, int intended, real request_phase,
+                              real return_phase);
+    int number;
+    port_quiet();
+    number = requests;
+    fork
+      write_register(address, data, intended);
+      steer_access(number, request_phase, return_phase);
+    join
+    check_ack_cycles(number, $sformatf("write of %08h to %s at phases %0.3f and %0.3f ns", data,
+                                       register_name(address), request_phase, return_phase));
+  endtask
+
+  // an accepted CTRL write that changes the enable of ingress 3 alone
+  task automatic phased_ingress(logic [31:0] data, real request_phase, real return_phase);
+    int number;
+    port_quiet();
+    number = requests;
+    fork
+      write_register(CTRL, data, ACCEPT);
+      steer_access(number, request_phase, return_phase);
+    join
+    check_ack_cycles(number, $sformatf("write of %08h to CTRL at phases %0.3f and %0.3f ns", data, request_phase,
+                                       return_phase));
+    if (result_perform[number % 64] < 0) begin
+      fail($sformatf("bench: CTRL write at phases %0.3f and %0.3f ns has no known cycle", request_phase,
+                     return_phase));
+    end else if (ready_last[3] !== data[3] || ready_change[3] != result_perform[number % 64] + 1) begin
+      fail($sformatf("CTRL write of %08h at phases %0.3f and %0.3f ns: ing3_ready %b from %0d, %b from %0d expected",
+                     data, request_phase, return_phase, ready_last[3], ready_change[3], data[3],
+                     result_perform[number % 64] + 1));
+    end
+  endtask
+
+  task automatic phased_read(logic [15:0] address, logic [31:0] expected, real request_phase, real return_phase);
+    int          number;
+    logic [31:0] data;
+    port_quiet();
+    number = reg_queue(1'b0, address, '0);
+    fork
+      read_result(address, number, data);
+      steer_access(number, request_phase, return_phase);
+    join
+    check_ack_cycles(number, $sformatf("read of %s at phases %0.3f and %0.3f ns", register_name(address),
+                                       request_phase, return_phase));
+    if (data !== expected) begin
+      fail($sformatf("%s read %08h at phases %0.3f and %0.3f ns, expected %08h", register_name(address), data,
+                     request_phase, return_phase, expected));
+    end
+  endtask
+
+  // Port 7 is disabled and port 0 enabled. Each phase takes an accepted
+  // and a refused limit write, a clear of WRITE_ERROR, reads of known values
+  // and two CTRL writes whose cycle shows on ing3_ready. Each access meets
+  // the acknowledge's return at a phase of its own.
+  task automatic register_port_phases();
+    real         step;
+    logic [31:0] limit_0;
+    logic [31:0] value;
+    step    = clk_period_measured() / real'(PHASES);
+    limit_0 = 32'(model.credit_limit[0]);
+    for (int k = 0; k < PHASES; k++) begin
+      real request_phase;
+      real return_phase [10];
+      request_phase = (real'(k) + 0.5) * step;
+      for (int j = 0; j < 10; j++) return_phase[j] = (real'((k + 5 * j) % PHASES) + 0.5) * step;
+      phased_ingress({16'b0, model.port_enable, 8'h07}, request_phase, return_phase[8]);
+      phased_ingress({16'b0, model.port_enable, 8'h0F}, request_phase, return_phase[9]);
+      value = 32'(8'h40 + 8'(3 * k));
+      phased_write(CREDIT_LIMIT + 16'd28, value, ACCEPT, request_phase, return_phase[0]);
+      phased_read(CREDIT_LIMIT + 16'd28, value, request_phase, return_phase[1]);
+      phased_read(WRITE_ERROR, 32'h0, request_phase, return_phase[2]);
+      phased_write(CREDIT_LIMIT, ~value, REFUSE, request_phase, return_phase[3]);
+      phased_read(WRITE_ERROR, 32'h1, request_phase, return_phase[4]);
+      phased_read(CREDIT_LIMIT, limit_0, request_phase, return_phase[5]);
+      phased_write(WRITE_ERROR, 32'h1, ACCEPT, request_phase, return_phase[6]);
+      phased_read(WRITE_ERROR, 32'h0, request_phase, return_phase[7]);
+    end
+    $display("register port: %0d phases of mgmt_clk, %0.3f ns apart", PHASES, step);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2304,6 +2505,9 @@ module ivh_tb;
     random_state  = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 32'h1;
     mgmt_phase_ns = 1.37 + 0.11 * (seed % 7);
+    mgmt_stretch_ns = 0.0;
+    clk_rise_last   = 0.0;
+    clk_rise_before = 0.0;
     model         = new();
     model.access_lead = int'($floor(3.0 * MGMT_PERIOD_NS / period_ns));
     for (int p = 0; p < PORTS; p++) begin
@@ -2335,6 +2539,14 @@ module ivh_tb;
     completed           = 0;
     requester_busy      = 1'b0;
     stale_expected      = 1'b0;
+    mgmt_edge           = 0;
+    ack_edge            = -100;
+    disturb_edge        = 0;
+    take_known          = 1'b0;
+    for (int i = 0; i < INGRESS; i++) begin
+      ready_last[i]   = 1'b0;
+      ready_change[i] = 0;
+    end
     running             = 1'b1;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     run_clocks();
