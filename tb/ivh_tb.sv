@@ -1241,6 +1241,72 @@ module ivh_tb;
     final_sync(0, 8'h77);
     wait_done(6000, "after both resets");
     check_registers();
+
+    // register access at the end of the holdoff
+    for (int arrival = 16; arrival <= 18; arrival++) holdoff_boundary(arrival);
+    check_registers();
+  endtask
+
+  // Edges are counted from the first clk edge that samples rst_n high, as
+  // edge 1. A request synchronized into the fabric at edge 17 or earlier is
+  // performed in the cycle that begins at edge 18, and a later one in the
+  // cycle after its arrival. Every request crosses two synchronizer stages.
+  localparam int FIRST_ACCESS_EDGE = 18;
+  localparam int REQUEST_STAGES    = 2;
+
+  // A CTRL write that enables ingress 0 alone, taken by the port so that it
+  // reaches the fabric at edge arrival. ing0_ready rises with the edge that
+  // ends the cycle in which the write is performed.
+  task automatic holdoff_boundary(int arrival);
+    realtime released_at;
+    realtime first_edge;
+    realtime target;
+    real     period;
+    int      number;
+    int      ready_edge;
+    int      expected;
+    port_quiet();
+    @(posedge clk);
+    #(0.25 * period_ns);
+    fabric_reset(4.0 * period_ns);
+    released_at = $realtime;
+    @(posedge clk);
+    first_edge = $realtime;
+    period     = clk_period_measured();
+    if (first_edge - released_at < 0.05 || first_edge - released_at > period - 0.05) begin
+      fail($sformatf("bench: rst_n released %0.3f ns before a clk edge", first_edge - released_at));
+    end
+
+    // the port takes the request in the middle of the cycle before the first stage samples it
+    target = first_edge + (real'(arrival - REQUEST_STAGES) - 0.5) * period;
+    fork
+      begin
+        ready_edge = 0;
+        for (int k = 1; k <= 40 && ready_edge == 0; k++) begin
+          @(negedge clk);
+          if (ing_ready[0] === 1'b1) ready_edge = k;
+        end
+      end
+      begin
+        @(negedge mgmt_clk);
+        number = requests;
+        fork
+          write_register(CTRL, 32'h0000_0001, ACCEPT);
+          begin
+            wait (requests > number);
+            @(negedge mgmt_clk);
+            mgmt_rise_at(target);
+          end
+        join
+      end
+    join
+    expected = (arrival < FIRST_ACCESS_EDGE - 1 ? FIRST_ACCESS_EDGE - 1 : arrival) + 2;
+    $display("holdoff: request in the fabric at edge %0d after the release, ing0_ready from edge %0d", arrival,
+             ready_edge);
+    if (ready_edge != expected) begin
+      fail($sformatf("holdoff: request in the fabric at edge %0d, ing0_ready from edge %0d, expected %0d", arrival,
+                     ready_edge, expected));
+    end
   endtask
 
   // --------------------------------------------------------------------------
