@@ -8,18 +8,19 @@ class ivh_ref_model;
   // Constants
   // --------------------------------------------------------------------------
 
-  localparam int PORTS        = 8;
-  localparam int AGENTS       = 16;
-  localparam int INGRESS      = 4;
-  localparam int WINDOW       = 64;
-  localparam int EPOCH_SIZE   = 15;
-  localparam int HISTORY      = 1024;
-  localparam int SETTLE       = 40;
-  localparam int FLAG_MARGIN  = 12;
-  localparam int CREDIT_QUIET = 20;
-  localparam int SYNC_BOUND   = 8;
-  localparam int SKID_DEPTH   = 6;
-  localparam int SKID_QUIET   = 8;
+  localparam int PORTS         = 8;
+  localparam int AGENTS        = 16;
+  localparam int INGRESS       = 4;
+  localparam int WINDOW        = 64;
+  localparam int EPOCH_SIZE    = 15;
+  localparam int HISTORY       = 1024;
+  localparam int SETTLE        = 40;
+  localparam int FLAG_MARGIN   = 12;
+  localparam int CREDIT_QUIET  = 20;
+  localparam int SYNC_BOUND    = 8;
+  localparam int SKID_DEPTH    = 6;
+  localparam int SKID_QUIET    = 8;
+  localparam int ISSUE_TO_SEND = 2;
 
   localparam logic [15:0] CTRL          = 16'h0000;
   localparam logic [15:0] STATUS        = 16'h0004;
@@ -77,6 +78,8 @@ class ivh_ref_model;
   bit           order_closes [$];
   longint       order_accepted [$];
   int           order_deliveries [$];
+  longint       order_seen [$];
+  longint       delivered_cycle [PORTS][int];
   int           position [PORTS];
   logic [127:0] ingress_message [INGRESS][$];
   longint       ingress_accepted [INGRESS][$];
@@ -116,6 +119,10 @@ class ivh_ref_model;
   bit           isolated [PORTS];
   int           isolated_issued [PORTS];
   int           late_sends [PORTS];
+  bit           cutoff_known [PORTS];
+  int           cutoff [PORTS];
+  longint       cutoff_cycle [PORTS];
+  int           status_unsure;
   bit           unseen;
 
   // error flags: first event since the last clear, last event, clear window
@@ -142,6 +149,7 @@ class ivh_ref_model;
     writes_refused      = 0;
     access_lead         = 12;
     flags_kept          = 0;
+    status_unsure       = 0;
     reset();
   endfunction
 
@@ -172,8 +180,13 @@ class ivh_ref_model;
       isolated[p]          = 1'b0;
       isolated_issued[p]   = 0;
       late_sends[p]        = 0;
+      cutoff_known[p]      = 1'b0;
+      cutoff[p]            = 0;
+      cutoff_cycle[p]      = -1;
+      delivered_cycle[p].delete();
     end
     order_message.delete();
+    order_seen.delete();
     order_epoch.delete();
     order_closes.delete();
     order_accepted.delete();
@@ -272,6 +285,14 @@ class ivh_ref_model;
   function int skid_empty(int p, longint start);
     if (!isolated[p]) return 1;
     if (position[p] < isolated_issued[p]) return 0;
+    if (cutoff_known[p]) begin
+      if (position[p] < cutoff[p]) return 0;
+      if (last_send[p] < start - 2) begin
+        isolated[p] = 1'b0;
+        return 1;
+      end
+      return -1;
+    end
     if (sends[p] - returns[p] < credit_limit[p] && credit_activity[p] < start - SKID_QUIET
         && leave_finish[p] < start - SKID_QUIET) begin
       isolated[p] = 1'b0;
@@ -421,6 +442,7 @@ class ivh_ref_model;
     order_closes.push_back(closes);
     order_accepted.push_back(accepted_at);
     order_deliveries.push_back(0);
+    order_seen.push_back(cycle);
     if (closes) begin
       epoch_closed[h] = 1'b1;
       epoch_open      = 1'b0;
@@ -441,7 +463,12 @@ class ivh_ref_model;
       if (late_sends[port] > SKID_DEPTH + 1) begin
         fail($sformatf("isolated port %0d sent %0d messages after its clearing write", port, late_sends[port]));
       end
+      if (cutoff_known[port] && position[port] >= cutoff[port]) begin
+        fail($sformatf("isolated port %0d sent message %0d, issued after its clearing write of cycle %0d", port,
+                       position[port], cutoff_cycle[port]));
+      end
     end
+    delivered_cycle[port][position[port]] = cycle;
     if (sends[port] - returns[port] >= credit_limit[port]) begin
       fail($sformatf("port %0d sent with %0d credits outstanding against a limit of %0d", port,
                      sends[port] - returns[port], credit_limit[port]));
@@ -776,14 +803,39 @@ class ivh_ref_model;
     return COUNTED;
   endfunction
 
+  // A cleared port holds every message issued up to the cycle in which the
+  // write was performed, and no later one. A message first seen on any port
+  // ISSUE_TO_SEND cycles after that cycle or earlier was issued by then.
+  // The count is exact while some enabled port has credits and an empty
+  // skid, so that it sends each message that many cycles after its issue,
+  // and a port that sends past the count fails below.
+  function void clear_performed(logic [7:0] ports, longint performed);
+    int count;
+    count = order_seen.size();
+    while (count > 0 && order_seen[count - 1] > performed + ISSUE_TO_SEND) count--;
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p] && !port_enable[p]) begin
+        if (isolated_issued[p] > count || position[p] > count) begin
+          fail($sformatf("port %0d was issued %0d messages by its clearing write of cycle %0d, %0d are seen by then", p,
+                         isolated_issued[p] > position[p] ? isolated_issued[p] : position[p], performed, count));
+        end
+        cutoff_known[p] = 1'b1;
+        cutoff[p]       = count;
+        cutoff_cycle[p] = performed;
+        if (position[p] < count) isolated[p] = 1'b1;
+      end
+    end
+  endfunction
+
   function void apply_ctrl(logic [31:0] data, longint start, longint finish);
     if (data[3:0] != ingress_enable) ingress_change = finish;
 
     // a port enabled at idle starts with the next ordered message
     for (int p = 0; p < PORTS; p++) begin
       if (data[8 + p] && !port_enable[p]) begin
-        position[p] = order_message.size();
-        isolated[p] = 1'b0;
+        position[p]     = order_message.size();
+        isolated[p]     = 1'b0;
+        cutoff_known[p] = 1'b0;
       end
     end
 
@@ -844,7 +896,10 @@ class ivh_ref_model;
     end else if (address == STATUS) begin
       int idle;
       idle = idle_state(start);
-      if (idle < 0) mask[0] = 1'b0;
+      if (idle < 0) begin
+        mask[0] = 1'b0;
+        status_unsure++;
+      end
       value[0] = idle == 1;
     end else if (address == WRITE_ERROR) begin
       flag_bits(FLAG_WRITE, 1, start, finish, value, mask);

@@ -56,6 +56,7 @@ class ivh_agent_model;
   longint       credit_due [$];
   int           stray_credits;
   bit           last_injected;
+  longint       released_sent;
 
   function new(int port_index, int seed);
     port             = port_index;
@@ -70,6 +71,7 @@ class ivh_agent_model;
     ack_hold         = 1'b0;
     hold_agent       = -1;
     hold_epoch       = -1;
+    released_sent    = -1;
     random_state     = 32'h9E37_79B9 ^ (seed * 32'h0101_0001) ^ (port_index * 32'h2545_F491);
     if (random_state == 0) random_state = 32'h1234_5678;
     clear();
@@ -234,6 +236,7 @@ class ivh_agent_model;
       epoch         = released[0].epoch;
       count         = released[0].count;
       last_injected = 1'b0;
+      released_sent = now;
       void'(released.pop_front());
       return 1'b1;
     end

@@ -634,6 +634,7 @@ module ivh_tb;
     longint                  finish;
     bit                      aborted;
     int                      number;
+    logic [7:0]              enables;
     ivh_ref_model::verdict_t verdict;
     if (address == CTRL) begin
       model.ingress_pending = data[3:0] & ~model.ingress_enable;
@@ -651,7 +652,11 @@ module ivh_tb;
       if (aborted) model.write_lost(address, data);
       return;
     end
+    enables = model.port_enable;
     verdict = model.write(address, data, start, finish, 1'b1);
+    if (address == CTRL && verdict == ivh_ref_model::COUNTED && result_perform[number % 64] >= 0) begin
+      model.clear_performed(enables & ~data[15:8], result_perform[number % 64]);
+    end
     if (verdict == ivh_ref_model::UNKNOWN) begin
       fail($sformatf("bench: write of %08h to %s has no certain outcome", data, register_name(address)));
     end else if (intended == ACCEPT && verdict != ivh_ref_model::COUNTED) begin
@@ -2292,6 +2297,37 @@ module ivh_tb;
     end
   endtask
 
+  // The clear is performed in one cycle. From the next, port 2's full skid
+  // no longer holds the head, so the next message goes out on port 0 that
+  // cycle plus the issue-to-send latency, and the first held sync completes
+  // within 8 cycles of the write.
+  task automatic clear_takes_effect(int number, int waiting, int completions);
+    longint performed;
+    longint first_completion;
+    performed = result_perform[number % 64];
+    if (performed < 0) begin
+      fail("bench: the clear of port 2 has no known cycle");
+      return;
+    end
+    if (!model.delivered_cycle[0].exists(waiting)) begin
+      fail("silent port: no message left the head after the clear");
+    end else if (model.delivered_cycle[0][waiting] != performed + 1 + ivh_ref_model::ISSUE_TO_SEND) begin
+      fail($sformatf("silent port: clear performed in cycle %0d, the head moved on port 0 in cycle %0d, expected %0d",
+                     performed, model.delivered_cycle[0][waiting], performed + 1 + ivh_ref_model::ISSUE_TO_SEND));
+    end
+    first_completion = -1;
+    foreach (model.completed_time[n]) begin
+      if (first_completion < 0 && model.completed_time[n] > performed) first_completion = model.completed_time[n];
+    end
+    if (model.syncs_completed == completions || first_completion < 0 || first_completion > performed + 8) begin
+      fail($sformatf("silent port: clear performed in cycle %0d, first held sync completed in cycle %0d", performed,
+                     first_completion));
+    end
+    $display("silent port: clear performed in cycle %0d, head moved %0d and first sync completed %0d cycles later",
+             performed, model.delivered_cycle[0][waiting] - ivh_ref_model::ISSUE_TO_SEND - performed,
+             first_completion - performed);
+  endtask
+
   // Port 2 stops acking and returning credits with 54 epochs behind it, 53
   // of them closed by a sync. Its 56 credits and six skid entries hold the
   // head, and it is isolated.
@@ -2299,6 +2335,8 @@ module ivh_tb;
     int sent;
     int delivered;
     int completions;
+    int waiting;
+    int number;
     sent      = model.position[2];
     delivered = model.position[0];
     agent[2].ack_hold    = 1'b1;
@@ -2328,8 +2366,12 @@ module ivh_tb;
     // port 2. The first leaves within 8 cycles of the write, so before its
     // acknowledge.
     completions = model.syncs_completed;
+    waiting     = model.position[0];
+    number      = requests + queue_write.size();
     write_register(CTRL, 32'h0000_7B0F, ACCEPT);
     if (model.syncs_completed == completions) fail("silent port: no sync completed by the acknowledge of the clear");
+    cycles(10);
+    clear_takes_effect(number, waiting, completions);
     check_register(EPOCH);
     check_register(STATUS);
     wait_retired(600, "isolation, silent port");
@@ -2399,6 +2441,11 @@ module ivh_tb;
   // dropped tells whether the clear came first.
   task automatic isolate_in_traffic(int offset, output bit dropped);
     int          requests_seen;
+    int          number;
+    int          last;
+    longint      performed;
+    longint      sent_last;
+    longint      sent_next;
     logic [31:0] data;
     set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 2, 0, 1, 1);
     agent[6].hold_agent = 15;
@@ -2412,6 +2459,7 @@ module ivh_tb;
     for (int i = 0; i < INGRESS; i++) push_invalidations(i, 40);
     cycles(40);
     requests_seen = requests;
+    number        = requests + queue_write.size();
     fork
       write_register(CTRL, 32'h0000_BF0F, ACCEPT);
       begin
@@ -2425,6 +2473,26 @@ module ivh_tb;
     read_register(ACK_ERROR, data);
     dropped = data[6];
     write_register(ACK_ERROR, 32'h40);
+
+    // The cycle of the clear, seen at port 6 itself: the last message that
+    // it sends was issued in that cycle or before, and the held ack is
+    // dropped exactly when it arrives in that cycle or later.
+    performed = result_perform[number % 64];
+    last      = model.position[6] - 1;
+    sent_last = model.delivered_cycle[0].exists(last) ? model.delivered_cycle[0][last] : -1;
+    sent_next = model.delivered_cycle[0].exists(last + 1) ? model.delivered_cycle[0][last + 1] : -1;
+    if (performed < 0) begin
+      fail($sformatf("bench: the clear of port 6 at offset %0d has no known cycle", offset));
+    end else if (sent_last < 0 || sent_last > performed + ivh_ref_model::ISSUE_TO_SEND
+                 || (sent_next >= 0 && sent_next <= performed + ivh_ref_model::ISSUE_TO_SEND)) begin
+      fail($sformatf("isolation in traffic, offset %0d: clear in cycle %0d, port 6 last sent message %0d, %s",
+                     offset, performed, last, $sformatf("port 0 sent it in cycle %0d and the next in %0d", sent_last,
+                                                        sent_next)));
+    end
+    if (dropped != (agent[6].released_sent + 1 >= performed)) begin
+      fail($sformatf("isolation in traffic, offset %0d: clear performed in cycle %0d, ack of cycle %0d %s", offset,
+                     performed, agent[6].released_sent + 1, dropped ? "dropped" : "counted"));
+    end
 
     // the acks that port 6 held are dropped
     agent[6].ack_hold = 1'b0;
@@ -2519,6 +2587,72 @@ module ivh_tb;
     push_random(300, 8, 4'hF);
     final_sync(0, 8'hEF);
     wait_done(4000, "isolation, end");
+    check_registers();
+    isolate_port_at_limit();
+  endtask
+
+  // Port 4 stops returning credits at a limit of 8 while messages trickle
+  // in, and is isolated while they are still issued into its skid. What
+  // the skid holds is known from the clear's cycle on, so every STATUS read
+  // while it holds a message is judged, and the limit write is judged
+  // against the skid once its credits are home.
+  task automatic isolate_port_at_limit();
+    int unsure;
+    int beyond;
+    set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 4, 0, 1, 3);
+    write_register(CTRL, 32'h0000_EF0F, ACCEPT);
+    write_register(CREDIT_LIMIT + 16'd16, 32'd8, ACCEPT);
+    write_register(CTRL, 32'h0000_FF0F, ACCEPT);
+    agent[4].credit_hold = 1'b1;
+    agent[4].ack_hold    = 1'b1;
+    gap_rate = 80;
+    gap_max  = 6;
+    push_invalidations(1, 40);
+    push_sync(1, 8'hC4);
+    while (model.outstanding_credits(4) < 8) cycles(1);
+    cycles(between(1, 12));
+    write_register(CTRL, 32'h0000_EF0F, ACCEPT);
+    if (!model.cutoff_known[4]) fail("bench: the clear of port 4 has no known cycle");
+    $display("isolation at the limit: port 4 holds %0d messages, %0d of them issued after the clear was presented",
+             model.cutoff[4] - model.position[4], model.cutoff[4] - model.isolated_issued[4]);
+    write_register(CREDIT_LIMIT + 16'd16, 32'd12, REFUSE);
+    check_register(CREDIT_OUT + 16'd16);
+    wait_retired(2000, "isolation at the limit");
+
+    // one credit at a time, a STATUS read before each
+    beyond = 0;
+    while (model.position[4] < model.cutoff[4]) begin
+      unsure = model.status_unsure;
+      if (model.position[4] >= model.isolated_issued[4]) beyond++;
+      check_register(STATUS);
+      if (model.status_unsure != unsure) begin
+        fail($sformatf("isolation at the limit: STATUS not judged with %0d messages in the skid",
+                       model.cutoff[4] - model.position[4]));
+      end
+      write_register(CREDIT_LIMIT + 16'd16, 32'd12, REFUSE);
+      cycles(1);
+      agent[4].credit_hold = 1'b0;
+      cycles(1);
+      agent[4].credit_hold = 1'b1;
+      cycles(4);
+    end
+    $display("isolation at the limit: %0d STATUS reads while the skid held only messages issued after the presentation",
+             beyond);
+    if (beyond == 0) fail("isolation at the limit: no message issued between the clear's presentation and its cycle");
+    agent[4].credit_hold = 1'b0;
+    wait_credits_home(4, 400);
+    gap_rate = 0;
+    cycles(60);
+    check_isolation_registers(4);
+    write_register(CREDIT_LIMIT + 16'd16, 32'd12, ACCEPT);
+    check_register(CREDIT_LIMIT + 16'd16);
+    write_register(ACK_ERROR, 32'h10);
+    agent[4].clear();
+    agent[4].ack_hold = 1'b0;
+    write_register(CTRL, 32'h0000_FF0F, ACCEPT);
+    push_random(100, 8, 4'hF);
+    final_sync(2, 8'hE4);
+    wait_done(3000, "isolation at the limit");
     check_registers();
   endtask
 `endif
