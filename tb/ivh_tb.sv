@@ -981,6 +981,37 @@ module ivh_tb;
   // Test: latency without contention
   // --------------------------------------------------------------------------
 
+  // Every epoch of a full window holds one invalidation and a sync, and one
+  // agent of one port sends its ack only once every other ack of the next
+  // epoch has arrived. That port is then the last to complete the epoch, and
+  // the epoch retires only after the ack, whether or not the next one is
+  // already complete. Over eight rounds every port holds the last ack in
+  // every slot.
+  task automatic held_ack_round(int round);
+    int base;
+    set_agents(ivh_agent_model::ACK_MANUAL, 0, 0, 0, 1, 1);
+    base = model.next_epoch;
+    for (int n = 0; n < ivh_ref_model::WINDOW; n++) begin
+      push_invalidations(round % INGRESS, 1);
+      push_sync(round % INGRESS, 8'(8'h80 + n));
+    end
+    wait_delivered(1000, "latency, held acks");
+    for (int n = 0; n < ivh_ref_model::WINDOW; n++) begin
+      int held_port;
+      int held_agent;
+      held_port  = (n + round) % PORTS;
+      held_agent = (5 * n + 3 * round) % AGENTS;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int a = 0; a < AGENTS; a++) begin
+          longint due;
+          due = (p == held_port && a == held_agent) ? now + AGENTS * (n + 2) + 12 : now;
+          agent[p].queue_ack(a, base + n, 1, due);
+        end
+      end
+    end
+    wait_done(3000, "latency, held acks");
+  endtask
+
   task automatic test_latency();
     int first;
     power_up(1'b0);
@@ -1030,6 +1061,10 @@ module ivh_tb;
     cycles(30);
     agent[0].hold_agent = -1;
     wait_done(400, "latency, held ack");
+
+    // the last ack of every slot held on every port in turn
+    for (int round = 0; round < PORTS; round++) held_ack_round(round);
+    set_agents(ivh_agent_model::ACK_AT_CLOSE, 2, 2, 0, 1, 1);
 
     // a sync alone per ingress port
     for (int i = 0; i < INGRESS; i++) begin
