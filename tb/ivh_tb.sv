@@ -1518,6 +1518,52 @@ module ivh_tb;
   // Test: slow port, credit limit 0 and a port without credits
   // --------------------------------------------------------------------------
 
+  // every agent port at a limit of its own, written while all are disabled
+  task automatic configure_limits(logic [3:0] ingress, int limits [PORTS]);
+    if (model.port_enable != '0 || model.ingress_enable != '0) write_register(CTRL, 32'h0, ACCEPT);
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.credit_limit[p] != 8'(limits[p])) write_register(CREDIT_LIMIT + 16'(4 * p), 32'(limits[p]), ACCEPT);
+    end
+    write_register(CTRL, 32'h0000_FF00, ACCEPT);
+    write_register(CTRL, {16'b0, 8'hFF, 4'b0, ingress}, ACCEPT);
+  endtask
+
+  // Each port in turn holds its credits from idle at a small limit. It sends
+  // exactly its limit, its skid then fills and the head stops, so every
+  // other port receives exactly the limit and the skid depth. The credits
+  // then return and every message arrives in order.
+  task automatic full_skid_sweep();
+    int limits [PORTS];
+    int start [PORTS];
+    set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 3, 0, 1, 2);
+    for (int p = 0; p < PORTS; p++) limits[p] = 1 + p % 3;
+    configure_limits(4'hF, limits);
+    for (int p = 0; p < PORTS; p++) begin
+      int expected;
+      expected = limits[p] + ivh_ref_model::SKID_DEPTH;
+      for (int q = 0; q < PORTS; q++) start[q] = model.position[q];
+      agent[p].credit_hold = 1'b1;
+      push_random(expected + 12, 0, 4'hF);
+      cycles(150);
+      for (int q = 0; q < PORTS; q++) begin
+        int received;
+        received = model.position[q] - start[q];
+        if (q == p && received != limits[p]) begin
+          fail($sformatf("port %0d sent %0d messages with its credits held at a limit of %0d", p, received,
+                         limits[p]));
+        end
+        if (q != p && received != expected) begin
+          fail($sformatf("port %0d received %0d messages while port %0d held its credits, expected %0d (limit %0d and a full skid)",
+                         q, received, p, expected, limits[p]));
+        end
+      end
+      check_register(CREDIT_OUT + 16'(4 * p));
+      agent[p].credit_hold = 1'b0;
+      final_sync(p % INGRESS, 8'(8'hF0 + p));
+      wait_done(2000, "credits, full skid");
+    end
+  endtask
+
   task automatic test_credits();
     int          lead;
     int          lead_max;
@@ -1619,6 +1665,9 @@ module ivh_tb;
     agent[2].credit_hold = 1'b0;
     wait_done(3000, "credits, held port");
     check_registers();
+
+    // every port in turn holds its credits until its skid is full
+    full_skid_sweep();
   endtask
 
   // --------------------------------------------------------------------------
