@@ -207,6 +207,10 @@ module ivh_tb;
   int             requests;
   bit             stale_expected;
 
+  // credit loop of each agent port
+  bit             pace_checks;
+  int             returns_seen [PORTS][3];
+
   // --------------------------------------------------------------------------
   // Utilities
   // --------------------------------------------------------------------------
@@ -371,6 +375,36 @@ module ivh_tb;
 
     // completions
     if (cpl_valid === 1'b1) model.completion(cpl_source, cpl_epoch);
+    check_pace();
+  endfunction
+
+  // The counter takes a send one cycle before mcP_valid and a credit one
+  // cycle after mcP_credit, and the send decision reads it in the cycle
+  // before mcP_valid. A message at edge N is therefore judged against the
+  // sends up to edge N-1 and the credits up to edge N-3. A message that
+  // another port has shown was issued at least two edges earlier, so it has
+  // been in this port's skid since the cycle before, and a port behind
+  // another must send whenever that count is below its limit.
+  function automatic void check_pace();
+    for (int p = 0; p < PORTS; p++) begin
+      bit sent;
+      int counted;
+      sent    = mc_valid[p] === 1'b1;
+      counted = model.sends[p] - int'(sent) - returns_seen[p][2];
+      if (pace_checks && edges_after_release > 8 && model.port_enable[p] && !model.leaving[p] && !model.isolated[p]) begin
+        if (sent && counted >= int'(model.credit_limit[p])) begin
+          fail($sformatf("port %0d sent with %0d credits counted against a limit of %0d", p, counted,
+                         model.credit_limit[p]));
+        end
+        if (!sent && counted < int'(model.credit_limit[p]) && model.position[p] < model.order_message.size()) begin
+          fail($sformatf("port %0d held message %0d with %0d credits counted against a limit of %0d and did not send",
+                         p, model.position[p], counted, model.credit_limit[p]));
+        end
+      end
+      returns_seen[p][2] = returns_seen[p][1];
+      returns_seen[p][1] = returns_seen[p][0];
+      returns_seen[p][0] = model.returns[p];
+    end
   endfunction
 
   function automatic void drive_fabric();
@@ -1564,6 +1598,44 @@ module ivh_tb;
     end
   endtask
 
+  // Three rounds with every port at its own limit and turnaround T: below,
+  // at and above the credit loop of T + 3 cycles, each category on every
+  // port once. Each port's credits are also held for a while in turn, so
+  // that a burst of credits meets it at its limit with messages waiting.
+  // The exact rule of check_pace judges every cycle.
+  task automatic credit_pace_rounds();
+    for (int round = 0; round < 3; round++) begin
+      int    limits [PORTS];
+      int    turnaround [PORTS];
+      string settings;
+      set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 3, 0, 1, 1);
+      settings = "";
+      for (int p = 0; p < PORTS; p++) begin
+        turnaround[p] = 1 + (3 * p + 2 * round) % 7;
+        case ((p + round) % 3)
+          0:       limits[p] = turnaround[p] + 1;
+          1:       limits[p] = turnaround[p] + 3;
+          default: limits[p] = turnaround[p] + 7;
+        endcase
+        agent[p].credit_delay_min = turnaround[p] - 1;
+        agent[p].credit_delay_max = turnaround[p] - 1;
+        settings = {settings, $sformatf(" %0d/%0d", limits[p], turnaround[p])};
+      end
+      $display("credit pace round %0d, limit/turnaround by port:%s", round, settings);
+      configure_limits(4'hF, limits);
+      push_random(360, 2, 4'hF);
+      for (int p = 0; p < PORTS; p++) begin
+        cycles(16);
+        agent[p].credit_hold = 1'b1;
+        cycles(32);
+        agent[p].credit_hold = 1'b0;
+      end
+      final_sync(round, 8'(8'hC0 + round));
+      wait_done(4000, "credits, pace");
+    end
+    check_registers();
+  endtask
+
   task automatic test_credits();
     int          lead;
     int          lead_max;
@@ -1573,6 +1645,7 @@ module ivh_tb;
     logic [31:0] levels;
     power_up(1'b0);
     wait_fabric_ready();
+    pace_checks = 1'b1;
     set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 3, 0, 1, 2);
     agent[5].credit_delay_min = 18;
     agent[5].credit_delay_max = 26;
@@ -1666,8 +1739,9 @@ module ivh_tb;
     wait_done(3000, "credits, held port");
     check_registers();
 
-    // every port in turn holds its credits until its skid is full
+    // every port in turn: a full skid, then its credit loop
     full_skid_sweep();
+    credit_pace_rounds();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2419,6 +2493,10 @@ module ivh_tb;
     completed           = 0;
     requester_busy      = 1'b0;
     stale_expected      = 1'b0;
+    pace_checks         = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 3; k++) returns_seen[p][k] = 0;
+    end
     running             = 1'b1;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     run_clocks();
