@@ -219,6 +219,10 @@ module ivh_tb;
   bit             ready_last [INGRESS];
   longint         ready_change [INGRESS];
 
+  // credit loop of each agent port
+  bit             pace_checks;
+  int             returns_seen [PORTS][3];
+
   // --------------------------------------------------------------------------
   // Utilities
   // --------------------------------------------------------------------------
@@ -431,6 +435,36 @@ module ivh_tb;
 
     // completions
     if (cpl_valid === 1'b1) model.completion(cpl_source, cpl_epoch);
+    check_pace();
+  endfunction
+
+  // The counter takes a send one cycle before mcP_valid and a credit one
+  // cycle after mcP_credit, and the send decision reads it in the cycle
+  // before mcP_valid. A message at edge N is therefore judged against the
+  // sends up to edge N-1 and the credits up to edge N-3. A message that
+  // another port has shown was issued at least two edges earlier, so it has
+  // been in this port's skid since the cycle before, and a port behind
+  // another must send whenever that count is below its limit.
+  function automatic void check_pace();
+    for (int p = 0; p < PORTS; p++) begin
+      bit sent;
+      int counted;
+      sent    = mc_valid[p] === 1'b1;
+      counted = model.sends[p] - int'(sent) - returns_seen[p][2];
+      if (pace_checks && edges_after_release > 8 && model.port_enable[p] && !model.leaving[p] && !model.isolated[p]) begin
+        if (sent && counted >= int'(model.credit_limit[p])) begin
+          fail($sformatf("port %0d sent with %0d credits counted against a limit of %0d", p, counted,
+                         model.credit_limit[p]));
+        end
+        if (!sent && counted < int'(model.credit_limit[p]) && model.position[p] < model.order_message.size()) begin
+          fail($sformatf("port %0d held message %0d with %0d credits counted against a limit of %0d and did not send",
+                         p, model.position[p], counted, model.credit_limit[p]));
+        end
+      end
+      returns_seen[p][2] = returns_seen[p][1];
+      returns_seen[p][1] = returns_seen[p][0];
+      returns_seen[p][0] = model.returns[p];
+    end
   endfunction
 
   function automatic void drive_fabric();
@@ -1066,6 +1100,37 @@ module ivh_tb;
   // Test: latency without contention
   // --------------------------------------------------------------------------
 
+  // Every epoch of a full window holds one invalidation and a sync, and one
+  // agent of one port sends its ack only once every other ack of the next
+  // epoch has arrived. That port is then the last to complete the epoch, and
+  // the epoch retires only after the ack, whether or not the next one is
+  // already complete. Over eight rounds every port holds the last ack in
+  // every slot.
+  task automatic held_ack_round(int round);
+    int base;
+    set_agents(ivh_agent_model::ACK_MANUAL, 0, 0, 0, 1, 1);
+    base = model.next_epoch;
+    for (int n = 0; n < ivh_ref_model::WINDOW; n++) begin
+      push_invalidations(round % INGRESS, 1);
+      push_sync(round % INGRESS, 8'(8'h80 + n));
+    end
+    wait_delivered(1000, "latency, held acks");
+    for (int n = 0; n < ivh_ref_model::WINDOW; n++) begin
+      int held_port;
+      int held_agent;
+      held_port  = (n + round) % PORTS;
+      held_agent = (5 * n + 3 * round) % AGENTS;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int a = 0; a < AGENTS; a++) begin
+          longint due;
+          due = (p == held_port && a == held_agent) ? now + AGENTS * (n + 2) + 12 : now;
+          agent[p].queue_ack(a, base + n, 1, due);
+        end
+      end
+    end
+    wait_done(3000, "latency, held acks");
+  endtask
+
   task automatic test_latency();
     int first;
     power_up(1'b0);
@@ -1115,6 +1180,10 @@ module ivh_tb;
     cycles(30);
     agent[0].hold_agent = -1;
     wait_done(400, "latency, held ack");
+
+    // the last ack of every slot held on every port in turn
+    for (int round = 0; round < PORTS; round++) held_ack_round(round);
+    set_agents(ivh_agent_model::ACK_AT_CLOSE, 2, 2, 0, 1, 1);
 
     // a sync alone per ingress port
     for (int i = 0; i < INGRESS; i++) begin
@@ -1755,6 +1824,90 @@ module ivh_tb;
   // Test: slow port, credit limit 0 and a port without credits
   // --------------------------------------------------------------------------
 
+  // every agent port at a limit of its own, written while all are disabled
+  task automatic configure_limits(logic [3:0] ingress, int limits [PORTS]);
+    if (model.port_enable != '0 || model.ingress_enable != '0) write_register(CTRL, 32'h0, ACCEPT);
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.credit_limit[p] != 8'(limits[p])) write_register(CREDIT_LIMIT + 16'(4 * p), 32'(limits[p]), ACCEPT);
+    end
+    write_register(CTRL, 32'h0000_FF00, ACCEPT);
+    write_register(CTRL, {16'b0, 8'hFF, 4'b0, ingress}, ACCEPT);
+  endtask
+
+  // Each port in turn holds its credits from idle at a small limit. It sends
+  // exactly its limit, its skid then fills and the head stops, so every
+  // other port receives exactly the limit and the skid depth. The credits
+  // then return and every message arrives in order.
+  task automatic full_skid_sweep();
+    int limits [PORTS];
+    int start [PORTS];
+    set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 3, 0, 1, 2);
+    for (int p = 0; p < PORTS; p++) limits[p] = 1 + p % 3;
+    configure_limits(4'hF, limits);
+    for (int p = 0; p < PORTS; p++) begin
+      int expected;
+      expected = limits[p] + ivh_ref_model::SKID_DEPTH;
+      for (int q = 0; q < PORTS; q++) start[q] = model.position[q];
+      agent[p].credit_hold = 1'b1;
+      push_random(expected + 12, 0, 4'hF);
+      cycles(150);
+      for (int q = 0; q < PORTS; q++) begin
+        int received;
+        received = model.position[q] - start[q];
+        if (q == p && received != limits[p]) begin
+          fail($sformatf("port %0d sent %0d messages with its credits held at a limit of %0d", p, received,
+                         limits[p]));
+        end
+        if (q != p && received != expected) begin
+          fail($sformatf("port %0d received %0d messages while port %0d held its credits, expected %0d (limit %0d and a full skid)",
+                         q, received, p, expected, limits[p]));
+        end
+      end
+      check_register(CREDIT_OUT + 16'(4 * p));
+      agent[p].credit_hold = 1'b0;
+      final_sync(p % INGRESS, 8'(8'hF0 + p));
+      wait_done(2000, "credits, full skid");
+    end
+  endtask
+
+  // Three rounds with every port at its own limit and turnaround T: below,
+  // at and above the credit loop of T + 3 cycles, each category on every
+  // port once. Each port's credits are also held for a while in turn, so
+  // that a burst of credits meets it at its limit with messages waiting.
+  // The exact rule of check_pace judges every cycle.
+  task automatic credit_pace_rounds();
+    for (int round = 0; round < 3; round++) begin
+      int    limits [PORTS];
+      int    turnaround [PORTS];
+      string settings;
+      set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 3, 0, 1, 1);
+      settings = "";
+      for (int p = 0; p < PORTS; p++) begin
+        turnaround[p] = 1 + (3 * p + 2 * round) % 7;
+        case ((p + round) % 3)
+          0:       limits[p] = turnaround[p] + 1;
+          1:       limits[p] = turnaround[p] + 3;
+          default: limits[p] = turnaround[p] + 7;
+        endcase
+        agent[p].credit_delay_min = turnaround[p] - 1;
+        agent[p].credit_delay_max = turnaround[p] - 1;
+        settings = {settings, $sformatf(" %0d/%0d", limits[p], turnaround[p])};
+      end
+      $display("credit pace round %0d, limit/turnaround by port:%s", round, settings);
+      configure_limits(4'hF, limits);
+      push_random(360, 2, 4'hF);
+      for (int p = 0; p < PORTS; p++) begin
+        cycles(16);
+        agent[p].credit_hold = 1'b1;
+        cycles(32);
+        agent[p].credit_hold = 1'b0;
+      end
+      final_sync(round, 8'(8'hC0 + round));
+      wait_done(4000, "credits, pace");
+    end
+    check_registers();
+  endtask
+
   task automatic test_credits();
     int          lead;
     int          lead_max;
@@ -1764,6 +1917,7 @@ module ivh_tb;
     logic [31:0] levels;
     power_up(1'b0);
     wait_fabric_ready();
+    pace_checks = 1'b1;
     set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 3, 0, 1, 2);
     agent[5].credit_delay_min = 18;
     agent[5].credit_delay_max = 26;
@@ -1856,6 +2010,10 @@ module ivh_tb;
     agent[2].credit_hold = 1'b0;
     wait_done(3000, "credits, held port");
     check_registers();
+
+    // every port in turn: a full skid, then its credit loop
+    full_skid_sweep();
+    credit_pace_rounds();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2738,6 +2896,10 @@ module ivh_tb;
     completed           = 0;
     requester_busy      = 1'b0;
     stale_expected      = 1'b0;
+    pace_checks         = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 3; k++) returns_seen[p][k] = 0;
+    end
     mgmt_edge           = 0;
     ack_edge            = -100;
     disturb_edge        = 0;
