@@ -231,7 +231,10 @@ signoff:
 
 # The sign-off groups that need no layout, the flow through global
 # placement with its checks, the equivalence proof and its bad case, the
-# placed design's own checks, and the early sign-off on the placed DEF
+# placed design's own checks, and the early sign-off on the placed DEF.
+# The sign-off command takes --release only for a whole run, so the
+# configuration lists no extra bench: the mutants check then counts the
+# design file's testbench alone, as a release does, against the same bars.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow

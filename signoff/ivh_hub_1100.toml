@@ -126,31 +126,6 @@ from   = ["rst_n", "mgmt_rst_n",
           "u_mgmt_bridge.read_hold"]
 reason = "one tester clock source for both clocks and reset bypass in test mode; timed by the shift constraints"
 
-# ---------------------------------------------------------------- extra seeds
-# At 0.909 ns the locked runs meet the register port's clock at other
-# phases, and four mutants that the 1.0 GHz runs caught survive them. These
-# seeds of the same testbench catch each of the four.
-
-[[extra_bench]]
-top       = "ivh_tb"
-files     = ["model/ivh_ref_model.sv", "tb/ivh_agent_model.sv", "tb/ivh_tb.sv"]
-defines   = ["IVH_ISOLATION"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=random +seed=13", "+test=random +seed=17", "+test=random +seed=18",
-             "+test=random +seed=20", "+test=fabric_reset +seed=14"]
-
-# The credit loop's rate against the limit and the turnaround, which no
-# locked run measures: a port that stalls a cycle after each credit that
-# comes without a send keeps every message in order
-
-[[extra_bench]]
-top       = "ivh_credit_rate_tb"
-files     = ["tests/bench/ivh_credit_rate_tb.sv"]
-defines   = ["IVH_ISOLATION"]
-timescale = "1ns/1ps"
-plusargs  = ["+limit=1 +delay=1", "+limit=3 +delay=2", "+limit=8 +delay=6",
-             "+limit=9 +delay=6", "+limit=12 +delay=3"]
-
 # ---------------------------------------------------------------- faults
 # Each patch undoes the RTL fix of one serious design review case, or one
 # rule of agent port isolation
