@@ -515,7 +515,8 @@ listed below (Gossamer-IVH interface specification, section 7).
    Reset           Domain        Minimum assertion   Release                           First transfer
    ==============  ============  ==================  ================================  =============================================
    ``rst_n``       ``clk``       4 ``clk`` cycles    at the first or second ``clk``    acks and credits within four ``clk`` edges,
-                                                     edge after it                     no register access in the first 16 cycles
+                                                     edge after it                     no register access in the 17 cycles
+                                                                                       from the synchronizer's edge
    ``mgmt_rst_n``  ``mgmt_clk``  4 ``mgmt_clk``      through two stages on             a register request within four
                                  cycles              ``mgmt_clk``                      ``mgmt_clk`` edges
    ==============  ============  ==================  ================================  =============================================
@@ -548,8 +549,11 @@ this order:
    write.
 
 A register access pending at the fabric reset or presented during it
-waits, and is performed on the reset values once the first 16 ``clk``
-cycles after the release have passed.
+waits, and is performed on the reset values. Counting the ``clk`` edge at
+which the synchronizer takes the release as edge 1, no access is performed
+in the 17 cycles that begin at edges 1 to 17, and the pending access is
+performed in the cycle that begins at edge 18 (Gossamer-IVH interface
+specification, section 7.1).
 
 7.3 Management reset alone
 --------------------------

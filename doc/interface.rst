@@ -224,8 +224,18 @@ its skid is full.
 The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` and holds them until the ``mgmt_clk`` cycle in which
 ``reg_ack`` is high. ``reg_rdata`` is valid in that cycle. The requester may
-present the next request in the cycle after ``reg_ack``. An access takes
-about 3 ``clk`` cycles and 6 ``mgmt_clk`` cycles. Every register is 32 bits
+present the next request in the cycle after ``reg_ack``.
+
+At the specified clocks an access to an idle port takes exactly five
+``mgmt_clk`` cycles, counting the one in which ``reg_req`` rises. The port
+takes the request at the first ``mgmt_clk`` edge that samples ``reg_req``
+high, and not before the fourth edge after the one that sampled the last
+``reg_ack``. The fabric side performs the access in the ``clk`` cycle that
+ends at the fourth ``clk`` edge after the taking edge, and ``reg_ack`` is
+sampled at the fourth ``mgmt_clk`` edge after it. Outside a fabric reset
+these figures hold at every phase of ``mgmt_clk`` against ``clk``.
+
+Every register is 32 bits
 wide at a byte address that is a multiple of 4, and the full 16-bit address is decoded.
 Reads of unlisted addresses return 0. Writes to unlisted addresses and to
 read-only registers are ignored and set no error bit.
@@ -423,9 +433,16 @@ longer empty (section 6.4).
 
 A register access that is pending when ``rst_n`` asserts, or is presented
 during the fabric reset, waits and is performed after the release, on the
-reset register values, and is then acknowledged. The fabric side takes no
-access in the first 15 ``clk`` cycles after the release. A write
-acknowledged before the reset is lost with every other register value.
+reset register values, and is then acknowledged. A write acknowledged
+before the reset is lost with every other register value.
+
+The reset synchronizer takes the release of ``rst_n`` at the first or
+second ``clk`` edge after it. Counting that edge as edge 1, the fabric
+performs no register access in the 17 ``clk`` cycles that begin at edges 1
+to 17. An access that is pending, or whose request reaches the fabric side
+by edge 17, is performed in the cycle that begins at edge 18, so a write
+takes effect at edge 19. A request that reaches the fabric side later is
+performed in the cycle after it arrives.
 
 The acknowledge reaches ``mgmt_clk`` through a synchronizer, so an access
 can be acknowledged up to 3 ``mgmt_clk`` cycles after ``rst_n`` asserts.
