@@ -11,7 +11,8 @@ design work began (R1 to R13), two later cases (S1 and S2), the findings of
 the closure of the frozen design (C1 to C7) and the faults of the agent
 port isolation of release 1.1, found by reading its rules against the RTL
 (I1 to I11). A second table keeps the faults of the 1100 speed grade (G1
-to G6). Each has its failing case, its severity, the fix now in the
+to G6), and a third the gaps in the testbench that release 2.0.1 closed (T1
+to T7). Each has its failing case, its severity, the fix now in the
 Gossamer-IVH specification or the Gossamer-IVH interface specification, or
 the reason for none, and the test or run that covers it. A serious case
 fixed in the RTL names the planted fault that undoes its fix, a patch in
@@ -465,3 +466,108 @@ cures and figures are those of the Gossamer-IVH specification, section 17.
        merges. The cycle counts stay as they were.
      - placed timing of trial 3 (run record 10), ``+test=window``,
        ``+test=races`` and ``+test=latency``
+
+Testbench of release 2.0.1
+==========================
+
+At 0.909 ns the testbench of release 2.0 caught 23 of the 30 mutants of
+the release draw. The survivors were read one by one against the RTL and
+the runs (run record 11), and each gap below was closed by stimulus and a
+check aimed at its condition on every port, slot or phase where the fault
+can sit. The RTL is unchanged, and no design fault was found.
+
+.. list-table:: Findings of release 2.0.1
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - A scoreboard that marks one slot complete too early passes every
+       run. Mutant 1 loads port 2's complete bit of slot 44 when the sync
+       that closes an epoch opened by an invalidation is issued, and mutant
+       21 sets port 2's slot 4 whenever another slot of the port completes.
+       Either completes a sync before port 2's last ack, but only where
+       port 2 is the last port to finish that epoch, and for mutant 21 while
+       a later epoch completes on port 2. No run arranged that, and the
+       random run that met it at 1.0 ns missed it at 0.909 ns.
+     - serious
+     - The latency run holds the last ack of one agent in every epoch of
+       eight rounds of 64 epochs, so that every port is the last to finish
+       in every slot once while the next epoch completes. The model fails
+       a completion ahead of the held ack.
+     - ``+test=latency``, mutants 1 and 21 of the release draw at 0.909
+       and 1.0 ns
+   * - T2
+     - The fanout that does not see port 6's skid full keeps issuing and
+       overwrites the skid (mutants 3 and 19). The credits run filled the
+       skids of ports 2, 3 and 5 only.
+     - serious
+     - Each port in turn holds its credits at a limit of 1 to 3 until its
+       skid is full. The held port must send exactly its limit and every
+       other port must receive exactly the limit plus the skid depth, and
+       every message then arrives in order.
+     - ``+test=credits``, mutants 3 and 19 of the release draw at 0.909
+       and 1.0 ns
+   * - T3
+     - A port that stalls one cycle after each credit that comes without a
+       send (mutant 100, port 7) keeps every message in order and only
+       loses rate. No run of the testbench judged the rate, and a separate
+       testbench caught it only below T + 3.
+     - serious
+     - The credits run judges every port to the cycle from the credit
+       loop of section 7.3 of the Gossamer-IVH specification. Three rounds
+       give each port its own turnaround and a limit below, at and above
+       T + 3, and hold each port's credits for 32 cycles in turn, so that a
+       burst of credits meets a port at its limit with messages waiting.
+     - ``+test=credits``, mutant 100 of the release draw in every round at
+       0.909 and 1.0 ns
+   * - T4
+     - The interface specification allowed the register port no access in
+       the first 15 ``clk`` cycles after a fabric reset, and the integration
+       notes 16. From the RTL neither is exact: counting the edge at which
+       the synchronizer takes the release as edge 1, no access is performed
+       in the 17 cycles that begin at edges 1 to 17.
+     - minor
+     - The specification, the interface specification and the integration
+       notes state the count from the synchronizer's edge. The fabric reset
+       run places a ``CTRL`` write's request at edges 16, 17 and 18 and
+       checks the cycle in which it takes effect. A holdoff one cycle
+       shorter or longer fails it.
+     - ``+test=fabric_reset``
+   * - T5
+     - The interface specification gave an access as about 3 ``clk`` and 6
+       ``mgmt_clk`` cycles, so no run could check its timing, and the phase
+       of ``mgmt_clk`` against ``clk`` at each access was whatever the
+       seed and the period gave. At 1.0 ns a run met one phase only.
+     - minor
+     - The interface specification, section 6.1, gives the exact figures.
+       The management reset run places 160 accesses at 16 phases of
+       ``mgmt_clk`` against ``clk`` for both the request and the
+       acknowledge, and checks data, error bits, the acknowledge's cycle and
+       the cycle in which each access is performed.
+     - ``+test=mgmt_reset``
+   * - T6
+     - The isolation run saw the cycle of a clearing write only through an
+       ack's outcome, and the model left ``STATUS`` and the limit rule
+       unchecked while an isolated skid's contents were unknown. A cleared
+       port that stays in the issue decision one cycle longer passed it.
+     - minor
+     - The run checks the cycle of each clear on the head and on the
+       messages the cleared port takes, and the model counts what an
+       isolated skid holds, so ``STATUS`` and the limit rule are judged
+       throughout. Port 4 is isolated while messages still enter its skid.
+     - ``+test=isolation``
+   * - T7
+     - The simulator rounds each half period of ``+period_ns=0.909`` to
+       1 ps, so ``clk`` runs at 0.910 ns. The testbench's task that keeps
+       reset edges away from clock edges computes the phase from the
+       nominal period and drifts by 1 ps a cycle, so late in a run a reset
+       edge can fall on a clock edge.
+     - minor
+     - Not fixed, because a fix moves the existing reset stimulus of the
+       reset runs. The new checks measure the period from the clock edges.
+     - listed in the README's known weaknesses

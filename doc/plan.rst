@@ -431,9 +431,12 @@ on a disabled port and its credits as credits with none outstanding.
 
 The management domain keeps its state, and an access in flight stays
 requested and is performed after the release on the reset values. The fabric
-side ignores the request for 15 ``clk`` cycles after the release, which gives
-an acknowledge that reached the management side just before the reset time to
-drop the request, so no access is performed twice. The management side
+side's holdoff counter ignores the request for 15 ``clk`` cycles after the
+synchronized release, so no access is performed in the 17 cycles that begin
+at the edge at which the synchronizer takes the release, and a pending access
+is performed in the 18th (Gossamer-IVH interface specification, section
+7.1). This gives an acknowledge that reached the management side just
+before the reset time to drop the request, so no access is performed twice. The management side
 watches the fabric reset and sends an access again if the reset came while it
 was under way, so it is acknowledged only after the release.
 
@@ -920,7 +923,7 @@ are listed below.
                              final sync, writes while an epoch is open or          stale acks and credits flagged
                              credits are out, ingress enables in traffic, stale
                              acks and credits after a fabric reset (S2)
-   ``+test=isolation``       release 1.1 only, a port whose agents stop acking     completions in order after the clear,
+   ``+test=isolation``       a port whose agents stop acking                       completions in order after the clear,
                              and returning credits isolated with a sync waiting,   refusals and ``WRITE_ERROR`` (I1, I2,
                              the clear in the cycle of an issue, an ack, a credit  I9), ``STATUS``, ``EPOCH``,
                              and a retirement, a clear and a set in one write,     ``CREDIT_OUT_P`` and error flags
@@ -935,17 +938,62 @@ are listed below.
 
 The runs from ``+test=fabric_reset`` on take the seeds 3 to 11 in turn, and
 the two reset runs drive the resets at the minimum lengths of section 8.3.
-The isolation run, which only the release 1.1 configuration runs, takes
-seed 12. In that configuration the enables run expects a clear of a port
-with credits out to be accepted, a set with credits out to be refused and a
-set after the credits return to be accepted (Gossamer-IVH design review,
-I5), while the release 1.0 configuration keeps the run as it is.
+The isolation run takes seed 12. Since release 1.1 the enables run expects
+a clear of a port with credits out to be accepted, a set with credits out
+to be refused and a set after the credits return to be accepted
+(Gossamer-IVH design review, I5).
 Sign-off repeats every run on the synthesized and the final netlist from
 three random start states and from all ones. The runs stay under 40
 seconds together, because sign-off repeats them on both netlists and for
 every mutant, and they took 5.8 s on the RTL in the sign-off of run record
 06. With the isolation run, the twelve runs of the release 1.1 configuration
 took 11.6 s on the patched RTL (``make bench-isolation``, run record 09).
+
+Release 2.0.1 added the stimulus and checks below, each at the end of its
+run, so that every fault that the mutation check had left to the phase of
+one random run is met by design, on every port, slot or phase where it can
+sit. Nothing was removed, and each run keeps its name, its earlier stimulus
+and its checks. The twelve runs took 13.6 s together on the RTL, against 9.4 s before
+(run record 11).
+
+.. table:: Additions of release 2.0.1
+
+   ========================  ===================================================  ==================================================
+   Run                       Added stimulus                                       Added or stricter check
+   ========================  ===================================================  ==================================================
+   ``+test=latency``         eight rounds of 64 epochs, each an invalidation      a sync must not complete before its held ack, so a
+                             closed by a sync, in which one agent of one port     scoreboard that marks a slot complete early fails
+                             acks epoch n only after epoch n + 1 is acked; over   (added); every held ack's sync within 8 cycles
+                             the rounds every port holds the last ack in every
+                             one of the 64 slots
+   ``+test=credits``         each port in turn holds its credits at a limit of    the held port sends exactly its limit and every
+                             1 to 3 until its skid is full; three rounds in       other port receives exactly the limit plus the
+                             which every port has its own turnaround T and a      skid depth (added); a port sends in cycle N only if
+                             limit below, at and above T + 3, with each port's    sends to N - 1 less credits to N - 3 are under its
+                             credits held for 32 cycles in turn                   limit, and must send then when it is behind
+                                                                                  another port (stricter than the model's count)
+   ``+test=mgmt_reset``      160 register accesses at 16 phases of ``mgmt_clk``   read data, error bits, ``reg_ack`` in the fifth
+                             against ``clk``, both for the request and for the    ``mgmt_clk`` cycle, and the ``clk`` cycle in which
+                             acknowledge's return: accepted, refused and          each access is performed, seen on ``ing3_ready``
+                             clearing writes and reads of known values            (added; section 6.1 of the interface specification)
+   ``+test=fabric_reset``    three fabric resets, with a ``CTRL`` write whose     ``ing0_ready`` first high at edge 19, 19 and 20,
+                             request reaches the fabric side at edge 16, 17 and   that is no access in the 17 cycles from the
+                             18 after the synchronizer takes the release          synchronizer's edge (added; section 8.1)
+   ``+test=isolation``       port 4 isolated at its limit while messages still    the cycle of each clearing write seen directly: the
+                             enter its skid, ``STATUS`` and a refused limit       head moves and the cleared port takes exactly the
+                             write before each credit that drains it              messages issued up to that cycle (added); the model
+                                                                                  counts an isolated skid's contents, so ``STATUS``
+                                                                                  and the limit rule are judged throughout and a
+                                                                                  port that sends past the count fails (stricter than
+                                                                                  the bound of 7 late messages)
+   ========================  ===================================================  ==================================================
+
+The bench derives the cycle in which each register access is performed from
+the ports alone, using the figures of section 6.1 of the Gossamer-IVH
+interface specification, and the isolation run uses it for the clear. A
+release that adds a station on the register path or between issue and
+``mcP_valid`` changes these figures in the interface specification and the
+testbench together.
 
 The errors run sweeps an ack error event across the whole access of its
 clearing write, and the model holds set every bit whose event falls in the
@@ -959,8 +1007,9 @@ that no skid pointer reaches the codes 6 and 7 at ``SKID_DEPTH`` 6 stands
 in the RTL's own checks, which every run of the testbench executes. It was
 seen to fail, in every run, on a copy whose write pointer wrapped at 6.
 
-Three mutants survive the testbench, 27 of 30 in the whole group and 20 of
-20 in the control group being caught in the sign-off of run record 07. No
+Three mutants of the release draw survive the testbench, 27 of 30 in the
+whole group and 20 of 20 in the control group being caught at 0.909 ns
+with the testbench alone (run record 11), as at 1.0 ns in run record 07. No
 port or register shows them under the conditions that this specification
 sets, for the reasons below, but no formal run has proved it: equivalence
 runs of the order queue with its SRAM model, of the whole hub and of the
@@ -1352,10 +1401,9 @@ credit loop keeps its T + 3 cycles (section 7.3), so software programs the
 same limits in cycles. Throughput stays at least 15 messages in 16 cycles,
 and SLVT cells stay at most 25%.
 
-The testbench and reference model are locked as they stood at release 1.1
-and run at the design file's period of 0.909 ns. All 12 runs pass on the
-RTL. A run that fails is listed with its cause, and the locked testbench is
-never edited to pass.
+At release 2.0 the testbench and reference model were locked as they stood
+at release 1.1 and ran at the design file's period of 0.909 ns, and all 12
+runs passed on the RTL. Release 2.0.1 adds to them (section 18).
 
 17.4 Footprint
 --------------
@@ -1541,3 +1589,25 @@ since two of them make the second of two syncs in a row 9 cycles
 sync latency stays 7 cycles, and every rule of the interface
 specification that names a cycle keeps it. The latency run reads
 6 and 7 cycles on the RTL and on the final netlist (run record 10).
+
+
+18. Release 2.0.1
+=================
+
+Release 2.0.1 is release 2.0's design and layout, signed off with a
+testbench that catches the mutants at 0.909 ns by design. The RTL, the
+constraints, the floorplan and the flow are those of release 2.0, so every
+hand-off view is byte for byte release 2.0's (run record 11).
+
+At 0.909 ns release 2.0's testbench caught 23 of the 30 mutants of the
+release draw. The survivors that a port can show were scoreboard, fanout
+and credit-counter faults that only the phase of one random run met at
+1.0 ns. The testbench and the reference model gained the stimulus and
+checks of section 14.1, each aimed at the condition of a fault on every
+port, slot or phase where it can sit, and nothing that they checked was
+dropped. The extra benches left the sign-off configuration, so the mutants
+check counts the design file's testbench alone, as a release does. The
+figures of the register port and the reset holdoff that the new checks hold
+are stated exactly in sections 6.1 and 7.1 of the Gossamer-IVH interface
+specification. The testbench and model are locked again before the next
+change of speed, power or area.
