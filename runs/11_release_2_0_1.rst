@@ -154,14 +154,66 @@ final netlist of the unchanged layout.
 4. Verdicts
 ===========
 
-The release commit's sign-off runs from a clean clone are recorded here
-once they have run.
+Release 2.0.1 is commit f7705e4. A clean clone of it, started 02:26 UTC on
+25 December 2026, ran ``make signoff THREADS=8`` and then ``signoff run
+signoff/ivh_hub_1100.toml --release`` in the same folder, with a home
+folder of its own. ``make signoff`` rebuilt release 1.0's layout from
+e3da2ae for the frozen check and the 1100 layout from the release commit,
+and every own check passed, each bad case failing as it must. Both runs
+ended in SIGNOFF PASS. ``signoff/pending`` holds no row.
+
+.. table:: Runs on the release commit
+
+   ======================================  ========  =============================================
+   Run                                     Time      Verdict
+   ======================================  ========  =============================================
+   ``make signoff``                        1,891 s   SIGNOFF PASS, faults 11 of 11, exit 0
+   ``signoff run ... --release``           900 s     SIGNOFF PASS, exit 0
+   ======================================  ========  =============================================
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 229 s
+   PASS  gatesim      24 of 24 items passed, 550 s
+   PASS  mutants      2 of 2 items passed, 709 s
+   PASS  faults       11 of 11 items passed, 174 s
+   SIGNOFF PASS ivh_hub_1100: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+   PASS  gatesim      24 of 24 items passed, 478 s
+   PASS  mutants      2 of 2 items passed, 559 s
+           90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+           100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   PASS  faults       11 of 11 items passed, 170 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ivh_hub_1100: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The figures of both runs are those of run record 10: setup +46.1 ps at SS,
+hold +13.7 ps at FF, 169.4 mW, 38,090 synthesized cells. The lock check had
+nothing to compare in the clone, which lies outside the project's folder.
 
 5. Hand-off views
 =================
 
-The hand-off views are compared with run record 10 once the clean clone
-has built them.
+``make handoff`` in the clean clone of section 4 built the eleven views
+below, and each has the sha256 that run record 10 gives for release 2.0.
+
+.. table:: Hand-off views of release 2.0.1
+
+   ==========================  ================================================================  ========================
+   View                        sha256                                                            Against run record 10
+   ==========================  ================================================================  ========================
+   ``ivh_hub.gds``             ab4793cef5f22d1e35614dacb52c0cf49b2735e86a34a03e04b5045367012061  equal
+   ``ivh_hub.lef``             1a39c0a20c726835d5398003d7c006f444b5d5f17ba775becd2fe6fbb9c525cc  equal
+   ``ivh_hub.v``               75e6aa563bcd0740049784bf801d513ff8fe08fcb42ff166c04dfaea78fb2f2c  equal
+   ``ivh_hub_func.sdc``        52ba57bf5ab16c42bb1cb36095bd1c4bb14d9467b17a4f230acd8e007d896526  equal
+   ``ivh_hub_shift.sdc``       8d2c0707727e40eb7b11bed8b89d77afbb05a4184c091bb0f8f2b6be63f90b98  equal
+   ``ivh_hub_slow.lib``        22ed8e4958218c99839266536a59e09dc4011a7589137fb7f80c409f34d1284e  equal
+   ``ivh_hub_typical.lib``     68131edcca5b686bce8a03fb5c0ef5f03a719c33020dfbbcc69c56a946854d04  equal
+   ``ivh_hub_fast.lib``        f44a0762d0fc6e54f4d05a96c716fc508c6924316514ca633fad2d0acfdd4c50  equal
+   ``ivh_hub_slow.spef``       389d2c68231603bfb270aab98cbfa73632875173db762f213947a0a596365e8b  equal
+   ``ivh_hub_typical.spef``    3d6e3cdada88df1adbd3eea7f543498c2400a5d85531d99e62da56b2d0043e7e  equal
+   ``ivh_hub_fast.spef``       ea74a4c89b6fa6d461154e8752e1ef100ed7e73c85487808190c1e60743d76fd  equal
+   ==========================  ================================================================  ========================
 
 6. Not run or not checked
 =========================
