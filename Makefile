@@ -41,6 +41,7 @@ include tools/tools.mk
 -include tests/checks.mk
 -include tests/decap.mk
 -include tests/handoff.mk
+-include eco/flush/flush.mk
 
 # ---------------------------------------------------------------- content stamps
 

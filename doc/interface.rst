@@ -19,6 +19,10 @@ Releases 1.0 and 1.1 have the same ports and registers. Release 1.1
 changes the write rules of the agent port enables and credit limits
 (section 6.3), so that software can isolate an agent port whose agents have
 stopped (section 6.4). A rule that names no release holds for both.
+Releases 2.0 and 2.0.1 are the 1100 speed grade of release 1.1, with the
+same ports, registers and rules. Release 2.1 adds one write-only register,
+``PORT_FLUSH``, which empties a disabled agent port (section 6.5); every
+other rule of release 1.1 holds unchanged in release 2.1.
 
 1. Conventions
 ==============
@@ -261,7 +265,14 @@ The registers are listed below. Bits not listed read 0 and ignore writes.
    0x001C   ``INGRESS_LEVEL``     RO      7:0, 15:8, 23:16, 31:24 ingress 0 to 3 occupancy (0 to 66)
    0x0020   ``CREDIT_LIMIT_P``    RW      7:0 credit limit of port P, at 0x0020 + 4P
    0x0040   ``CREDIT_OUT_P``      RO      7:0 outstanding credits of port P, at 0x0040 + 4P
+   0x0060   ``PORT_FLUSH``        WO      7:0 flush of agent port P, one bit a port (release 2.1);
+                                          reads 0 and holds no state
    =======  ====================  ======  ========================================================
+
+Before release 2.1, 0x0060 is unlisted: a read returns 0 and a write is
+ignored. In release 2.1 a read still returns 0, and a write follows the
+rules of section 6.5, so a write of any value with a bit set for an enabled
+port is refused and sets ``WRITE_ERROR``.
 
 6.3 Write rules
 ---------------
@@ -283,6 +294,8 @@ neither sets nor clears it.
                               no credit outstanding                   no credit outstanding
    ``CREDIT_LIMIT_P``         port P is disabled and has no credit    port P is disabled, is not busy and
                               outstanding                             has no credit outstanding
+   ``PORT_FLUSH`` (2.1)       (unlisted address)                      every port that the write names is
+                                                                      disabled
    =========================  ======================================  ======================================
 
 A port is busy while its skid holds a message or its multicast output
@@ -379,7 +392,8 @@ Release 1.1 has one restriction. While an isolated port is busy,
 ``STATUS.idle`` stays at 0, so every write that sets an agent port enable,
 for any port, is refused. If its agents never return the credits that it
 waits for, or its credit limit is 0, the port never empties, and only a
-fabric reset (section 7.1) lets an agent port be enabled again.
+fabric reset (section 7.1) lets an agent port be enabled again. Release 2.1
+lifts the restriction with ``PORT_FLUSH`` (section 6.5).
 
 An agent of an isolated port can owe acks for up to 64 epochs. An owed ack
 that arrives once the port is enabled again is dropped while no epoch with
@@ -404,7 +418,94 @@ Software enables an isolated port again as follows:
 6. Enable the ingress ports.
 
 The port then receives every message ordered after the write, as after any
-enable at idle.
+enable at idle. In release 2.1 the procedure of section 6.5 serves for every
+isolated port, and is the only one for a port that cannot empty.
+
+6.5 Agent port flush (release 2.1)
+----------------------------------
+
+A write to ``PORT_FLUSH`` with bit P set flushes agent port P. The write is
+refused whole, flushes no port and sets ``WRITE_ERROR`` when any port that
+it names is enabled. Bits written 0 name no port, so a write of 0 is
+accepted and does nothing. An accepted write flushes every port that it
+names:
+
+- the port's skid is emptied, and the messages that it held are discarded
+  and never sent;
+- its multicast output register holds no message once the skid is empty;
+- its outstanding credit count is 0, and the compares that the port keeps
+  beside the count (below the limit, none and one outstanding) are those of
+  a count of 0;
+- the fan-out's count of free skid entries for the port is full.
+
+Retirement, acks (dropped and flagged while the port is disabled, section
+6.4), the credit limit, the error bits, every other port and the rest of
+the hub are unchanged. The flush is registered once beside the skid, so its
+effects follow the cycle W in which the fabric performs the write, as
+listed below.
+
+.. table:: Effects of an accepted flush of port P, performed in cycle W
+
+   ==========  =====================================================================================
+   Cycle       At port P
+   ==========  =====================================================================================
+   W           the write is performed; the skid still sends in this cycle if it holds a message and
+               the count is below the limit, as before the write
+   W + 1       the skid sends nothing; ``mcP_valid`` shows the message sent in cycle W, if any, which
+               is the last message that the port sends before it is enabled again; at the edge that
+               ends the cycle the skid, the count, its compares and the free count are cleared
+   W + 2       ``mcP_valid`` is 0, the port is not busy, and ``CREDIT_OUT_P`` is 0
+   W + 3       ``STATUS.idle`` is 1 if nothing else holds the hub busy
+   ==========  =====================================================================================
+
+A message on ``mcP_valid`` in cycle W + 1 or earlier counts as sent: the
+agents receive it, and it was counted on the port. Its count is cleared at
+the end of cycle W + 1, so a credit that it returns later finds the count
+at 0.
+
+.. table:: A credit on ``mcP_credit`` around a flush of port P
+
+   ================  ==================================================================================
+   Credit in cycle   Outcome
+   ================  ==================================================================================
+   W or earlier      judged in the next cycle against the count of that cycle, as in section 5; the
+                     count is 0 at the end of cycle W + 1 whatever the credit did
+   W + 1 or later    dropped, and sets bit P of ``CREDIT_ERROR``, until the port is enabled again and
+                     sends (the flag reads 1 from cycle W + 3 for a credit in W + 1)
+   ================  ==================================================================================
+
+At the specified clocks the fabric performs the next register access more
+than 30 ``clk`` cycles after W (section 6.1), so every access after the
+flush's ``reg_ack`` sees the port emptied and its count at 0.
+
+After a flush ``CREDIT_OUT_P`` at 0 no longer shows that the agents'
+credits have come back, and the agents may still hold messages sent up to
+cycle W + 1 and owe their acks and credits. Software therefore flushes the
+port as soon as it isolates it, and resets or drains the agents after the
+flush, as it does for the acks of rule I3 (section 6.4). A drain ends,
+because nothing reaches the agents after cycle W + 1. Reset or drained
+before the flush, the agents could still be sent messages: each credit
+that a draining port returns lets its skid send one more, and credits in
+the hub's credit register release sends after an agent reset. Software
+enables a flushed port again as follows:
+
+1. Isolate port P (section 6.4), and write ``PORT_FLUSH`` with bit P set at
+   once. Read ``WRITE_ERROR`` to confirm that the write was accepted.
+2. Reset the port's agents, or let them drain, performing every message
+   that they hold and sending every ack and credit that they owe, which the
+   hub drops and flags.
+3. Bring the hub to the idle state (section 6.3) and wait until
+   ``STATUS.idle`` reads 1.
+4. Clear bit P of ``ACK_ERROR`` and of ``CREDIT_ERROR``, and write
+   ``CREDIT_LIMIT_P`` if it is to change.
+5. Write ``CTRL`` with bit 8 + P set, and read ``WRITE_ERROR`` to confirm
+   that the write was accepted.
+6. Enable the ingress ports.
+
+The port then receives every message ordered after the enable and none of
+the messages that its skid held. A flush of a port that holds nothing, one
+disabled at idle or never enabled since the reset, changes nothing that a
+register or port shows.
 
 7. Resets
 =========
