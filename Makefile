@@ -203,8 +203,9 @@ port-report: $(FINAL) $(HANDOFF_TIMING) flow/port_report.tcl
 # ---------------------------------------------------------------- sign-off
 
 # A clean rebuild to GDS, the ECO included, then the sign-off command and
-# the project's own scripts. Every script runs whatever the command found,
-# and the target fails if either failed.
+# the project's own scripts, for release 2.0.1's layout and then for the
+# flush ECO of release 2.1 on it. Every script runs whatever the command
+# found, and the target fails if any failed.
 SIGNOFF_CONFIG  ?= signoff/$(DESIGN_TOP)_1100.toml
 SIGNOFF_ARGS    ?=
 SIGNOFF_SCRIPTS ?= check-scan check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad \
@@ -216,7 +217,7 @@ SIGNOFF_SCRIPTS ?= check-scan check-scan-bad check-reset-x check-reset-x-bad che
                    check-ir-rails check-ir-rails-bad
 
 signoff:
-	$(MAKE) clean-flow
+	$(MAKE) clean-flow clean-flush
 	$(MAKE) release10-layout
 	$(MAKE) final handoff
 	status=0; \
@@ -226,18 +227,25 @@ signoff:
 	  $(MAKE) $$target CHECK_RESET_NETLISTS="$(BUILD)/synth.v $(BUILD)/scan_stitch.v $(BUILD)/final.v" \
 	    SLVT_DEF=$(BUILD)/final.def || status=1; \
 	done; \
+	echo "signoff: release 2.1, the flush ECO on this layout"; \
+	$(MAKE) check-flush-edits flush-handoff || status=1; \
+	signoff run $(FLUSH_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) flush-checks || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- continuous integration
 
-# The sign-off groups that need no layout, the flow through global
-# placement with its checks, the equivalence proof and its bad case, the
-# placed design's own checks, and the early sign-off on the placed DEF.
+# The sign-off groups that need no layout, for release 2.0.1 and for the
+# patched sources of release 2.1, the flow through global placement with
+# its checks, the equivalence proof and its bad case, the placed design's
+# own checks, and the early sign-off on the placed DEF.
 # The sign-off command takes --release only for a whole run, so the
 # configuration lists no extra bench: the mutants check then counts the
 # design file's testbench alone, as a release does, against the same bars.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) flush-sources
+	signoff run $(FLUSH_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) place
 	$(MAKE) check-slvt check-slvt-bad SLVT_DEF=$(BUILD)/detail_place.def

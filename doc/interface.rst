@@ -528,9 +528,11 @@ dropped and flagged.
 A fabric reset while a port is isolated (release 1.1) is no different. It
 empties that port's skid with every other buffer, clears its outstanding
 credits and leaves every port disabled, and the agents of that port, like
-those of every other, must be reset or drained before it is enabled. It is
-the only way to enable an agent port again once an isolated port can no
-longer empty (section 6.4).
+those of every other, must be reset or drained before it is enabled. Before
+release 2.1 it is the only way to enable an agent port again once an
+isolated port can no longer empty (section 6.4). A fabric reset also clears
+a flush that is registered but not yet applied, which changes nothing,
+because the reset clears everything that the flush would.
 
 A register access that is pending when ``rst_n`` asserts, or is presented
 during the fabric reset, waits and is performed after the release, on the
@@ -642,4 +644,31 @@ be cleared while the hub is busy (section 6.4).
                                                          port, and each sync completes once its epoch and every
                                                          earlier one are closed
    Fabric reset while a port is isolated                 as any fabric reset, every port disabled afterwards
+   ===================================================  ==========================================================
+
+The cases below arise only in release 2.1, with ``PORT_FLUSH`` (section
+6.5). W is the cycle in which the fabric performs the flush.
+
+.. table:: Outcomes of concurrent requests in release 2.1
+
+   ===================================================  ==========================================================
+   Case                                                 Outcome
+   ===================================================  ==========================================================
+   Flush that names an enabled port among disabled ones refused whole, no port flushed, ``WRITE_ERROR`` set
+   Flush and a credit on that port                       a credit in cycle W or earlier is judged as in section 5;
+                                                         one in cycle W + 1 or later is dropped and sets bit P of
+                                                         ``CREDIT_ERROR``; ``CREDIT_OUT_P`` is 0 from cycle W + 2
+   Flush and a send on that port                         a send in cycle W goes out on ``mcP_valid`` in cycle W + 1
+                                                         and counts as sent; none from cycle W + 1
+   Flush and the fan-out's issue                         the port is disabled, so it takes no message and no part in
+                                                         the issue decision; its free count is full from cycle W + 2
+   Flush and an ack on that port                         dropped and flagged, as on any disabled port
+   Flush of a port that holds nothing                    accepted, nothing that a register or port shows changes
+   Flush access that a fabric reset meets                performed after the release, as any access (section 7.1),
+                                                         on the reset values: every port is disabled and empty, so
+                                                         it is accepted and changes nothing
+   Management reset during a flush access                acknowledge lost, the flush may or may not be performed,
+                                                         and software repeats it, which changes nothing more
+   Write of any value to 0x0060 with an enabled port     refused, ``WRITE_ERROR`` set (before release 2.1 ignored)
+   named
    ===================================================  ==========================================================

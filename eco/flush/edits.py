@@ -103,7 +103,7 @@ class Edits:
             self.near(name, near)
         for pin, net in inputs.items():
             self.connect(name, pin, net)
-        output = output or f"new:{name}"
+        output = output or f"new:{name}_y"
         self.connect(name, "Y", output)
         return output
 
@@ -250,8 +250,8 @@ def main():
     accepted_n = edits.gate("accepted_n", "NAND2x1", {"A": flush_write, "B": none_named})
 
     error = netlist.register(r"u_regs\.write_error")
-    edits.gate("write_error", "OR2x2", {"A": pin(error, "D"), "B": refused}, "new:flush_write_error_d")
-    edits.connect(error, "D", "new:flush_write_error_d")
+    edits.gate("write_error", "OR2x2", {"A": pin(error, "D"), "B": refused}, "new:flush_net_write_error_d")
+    edits.connect(error, "D", "new:flush_net_write_error_d")
 
     # ---------------------------------------------------------------- ports
     for port in range(PORTS):
@@ -259,8 +259,8 @@ def main():
         spare = chosen[port]
         cluster = re.sub(r"_flop_\d+$", "", spare)
         flop = edits.spare(spare, flush_names[port])
-        flush_n = f"new:flush_n_{port}"
-        flush = f"new:flush_{port}"
+        flush_n = f"new:flush_net_n_{port}"
+        flush = f"new:flush_net_{port}"
 
         # The cluster's own gates drive the flop and invert its output
         def cluster_gate(master):
@@ -275,8 +275,8 @@ def main():
         pulse = cluster_gate("NOR2x1")
         edits.connect(pulse, "A", accepted_n)
         edits.connect(pulse, "B", data[port])
-        edits.connect(pulse, "Y", f"new:flush_pulse_{port}")
-        edits.connect(flop, "D", f"new:flush_pulse_{port}")
+        edits.connect(pulse, "Y", f"new:flush_net_pulse_{port}")
+        edits.connect(flop, "D", f"new:flush_net_pulse_{port}")
         edits.connect(flop, "QN", flush_n)
         inverter = cluster_gate("INVx2")
         edits.connect(inverter, "A", flush_n)
@@ -295,11 +295,11 @@ def main():
         edits.lines.append(f"# port {port}: {spare} on chain {chain} ahead of {after}")
 
         for name in clears:
-            edits.gate(f"clear_{port}", "AND2x2", {"A": pin(name, "D"), "B": clear_n}, f"new:flush_clear_{port}_{clears.index(name)}", near=name)
-            edits.connect(name, "D", f"new:flush_clear_{port}_{clears.index(name)}")
+            edits.gate(f"clear_{port}", "AND2x2", {"A": pin(name, "D"), "B": clear_n}, f"new:flush_net_clear_{port}_{clears.index(name)}", near=name)
+            edits.connect(name, "D", f"new:flush_net_clear_{port}_{clears.index(name)}")
         for name in sets:
-            edits.gate(f"set_{port}", "OR2x2", {"A": pin(name, "D"), "B": flush}, f"new:flush_set_{port}_{sets.index(name)}", near=name)
-            edits.connect(name, "D", f"new:flush_set_{port}_{sets.index(name)}")
+            edits.gate(f"set_{port}", "OR2x2", {"A": pin(name, "D"), "B": flush}, f"new:flush_net_set_{port}_{sets.index(name)}", near=name)
+            edits.connect(name, "D", f"new:flush_net_set_{port}_{sets.index(name)}")
 
         # The compare of a count of 0 is a limit above 0, taken under reset
         limit = [qn(rf"u_regs\.g_limit\[{port}\]\.limit\[{bit}\]") for bit in range(8)]
@@ -313,13 +313,13 @@ def main():
         edits.connect(mux, "A2", clear_n)
         edits.connect(mux, "B1", above)
         edits.connect(mux, "B2", flush_reset)
-        edits.connect(mux, "Y", f"new:flush_below_limit_{port}")
-        edits.connect(below, "D", f"new:flush_below_limit_{port}")
+        edits.connect(mux, "Y", f"new:flush_net_below_limit_{port}")
+        edits.connect(below, "D", f"new:flush_net_below_limit_{port}")
 
         # No send in the cycle of the clear: the compare's functional loads
         # take it through an OR with the flush, and the scan link stays
         below_net = netlist.net(below, "QN")
-        gate = edits.gate(f"send_{port}", "OR2x2", {"A": pin(below, "QN"), "B": flush}, f"new:flush_send_{port}", near=below)
+        gate = edits.gate(f"send_{port}", "OR2x2", {"A": pin(below, "QN"), "B": flush}, f"new:flush_net_send_{port}", near=below)
         for name, pin_name in sorted(netlist.pins[below_net]):
             if name != below and pin_name != "SI":
                 edits.connect(name, pin_name, gate)

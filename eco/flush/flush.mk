@@ -7,7 +7,7 @@
 # the build folder; the copy is what eco/flush/design.json names. Every
 # target here works in build/flush and leaves release 2.0.1's build alone.
 
-FLUSH_ROOT    := $(BUILD_ROOT)/flush
+FLUSH_ROOT    ?= $(BUILD_ROOT)/flush
 FLUSH_SRC     := $(FLUSH_ROOT)/src
 FLUSH_BUILD   := $(FLUSH_ROOT)/$(DESIGN_TOP)
 FLUSH_DESIGN  := eco/flush/design.json
@@ -77,8 +77,16 @@ check-flush-edits: $(FINAL) flush-synth
 
 # From release 2.0.1's routed database to the ECO's database, DEF, netlist,
 # GDS and picture, in a folder of their own
-FLUSH_ECO := $(FLUSH_ROOT)/eco
+FLUSH_ECO   := $(FLUSH_ROOT)/eco
 FLUSH_FINAL := $(FLUSH_ECO)/final.odb $(FLUSH_ECO)/final.def $(FLUSH_ECO)/final.v
+
+# The views and checks of the ECO come from this Makefile's own rules, run
+# with the ECO's folder as the build folder. Its final files are taken as
+# made, so that nothing of the layout flow is run there.
+FLUSH_SUB = $(MAKE) --no-print-directory DESIGN_JSON=$(FLUSH_DESIGN) BUILD_ROOT=$(FLUSH_ROOT) \
+  FLUSH_ROOT=$(FLUSH_ROOT) BUILD=$(FLUSH_ECO) FLUSH_SUBMAKE=1 $(addprefix -o ,$(FLUSH_FINAL) $(FLUSH_ECO)/scan_stitch.v)
+
+ifndef FLUSH_SUBMAKE
 
 $(FLUSH_ECO)/eco.md5: $(FINAL) $(FLUSH_EDITS) eco/flush/eco_flush.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	$(stamp)
@@ -90,14 +98,84 @@ $(FLUSH_FINAL) &: $(FLUSH_ECO)/eco.md5
 	  { tail -30 $(FLUSH_ECO)/logs/eco_flush.log; exit 1; }
 	@grep -h -E '^(eco-flush|timing):' $(FLUSH_ECO)/logs/eco_flush.log || true
 
-$(FLUSH_ECO)/final.gds: $(FLUSH_ECO)/final.def flow/stream_gds.py
-	$(call gds_stream,$<,$@,$(FLUSH_ECO)/logs/gds.log) || \
-	  { tail -20 $(FLUSH_ECO)/logs/gds.log; exit 1; }
-	@grep -h -E '^gds:' $(FLUSH_ECO)/logs/gds.log || true
+eco-flush: $(FLUSH_FINAL)
+	$(FLUSH_SUB) $(FLUSH_ECO)/final.gds $(FLUSH_ECO)/final.png
 
-$(FLUSH_ECO)/final.png: $(FLUSH_ECO)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl \
-	  > $(FLUSH_ECO)/logs/picture.log 2>&1 || { tail -20 $(FLUSH_ECO)/logs/picture.log; exit 1; }
+# ---------------------------------------------------------------- hand-off views
 
-eco-flush: $(FLUSH_FINAL) $(FLUSH_ECO)/final.gds $(FLUSH_ECO)/final.png
+# GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode
+flush-handoff: eco-flush
+	$(FLUSH_SUB) handoff
+
+# The abstract must stay release 2.0.1's, byte for byte
+FLUSH_LEF_BAD := eco/flush/cases/lef_same_bad.sed
+
+flush-lef-same: flush-handoff
+	@cmp $(HANDOFF)/$(DESIGN_TOP).lef $(FLUSH_ECO)/handoff/$(DESIGN_TOP).lef || \
+	  { echo "flush-lef-same: FAIL the ECO's abstract differs from release 2.0.1's"; exit 1; }
+	@echo "flush-lef-same: PASS the ECO's abstract is release 2.0.1's, $$(sha256sum < $(HANDOFF)/$(DESIGN_TOP).lef | cut -c1-16)"
+
+flush-lef-same-bad: flush-handoff
+	@mkdir -p $(FLUSH_ECO)/checks
+	@sed -f $(FLUSH_LEF_BAD) $(FLUSH_ECO)/handoff/$(DESIGN_TOP).lef > $(FLUSH_ECO)/checks/bad.lef
+	@if cmp -s $(HANDOFF)/$(DESIGN_TOP).lef $(FLUSH_ECO)/checks/bad.lef; then \
+	  echo "flush-lef-same-bad: the check passed a changed abstract"; exit 1; \
+	fi
+	@echo "flush-lef-same-bad: failed as expected"
+
+# ---------------------------------------------------------------- own checks of the ECO
+
+# The checks of release 2.0.1 that apply to the ECO, on its netlist,
+# database and views, and the bad case of each
+FLUSH_IR_REPORT := $(BUILD_ROOT)/signoff/$(basename $(notdir $(FLUSH_CONFIG)))/report.json
+FLUSH_BUS_PLAN  := doc/bus_plan_2_1.rst
+
+FLUSH_CHECKS := check-scan eco-check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad \
+  check-bus-plan check-bus-plan-bad equiv-job equiv-bad-job bench-netlist bench-netlist-bad \
+  check-lef-pins check-lef-pins-bad handoff-sdc-check handoff-sdc-check-bad \
+  handoff-compare handoff-compare-bad handoff-compare-derate-bad port-report \
+  check-ir-rails check-ir-rails-bad
+
+FLUSH_CHECK_SETTINGS = CHECK_SCAN_NETLISTS=$(FLUSH_ECO)/final.v \
+  CHECK_RESET_NETLISTS="$(FLUSH_BUILD)/synth.v $(FLUSH_ECO)/final.v" RESET_BAD_NETLIST=$(FLUSH_BUILD)/synth.v \
+  SLVT_DEF=$(FLUSH_ECO)/final.def BUS_PLAN_DB=$(FLUSH_ECO)/final.odb BUS_PLAN_DOC=$(FLUSH_BUS_PLAN) \
+  EQUIV_NETLIST=$(abspath $(FLUSH_ECO))/final.v EQUIV_HINTS=$(FLUSH_BUILD)/synth/stages \
+  IR_REPORT=$(FLUSH_IR_REPORT)
+
+.PHONY: flush-handoff flush-lef-same flush-lef-same-bad flush-checks flush-bus-plan-table clean-flush \
+  $(addprefix flush-,$(FLUSH_CHECKS))
+
+# The release 2.1 bus plan's figures, rewritten from the ECO's database
+flush-bus-plan-table: eco-flush
+	$(FLUSH_SUB) bus-plan-table BUS_PLAN_DB=$(FLUSH_ECO)/final.odb BUS_PLAN_DOC=$(FLUSH_BUS_PLAN)
+
+clean-flush:
+	rm -rf $(FLUSH_ROOT)
+
+$(addprefix flush-,$(FLUSH_CHECKS)): flush-%: flush-handoff flush-synth
+	$(FLUSH_SUB) $* $(FLUSH_CHECK_SETTINGS)
+
+# Every check runs whatever another found, and the target fails if one did
+flush-checks: flush-handoff flush-synth
+	@status=0; \
+	for target in $(FLUSH_CHECKS) flush-lef-same flush-lef-same-bad; do \
+	  echo "flush-checks: $$target"; \
+	  case $$target in \
+	    flush-*) $(MAKE) --no-print-directory $$target || status=1 ;; \
+	    *) $(FLUSH_SUB) $$target $(FLUSH_CHECK_SETTINGS) || status=1 ;; \
+	  esac; \
+	done; \
+	exit $$status
+
+else
+
+# Inside the ECO's folder the scan bad case takes the routed netlist, whose
+# scan outputs leave through port buffers
+FLUSH_SCAN_BAD := eco/flush/cases/scan_bad
+
+.PHONY: eco-check-scan-bad
+eco-check-scan-bad: $(BUILD)/final.v
+	@$(call netlist_check,scan,check-scan-bad,$(BUILD)/final.v,tests/scan/scan_shift_tb.sv,scan_shift_tb,\
+	  --edit $(FLUSH_SCAN_BAD)/edit.sed --expect $(FLUSH_SCAN_BAD)/expected.txt)
+
+endif
