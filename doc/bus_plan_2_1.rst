@@ -2,9 +2,9 @@
 .. bus_plan_2_1.rst  Buses of release 2.1 with their routed figures
 .. ============================================================================
 
-=================================
+==================================
 Gossamer-IVH bus plan, release 2.1
-=================================
+==================================
 
 Messages cross the hub from the ingress ports on the west edge to the agent
 ports on the east edge, while credits, errors, status and the retire pointer

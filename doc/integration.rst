@@ -22,8 +22,9 @@ that gave it. The logs are those of ``build/ivh_hub/logs``. Ports,
 registers and ordering rules are those of the Gossamer-IVH interface
 specification, and the design, floorplan and clocking those of the
 Gossamer-IVH specification. Sections 1 to 11 give the 1.0 GHz grade,
-releases 1.0 and 1.1, and section 12 what changes for the die with the
-1100 grade, release 2.0, whose fabric clock runs at 1.1 GHz.
+releases 1.0 and 1.1, section 12 what changes for the die with the 1100
+grade, release 2.0, whose fabric clock runs at 1.1 GHz, and section 13 what
+the flush ECO of release 2.1 changes.
 
 1. Block
 ========
@@ -986,7 +987,69 @@ cycles, so an agent whose turnaround is fixed in time rather than in
 cycles needs about 10% more of them at 1.1 GHz, and its port's credit
 limit is recomputed from that.
 
-13. Known weaknesses
+13. Release 2.1
+===============
+
+Release 2.1 is a functional ECO on the routed layout of release 2.0.1,
+which adds the agent port flush (Gossamer-IVH interface specification,
+section 6.5; Gossamer-IVH specification, section 19). The figures below
+come from the layout of ``make eco-flush`` and its sign-off, run record 12.
+
+13.1 What changes for the die
+-----------------------------
+
+.. table:: Changes of release 2.1 for die integration
+
+   ======================  ========================================================================
+   Item                    Release 2.1 against release 2.0.1
+   ======================  ========================================================================
+   pins, outline, LEF      unchanged: the LEF abstract is byte for byte release 2.0.1's
+   registers               ``PORT_FLUSH`` (0x0060, write-only, bits 7:0); a write that names an
+                           enabled port is refused and sets ``WRITE_ERROR``, and 0x0060 is no
+                           longer ignored
+   software                an isolated port is flushed at once, its agents are then reset or
+                           drained, and it is enabled again by the procedure of the interface
+                           specification, section 6.5; a credit after a flush sets
+                           ``CREDIT_ERROR``, which the procedure clears
+   scan                    one flop more on every chain, so every chain's polarity flips
+                           (section 13.2)
+   masks                   the base layers and M1 to M7 with their vias change where new cells and
+                           rerouted wires stand; M8, M9, V7 and V8 are unchanged
+   timing views            new Liberty and SPEF per corner from the ECO layout; the SDC of both
+                           modes and the netlist's ports are unchanged
+   bus plan                the Gossamer-IVH bus plan, release 2.1, with the port flushes
+   ======================  ========================================================================
+
+13.2 Scan chains
+----------------
+
+The scan trace of each release's hand-off netlist (``tests/scan/scan_chains.py``)
+reads the chains below. Section 8.1 gives those of release 1.0. Each flush
+register joins one chain, so every chain is one flop longer in release 2.1
+and its output takes the other polarity. In to out gives whether
+``scan_out[n]`` carries the complement of the bits taken in on
+``scan_in[n]``, and chain 3 keeps its lockup latch.
+
+.. table:: Scan chains of releases 2.0.1 and 2.1
+
+   =====  ============  ============  =================  =================
+   Chain  Flops, 2.0.1  Flops, 2.1    In to out, 2.0.1   In to out, 2.1
+   =====  ============  ============  =================  =================
+   0      1,696         1,697         true               inverted
+   1      1,696         1,697         true               inverted
+   2      1,696         1,697         true               inverted
+   3      1,696         1,697         true               inverted
+   4      1,696         1,697         true               inverted
+   5      1,696         1,697         true               inverted
+   6      1,696         1,697         true               inverted
+   7      1,695         1,696         inverted           true
+   =====  ============  ============  =================  =================
+
+Release 2.0.1 has 13,567 flops on its chains and release 2.1 13,575. The
+50 spare flops that are left, and the four reset synchronizer stages, are
+on no chain. A load takes 1,697 shift cycles, 17.0 us at 100 MHz.
+
+14. Known weaknesses
 ====================
 
 The points below are open or were found and left as they are.

@@ -654,7 +654,7 @@ The cases below arise only in release 2.1, with ``PORT_FLUSH`` (section
    ===================================================  ==========================================================
    Case                                                 Outcome
    ===================================================  ==========================================================
-   Flush that names an enabled port among disabled ones refused whole, no port flushed, ``WRITE_ERROR`` set
+   Flush that names enabled and disabled ports           refused whole, no port flushed, ``WRITE_ERROR`` set
    Flush and a credit on that port                       a credit in cycle W or earlier is judged as in section 5;
                                                          one in cycle W + 1 or later is dropped and sets bit P of
                                                          ``CREDIT_ERROR``; ``CREDIT_OUT_P`` is 0 from cycle W + 2

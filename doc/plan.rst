@@ -23,7 +23,8 @@ agent port through a metal-only change on spare cells (section 16). The
 1100 grade has the function of release 1.1 in its RTL and the footprint of
 release 1.0. Sections 1 to 16 give the design with the periods, budgets and
 figures of the 1.0 GHz grade, and section 17 gives what the 1100 grade
-changes.
+changes. Release 2.1 adds the flush of an agent port as a functional ECO on
+the routed layout of release 2.0.1 (section 19).
 
 1. Design
 =========
@@ -1611,3 +1612,179 @@ figures of the register port and the reset holdoff that the new checks hold
 are stated exactly in sections 6.1 and 7.1 of the Gossamer-IVH interface
 specification. The testbench and model are locked again before the next
 change of speed, power or area.
+
+19. Release 2.1
+===============
+
+19.1 Change
+-----------
+
+Release 2.1 adds ``PORT_FLUSH``, which empties a disabled agent port
+(Gossamer-IVH interface specification, section 6.5). It lifts the
+restriction of release 1.1 that an isolated port whose agents never return
+credits, or whose limit is 0, holds its skid until a fabric reset. The
+change touches four units:
+
+- the register unit decodes the write at 0x0060, refuses it whole when it
+  names an enabled port, sets ``WRITE_ERROR`` then, and registers the
+  accepted pulse, one bit a port (``port_flush``),
+- each agent port clears its skid pointers and held count, its credit
+  count and the three compares beside it in the cycle after the write, and
+  sends nothing in that cycle,
+- the fan-out sets the port's free count full in the same cycle,
+- the hub wires the eight flush bits to them.
+
+The flush register is the only new register, one a port. It is placed
+beside the fan-out, where the skid pointers, credit counters and free
+counts that it clears sit, and the multicast output register, at the east
+edge, needs no clear, because it takes nothing once its skid is empty. The
+flush never reaches the east slices, so no station is added.
+
+The RTL, the testbench and the reference model of release 2.0.1 are locked
+as released. Every change of release 2.1 to them is a patch in
+``eco/flush``, which make applies to a copy in ``build/flush/src``, and
+``eco/flush/design.json`` names that copy. Release 2.0.1 therefore still
+builds and signs off from the same checkout.
+
+19.2 Synthesis of the patched RTL
+---------------------------------
+
+``make flush-synth`` synthesizes the patched RTL with the settings of
+release 2.0.1. Synthesis of the whole block does not reproduce release
+2.0.1's netlist, so its total moves by more than the change. The
+registers do not, and they gain exactly the eight flush bits.
+
+.. table:: Synthesis of both releases
+
+   ==================  =============  ===========
+   Figure              Release 2.0.1  Release 2.1
+   ==================  =============  ===========
+   cells               38,108         37,233
+   registers           13,571         13,579
+   ==================  =============  ===========
+
+The expected size of the ECO therefore comes from the patch's terms: eight
+registers and their pulse gates, the decode and refusal of one address, an
+AND or OR in front of each of the 23 registers a port that the flush
+clears or sets, a multiplexer for the compare below the limit, and a gate
+on the send of each port. That is about 270 cells, against some 54,300 of
+the routed block.
+
+19.3 Functional ECO
+-------------------
+
+The change is made on the routed database of release 2.0.1, which ``make
+final`` rebuilds from the committed files, by the scripted stage ``make
+eco-flush``. It applies the committed edit list, places the new cells in
+free sites beside the registers that they drive with every existing cell
+held, takes filler and decap cells out only under the new cells and fills
+around them again, routes the touched nets again and writes the ECO's
+database, DEF, netlist, GDS and picture into ``build/flush/eco``. It stops
+if any cell of release 2.0.1 is moved, removed or resized, other than a
+spare taken into use.
+
+The edit list is written by ``eco/flush/edits.py`` from the routed netlist
+and DEF of release 2.0.1 and the patched synthesis, by query of register
+names, pins and nets. The registers that the patched synthesis adds must be
+exactly the eight flush bits. ``make check-flush-edits`` writes the list
+again from the rebuilt layout and requires it to be the same. The list
+implements the patch as follows:
+
+- each flush register is a spare flop of the fabric clock, the nearest free
+  one to the registers that it clears, so the clock tree is unchanged; the
+  NOR2 that forms its pulse and the inverter of its output are spare gates
+  of the same cluster,
+- an AND2 in front of the D pin of each register that the flush clears, and
+  an OR2 in front of each that it sets, placed at that register,
+- an AO22 in front of the compare below the limit, which loads the
+  compare of a count of 0 (a limit above 0) under the fabric reset,
+- an OR2 between the compare's output and its functional loads, which
+  suppresses the send in the cycle of the clear, while the compare's scan
+  link stays on its own output,
+- the decode of 0x0060 and the refusal beside the register bridge, and an
+  OR2 in front of the write error flag.
+
+Each flush register drives only its inverter and a buffer of its scan
+link, so the gate on the send takes the flush early. A first mapping drove
+the clears from the flop itself and put each gate at the mean place of its
+pins, and missed setup by 94 ps on port 0's read index. Placing each gate
+at the register that it feeds and driving the clears from a second
+inverter gained 178 ps.
+
+.. table:: ECO of release 2.1
+
+   ================================  ==============================================================
+   Item                              Release 2.1
+   ================================  ==============================================================
+   cells added                       274: 161 AND2, 42 OR2, 19 AND4, 11 NOR2, 9 NAND2, 8 AO22,
+                                     8 INVx3, 9 BUFx2, 2 OR4, 2 AND3, 1 AND5, and 2 buffers from the
+                                     repair of the ECO's nets
+   spare cells used                  24 in 4 clusters (tiles 2_0, 2_1, 3_0 and 3_1): 8 SDFHx1 flops,
+                                     8 NOR2x1 and 8 INVx2
+   filler and decap cells            374 removed under new cells, 607 placed around them
+   nets routed again                 644
+   start cells moved or resized      none
+   masks changed                     the base layers and M1 to M7 with V0 to V6 where new cells and
+                                     wires stand; M8, M9, V7 and V8 unchanged
+   ================================  ==============================================================
+
+Every new and used flop is on a scan chain. Each flush register joins one
+of the eight chains, a chain each, between two fabric flops near it, so the
+chains stay balanced. Each adds one flop to its chain, which flips the
+chain's polarity, because every flop shifts from SI to QN (Gossamer-IVH
+integration notes, section 8.1).
+
+19.4 Timing
+-----------
+
+The changed paths are every path through an output of a new or used cell or
+the driver of a net that was routed again. They must keep a setup slack of
+zero or more at SS and a hold slack of 10 ps or more at FF, with the
+uncertainties of the locked limits, as every path of the block must.
+
+.. table:: Slack of both releases, from the flow's own timing
+
+   ============================  =============  ===========
+   Path                          Release 2.0.1  Release 2.1
+   ============================  =============  ===========
+   worst setup at SS, ``func``   +47.0 ps       +46.7 ps
+   worst hold at FF              +14.8 ps       +14.8 ps
+   changed paths, setup at SS    n/a            +83.7 ps
+   changed paths, hold at FF     n/a            +30.8 ps
+   ============================  =============  ===========
+
+Latency and throughput are unchanged in cycles: 6 and 7 cycles and 15
+messages in 16 cycles, on the RTL and on the ECO's final netlist.
+
+19.5 Sign-off
+-------------
+
+Release 2.1 has a sign-off configuration of its own, level
+``ivh_hub_flush``, with the design file ``eco/flush/design.json``. It
+includes the locked limits of the 1100 grade unchanged, is frozen against
+the routed DEF of release 2.0.1 and keeps its placement, pins, pin order and
+outline. The eight spare flops taken into use stand under the names of the
+flush registers, so they are excepted from the placement item. The LEF
+abstract must stay byte for byte release 2.0.1's. The ECO netlist is proved
+equivalent to the synthesis of the patched RTL, by sign-off's equivalence
+check and by the project's strict equivalence job, and the RTL check runs
+against the patched RTL. The planted faults undo each rule of the flush and
+let the skid send after it (Gossamer-IVH design review, P1 to P5), and
+those of release 2.0.1 are planted again, in the locked RTL, and carried
+into the patched copy. Mutation and coverage run on the patched RTL, with
+the ECO's testbench alone, at the bars of release 2.0.1. ``make signoff``
+signs off release 2.0.1 and then release 2.1 with every own check that
+applies to it.
+
+The protocol models of section 14.2 are not extended for the flush. The
+message model empties a disabled port's skid in the step of the disable,
+delivering what it held, and the port's agent then forgets every ack that
+it owes, which stands for the reset or drain before the port is enabled
+again. A flush ends in the same state, with the held messages discarded
+instead of delivered, and the enable that follows needs the idle state in
+both. What the models leave out of the flush is therefore the credit count
+that it clears, since neither model has credits, the cycle of each effect,
+and the discarded messages, which no property of a disabled port follows.
+The scoreboard model's port clears its enable too, but holds no skid or
+credit, so nothing of it is touched by a flush. The testbench covers what
+the models leave out (section 14.1).

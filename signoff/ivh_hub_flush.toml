@@ -14,14 +14,14 @@ gds   = "build/flush/eco/final.gds"
 
 # ---------------------------------------------------------------- frozen
 # Release 2.0.1's routed layout: no cell of it moves or goes, and the
-# outline and every pin stay. Filler and decap cells give way to new cells
-# only where a new cell stands.
+# outline and every pin stay. The eight spare flops taken into use stay in
+# place under the names of the flush registers that they now are.
 
 [frozen]
 start  = "build/ivh_hub/final.def"
 keep   = ["placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "an ECO on the released block: the flush logic goes into free sites, where filler and decap cells make room"
+except = ["spare_tile_*_flop_*"]
+reason = "an ECO on the released block: the spare flops that become the flush registers take those registers' names"
 
 # ---------------------------------------------------------------- modes
 

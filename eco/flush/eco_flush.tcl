@@ -98,6 +98,8 @@ foreach edit $edits {
         fail "no spare $spare"
       }
       $inst setDoNotTouch 0
+      # Names keep the netlist's escaped brackets, as every other register's
+      set name [string map {[ \\[ ] \\]} $name]
       if {$name ne $spare} {
         $inst rename $name
       }
@@ -393,29 +395,52 @@ write_spef $eco_dir/final.spef
 read_routed_parasitics $eco_dir/final.spef
 report_timing_summary "after the flush ECO, extracted"
 
+# Changed paths pass an output of a new or used cell, or the driver of a
+# net that was routed again
 set pins {}
 foreach inst [concat $new_cells [lmap name [dict keys $spares] {$block findInst $name}]] {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      dict set pins [$inst getName]/[[$iterm getMTerm] getName] 1
+    }
+  }
+}
+dict for {name -} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
     }
   }
 }
 set handle [open $reports/changed_paths.txt w]
+set excerpts [open $reports/changed_worst.txt w]
 foreach {scene side} {slow max fast min shift_fast min} {
   set worst ""
   set count 0
-  foreach pin $pins {
+  dict for {name -} $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
     foreach path [find_timing_paths -through $pin -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
       set slack [sta::time_sta_ui [$path slack]]
       incr count
       if {$worst eq "" || $slack < [lindex $worst 0]} {
-        set worst [list $slack [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+        set worst [list $slack [get_full_name [$path startpoint]] [get_full_name [$path endpoint]] $name]
       }
     }
   }
-  puts $handle [format "%s %s: %d paths through new cells, worst %.1f ps from %s to %s" $scene $side $count {*}$worst]
-  puts [format "eco-flush: changed paths %s %s, worst %.1f ps from %s to %s" $scene $side {*}$worst]
+  puts $handle [format "%s %s: %d pins of new cells and rerouted nets, worst %.1f ps from %s to %s through %s" \
+    $scene $side [dict size $pins] {*}$worst]
+  puts [format "eco-flush: changed paths %s %s, worst %.1f ps from %s to %s" $scene $side {*}[lrange $worst 0 2]]
+  with_output_to_variable text [list report_checks -path_delay $side -scenes $scene \
+    -through [get_pins [lindex $worst 3]] -to [lindex $worst 2] -fields {fanout cap slew} -digits 1]
+  puts $excerpts $text
 }
 close $handle
+close $excerpts
 report_run_time eco-flush
