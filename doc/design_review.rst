@@ -11,8 +11,9 @@ design work began (R1 to R13), two later cases (S1 and S2), the findings of
 the closure of the frozen design (C1 to C7) and the faults of the agent
 port isolation of release 1.1, found by reading its rules against the RTL
 (I1 to I11). A second table keeps the faults of the 1100 speed grade (G1
-to G6), and a third the gaps in the testbench that release 2.0.1 closed (T1
-to T7). Each has its failing case, its severity, the fix now in the
+to G6), a third the gaps in the testbench that release 2.0.1 closed (T1
+to T7), and a fourth the faults of the agent port flush of release 2.1 (P1
+to P6). Each has its failing case, its severity, the fix now in the
 Gossamer-IVH specification or the Gossamer-IVH interface specification, or
 the reason for none, and the test or run that covers it. A serious case
 fixed in the RTL names the planted fault that undoes its fix, a patch in
@@ -571,3 +572,88 @@ can sit. The RTL is unchanged, and no design fault was found.
      - Not fixed, because a fix moves the existing reset stimulus of the
        reset runs. The new checks measure the period from the clock edges.
      - listed in the README's known weaknesses
+
+Flush of release 2.1
+====================
+
+A review of the flush by reading found P1 to P4 before the RTL patch was
+written, and the fix of each was decided with the change. P5 and P6 were
+found while the patch and the ECO were made. A planted fault that undoes a
+rule of the patch is a patch in ``eco/flush/faults``, planted in the patched
+copy of the RTL.
+
+.. list-table:: Findings of release 2.1
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Agents reset or drained before the flush can still be sent to. Each
+       credit that a draining port returns lets its skid send one more held
+       message, and after an agent reset the credits already in the hub's
+       credit register release sends. The agents then hold a message and
+       owe its credit when the flush zeroes the count, and the owed credit
+       is later counted against a new send.
+     - serious
+     - The procedure of the Gossamer-IVH interface specification, section
+       6.5, flushes the port at once after isolating it, and resets or
+       drains the agents only after the flush. The skid sends nothing from
+       the cycle after the write, so a drain ends, and every later credit
+       is dropped and flagged.
+     - fault ``flush_send_after``, RUNS_P1
+   * - P2
+     - The registers that the flush clears sit beside the fan-out and the
+       register unit, and the multicast output register empties by itself.
+       A flush carried to the east slices would add stations that the
+       function does not need.
+     - minor
+     - The flush pulse is registered once, one flop a port, and each flop
+       is a spare flop beside the registers that it clears, found from the
+       placed database by the edit list's script. No station is added at
+       the east slices (Gossamer-IVH specification, section 19.1).
+     - edit list, check-flush-edits, changed paths at SS and FF
+   * - P3
+     - Each flop shifts from SI to QN, so one flop more on a chain flips the
+       chain's output polarity, and a tester pattern of release 2.0.1 fails
+       on release 2.1.
+     - minor
+     - Each flush flop joins its own chain, so the chains stay balanced, and
+       the Gossamer-IVH integration notes, section 13.2, restate every
+       chain's length and polarity from the ECO layout's scan trace.
+     - check-scan on the ECO netlist
+   * - P4
+     - 0x0060 was unmapped, and release 2.0.1's error run writes all ones
+       there while every port is enabled. With the flush that write is
+       refused and sets ``WRITE_ERROR``.
+     - minor
+     - The interface specification states the newly mapped address
+       (sections 6.2 and 9), and the reference model gives every write to
+       it its new outcome.
+     - RUNS_P4
+   * - P5
+     - A message that the skid sends in the cycle of the write leaves on
+       ``mcP_valid`` in the next cycle, after its count has been taken and
+       just before the count is cleared. Its credit then returns to a count
+       of 0 and sets ``CREDIT_ERROR``, also when software has done every
+       step of the procedure right.
+     - minor
+     - Stated as the outcome in the interface specification, section 6.5:
+       the message counts as sent and its credit is flagged. The procedure
+       clears ``CREDIT_ERROR`` before the port is enabled again.
+     - RUNS_P5
+   * - P6
+     - The compare below the limit loads the compare of a count of 0 when a
+       flush is applied, which is a limit above 0. A flush registered in the
+       cycle in which a fabric reset asserts would load that value in
+       place of the reset's 0, if the load were made beside the reset term.
+     - minor
+     - The RTL gives the reset priority over the flush, and the ECO's AO22
+       takes the limit's compare together with the synchronized reset. The
+       equivalence proofs compare every register's next state under both.
+     - equiv and the strict equivalence job on the ECO netlist, four-state
+       reset simulation
+

@@ -179,3 +179,13 @@ eco-check-scan-bad: $(BUILD)/final.v
 	  --edit $(FLUSH_SCAN_BAD)/edit.sed --expect $(FLUSH_SCAN_BAD)/expected.txt)
 
 endif
+
+# ---------------------------------------------------------------- masks
+
+# Each GDS layer of release 2.0.1 and of the ECO compared by XOR
+ifndef FLUSH_SUBMAKE
+.PHONY: flush-masks
+flush-masks: eco-flush $(BUILD)/final.gds
+	$(PYTHON_EXE) eco/flush/masks.py --before $(BUILD)/final.gds --after $(FLUSH_ECO)/final.gds \
+	  --threads $(THREADS) | tee $(FLUSH_ECO)/reports/masks.txt
+endif
