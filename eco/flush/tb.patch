@@ -55,15 +55,7 @@ to 0x0060 to be refused, and acks dropped on a flushed port are expected.
            fail($sformatf("bench: agent ack port %0d agent %0d epoch %0d count %0d is not valid", p, ack_agent[p],
                           ack_epoch[p], ack_count[p]));
          end
-@@ -679,6 +687,7 @@
-       wait (requests > number);
-       model.clear_presented(data, now);
-     end
-+
-     reg_wait(number, read_data, done, aborted, start, finish);
-     model.ingress_pending = '0;
-     ingress_settling      = '0;
-@@ -1774,7 +1783,7 @@
+@@ -1774,7 +1782,7 @@
      addresses = '{STATUS, EPOCH, QUEUE_LEVEL, INGRESS_LEVEL, WRITE_ERROR + 16'd1, ACK_ERROR + 16'd2,
                    CREDIT_ERROR + 16'd3, 16'h0060, 16'h0100, 16'hFFFC};
      for (int p = 0; p < PORTS; p++) addresses.push_back(CREDIT_OUT + 16'(4 * p));
@@ -72,7 +64,7 @@ to 0x0060 to be refused, and acks dropped on a flushed port are expected.
      check_registers();
  
      // half the bits, then the other half
-@@ -2746,6 +2755,7 @@
+@@ -2746,6 +2754,7 @@
      wait_done(4000, "isolation, end");
      check_registers();
      isolate_port_at_limit();
@@ -80,7 +72,7 @@ to 0x0060 to be refused, and acks dropped on a flushed port are expected.
    endtask
  
    // Port 4 stops returning credits at a limit of 8 while messages trickle
-@@ -2812,6 +2822,276 @@
+@@ -2812,6 +2821,276 @@
      wait_done(3000, "isolation at the limit");
      check_registers();
    endtask
