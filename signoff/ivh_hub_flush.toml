@@ -186,3 +186,23 @@ fails = "bench:run/test=isolation,seed=12"
 patch = "tests/faults/limit_ignores_busy.patch"
 build = "make flush-sources"
 fails = "bench:run/test=isolation,seed=12"
+
+[[fault]]
+patch = "eco/flush/faults/flush_refusal.patch"
+fails = "bench:run/test=isolation,seed=12"
+
+[[fault]]
+patch = "eco/flush/faults/flush_skid_clear.patch"
+fails = "bench:run/test=isolation,seed=12"
+
+[[fault]]
+patch = "eco/flush/faults/flush_credit_clear.patch"
+fails = "bench:run/test=isolation,seed=12"
+
+[[fault]]
+patch = "eco/flush/faults/flush_free_count.patch"
+fails = "bench:run/test=isolation,seed=12"
+
+[[fault]]
+patch = "eco/flush/faults/flush_send_after.patch"
+fails = "bench:run/test=isolation,seed=12"
