@@ -1716,9 +1716,9 @@ inverter gained 178 ps.
    ================================  ==============================================================
    Item                              Release 2.1
    ================================  ==============================================================
-   cells added                       274: 161 AND2, 42 OR2, 19 AND4, 11 NOR2, 9 NAND2, 8 AO22,
-                                     8 INVx3, 9 BUFx2, 2 OR4, 2 AND3, 1 AND5, and 2 buffers from the
-                                     repair of the ECO's nets
+   cells added                       274: the edit list's 271 (161 AND2, 42 OR2, 19 AND4, 11 NOR2,
+                                     9 NAND2, 8 AO22, 8 INVx3, 8 BUFx2, 2 OR4, 2 AND3, 1 AND5) and
+                                     3 buffers from the repair of the ECO's nets
    spare cells used                  24 in 4 clusters (tiles 2_0, 2_1, 3_0 and 3_1): 8 SDFHx1 flops,
                                      8 NOR2x1 and 8 INVx2
    filler and decap cells            374 removed under new cells, 607 placed around them
@@ -1740,7 +1740,11 @@ integration notes, section 8.1).
 The changed paths are every path through an output of a new or used cell or
 the driver of a net that was routed again. They must keep a setup slack of
 zero or more at SS and a hold slack of 10 ps or more at FF, with the
-uncertainties of the locked limits, as every path of the block must.
+uncertainties of the locked limits, as every path of the block must. The
+worst changed setup path runs from a port enable, whose net gained the
+refusal's load, to the retire pointer, and the worst changed hold path is
+the scan link from port 6's compare below the limit, whose net lost its
+functional loads to the send gate and was routed again.
 
 .. table:: Slack of both releases, from the flow's own timing
 
@@ -1749,8 +1753,8 @@ uncertainties of the locked limits, as every path of the block must.
    ============================  =============  ===========
    worst setup at SS, ``func``   +47.0 ps       +46.7 ps
    worst hold at FF              +14.8 ps       +14.8 ps
-   changed paths, setup at SS    n/a            +83.7 ps
-   changed paths, hold at FF     n/a            +30.8 ps
+   changed paths, setup at SS    n/a            +60.2 ps
+   changed paths, hold at FF     n/a            +19.9 ps
    ============================  =============  ===========
 
 Latency and throughput are unchanged in cycles: 6 and 7 cycles and 15
