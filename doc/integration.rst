@@ -1013,8 +1013,9 @@ come from the layout of ``make eco-flush`` and its sign-off, run record 12.
                            ``CREDIT_ERROR``, which the procedure clears
    scan                    one flop more on every chain, so every chain's polarity flips
                            (section 13.2)
-   masks                   the base layers and M1 to M7 with their vias change where new cells and
-                           rerouted wires stand; M8, M9, V7 and V8 are unchanged
+   masks                   21 layers differ by XOR: gate cut, active, LIG, LISD, SDT, the LVT and
+                           SLVT implants, V0 to V6 and M1 to M7; well, fin, gate, both selects, V7,
+                           M8, V8 and M9 are unchanged
    timing views            new Liberty and SPEF per corner from the ECO layout; the SDC of both
                            modes and the netlist's ports are unchanged
    bus plan                the Gossamer-IVH bus plan, release 2.1, with the port flushes

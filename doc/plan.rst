@@ -1724,8 +1724,9 @@ inverter gained 178 ps.
    filler and decap cells            374 removed under new cells, 607 placed around them
    nets routed again                 644
    start cells moved or resized      none
-   masks changed                     the base layers and M1 to M7 with V0 to V6 where new cells and
-                                     wires stand; M8, M9, V7 and V8 unchanged
+   masks changed                     21 by XOR (``make flush-masks``): gate cut, active, LIG, LISD,
+                                     SDT, the LVT and SLVT implants, V0 to V6 and M1 to M7; well,
+                                     fin, gate, both selects, V7, M8, V8 and M9 unchanged
    ================================  ==============================================================
 
 Every new and used flop is on a scan chain. Each flush register joins one
