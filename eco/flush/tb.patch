@@ -72,7 +72,7 @@ to 0x0060 to be refused, and acks dropped on a flushed port are expected.
    endtask
  
    // Port 4 stops returning credits at a limit of 8 while messages trickle
-@@ -2812,6 +2821,276 @@
+@@ -2812,6 +2821,289 @@
      wait_done(3000, "isolation at the limit");
      check_registers();
    endtask
@@ -131,6 +131,8 @@ to 0x0060 to be refused, and acks dropped on a flushed port are expected.
 +  // hub goes idle, port 7 is enabled from idle and the flushed port again.
 +  task automatic flush_full_skids();
 +    set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 4, 0, 1, 3);
++    write_register(WRITE_ERROR, 32'h1);
++    check_register(WRITE_ERROR);
 +    write_register(CTRL, ctrl_ports(8'h5F), ACCEPT);
 +    write_register(CREDIT_LIMIT + 16'd20, 32'd0, ACCEPT);
 +    write_register(CTRL, ctrl_ports(8'h7F), ACCEPT);
@@ -206,6 +208,7 @@ to 0x0060 to be refused, and acks dropped on a flushed port are expected.
 +    int         port;
 +    int         start;
 +    int         sent;
++    int         first [PORTS];
 +    logic [7:0] others;
 +    port   = (offset + 10) % PORTS;
 +    others = ~(8'(1) << port);
@@ -214,9 +217,19 @@ to 0x0060 to be refused, and acks dropped on a flushed port are expected.
 +    write_register(CTRL, ctrl_ports(8'hFF), ACCEPT);
 +    agent[port].credit_hold = 1'b1;
 +    agent[port].ack_hold    = 1'b1;
++    for (int q = 0; q < PORTS; q++) first[q] = model.position[q];
 +    push_invalidations(port % INGRESS, 13);
 +    push_sync(port % INGRESS, 8'(8'h90 + port));
 +    cycles(120);
++
++    // Ports 4 and 5 were flushed with full skids, so their free counts must
++    // have been refilled for the head to stop only at the full skid.
++    for (int q = 0; q < PORTS; q++) begin
++      if (model.position[q] - first[q] != (q == port ? 2 : 2 + ivh_ref_model::SKID_DEPTH)) begin
++        fail($sformatf("port %0d received %0d messages while port %0d held its credits at a limit of 2, expected %0d", q,
++                       model.position[q] - first[q], port, q == port ? 2 : 2 + ivh_ref_model::SKID_DEPTH));
++      end
++    end
 +    write_register(CTRL, ctrl_ports(others), ACCEPT);
 +
 +    agent[port].credit_due.delete();
