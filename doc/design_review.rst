@@ -604,7 +604,8 @@ copy of the RTL.
        drains the agents only after the flush. The skid sends nothing from
        the cycle after the write, so a drain ends, and every later credit
        is dropped and flagged.
-     - fault ``flush_send_after``, RUNS_P1
+     - ``+test=isolation`` (port 4 flushed at its limit, then 12 credits and
+       the acks returned), fault ``flush_send_after``
    * - P2
      - The registers that the flush clears sit beside the fan-out and the
        register unit, and the multicast output register empties by itself.
@@ -633,7 +634,7 @@ copy of the RTL.
      - The interface specification states the newly mapped address
        (sections 6.2 and 9), and the reference model gives every write to
        it its new outcome.
-     - RUNS_P4
+     - ``+test=errors``, in the model
    * - P5
      - A message that the skid sends in the cycle of the write leaves on
        ``mcP_valid`` in the next cycle, after its count has been taken and
@@ -644,7 +645,8 @@ copy of the RTL.
      - Stated as the outcome in the interface specification, section 6.5:
        the message counts as sent and its credit is flagged. The procedure
        clears ``CREDIT_ERROR`` before the port is enabled again.
-     - RUNS_P5
+     - ``+test=isolation`` (a credit at W - 2 gives one message, in W + 1;
+       one from W + 1 on sets ``CREDIT_ERROR``)
    * - P6
      - The compare below the limit loads the compare of a count of 0 when a
        flush is applied, which is a limit above 0. A flush registered in the

@@ -503,9 +503,11 @@ enables a flushed port again as follows:
 6. Enable the ingress ports.
 
 The port then receives every message ordered after the enable and none of
-the messages that its skid held. A flush of a port that holds nothing, one
-disabled at idle or never enabled since the reset, changes nothing that a
-register or port shows.
+the messages that its skid held. A flush of a port that holds nothing and
+has no credit outstanding, such as one never enabled since the reset,
+changes nothing that a register or port shows. A port disabled at idle may
+still have credits outstanding, and a flush then sets ``CREDIT_OUT_P`` to 0,
+so the credits that its agents return afterwards set ``CREDIT_ERROR``.
 
 7. Resets
 =========
@@ -663,7 +665,8 @@ The cases below arise only in release 2.1, with ``PORT_FLUSH`` (section
    Flush and the fan-out's issue                         the port is disabled, so it takes no message and no part in
                                                          the issue decision; its free count is full from cycle W + 2
    Flush and an ack on that port                         dropped and flagged, as on any disabled port
-   Flush of a port that holds nothing                    accepted, nothing that a register or port shows changes
+   Flush of a port that holds nothing and has no         accepted, nothing that a register or port shows changes
+   credit outstanding
    Flush access that a fabric reset meets                performed after the release, as any access (section 7.1),
                                                          on the reset values: every port is disabled and empty, so
                                                          it is accepted and changes nothing

@@ -989,6 +989,55 @@ and its checks. The twelve runs took 13.6 s together on the RTL, against 9.4 s b
                                                                                   the bound of 7 late messages)
    ========================  ===================================================  ==================================================
 
+Release 2.1's testbench (``eco/flush/tb.patch`` and ``eco/flush/model.patch``)
+keeps every run of release 2.0.1 with its stimulus and checks and adds the
+flush at the end of the isolation run, since sign-off takes at most twelve
+runs. After every step the run reads ``STATUS``, ``EPOCH``,
+``CREDIT_OUT_P``, ``WRITE_ERROR``, ``ACK_ERROR`` and ``CREDIT_ERROR``
+against the model.
+
+.. table:: Additions of release 2.1 to the isolation run
+
+   =========================  ==================================================  ==================================================
+   Case                       Stimulus                                            Check
+   =========================  ==================================================  ==================================================
+   full skid at limit 0       port 5 isolated with a full skid; a flush naming    the refused flush sets ``WRITE_ERROR`` and flushes
+                              ports 2, 5 and 7 while port 2 carries traffic,      nothing; ``STATUS.idle`` reaches 1 after the
+                              a limit write, then the flush of port 5; port 7     flush; port 5 receives only messages ordered
+                              enabled, port 5's agents reset and it is enabled    after its enable and none of its old skid
+                              again
+   agents that hold credits   port 4 at a limit of 12 isolated and flushed at     every credit and ack is dropped and flagged, and
+   (P1)                       once; its agents then return 12 credits and their   ``CREDIT_OUT_4`` reads 0; port 4 is enabled again
+                              acks
+   flush against a credit     one port for each offset of a credit from W - 2     a credit at W - 2 gives one message on
+   and a send                 to W + 5, each at a limit of 2 with a full skid     ``mcP_valid``, in W + 1; none from W - 1 on; a
+                                                                                  credit in W is counted, one from W + 1 on sets
+                                                                                  ``CREDIT_ERROR``; every other port receives
+                                                                                  exactly the limit plus six, so the free counts of
+                                                                                  ports flushed before were refilled
+   flushes that change        port 7 disabled at idle, a write of 0 and one of    nothing changes; each enabled port named with
+   nothing                    0xFFFFFF00 during traffic, then each enabled        port 7 is refused whole with ``WRITE_ERROR`` set
+                              port named together with disabled port 7
+   fabric reset               three fabric resets meeting a flush that names      performed again after the release on the reset
+                              enabled port 0 and port 7; a flush of every port    values, so ``WRITE_ERROR`` stays clear; no
+                              after a reset                                       register changes
+   management reset           three management resets during a flush of a         the write may or may not be performed, and the
+                              port at limit 0 with a full skid, once also         repeated write gives the same state
+                              naming an enabled port
+   errors run (P4)            the write of all ones to 0x0060 with every port     refused, ``WRITE_ERROR`` set, in the model
+                              enabled
+   =========================  ==================================================  ==================================================
+
+The register port's figures place W about four ``clk`` cycles ahead of the
+bench's view of the access, so the model is told W before it happens and
+the bench never looks inside the design. No register read can fall within
+30 cycles of W, so the cycles W + 2 and W + 3 of section 6.5 of the
+interface specification are judged through the credit outcomes and
+``mcP_valid`` to the cycle, and through ``CREDIT_OUT_P`` and ``STATUS``
+only at the next reads. On release 2.0.1's RTL the flush run fails with
+42 errors, the first a refused flush whose ``WRITE_ERROR`` reads 0 (run
+record 12).
+
 The bench derives the cycle in which each register access is performed from
 the ports alone, using the figures of section 6.1 of the Gossamer-IVH
 interface specification, and the isolation run uses it for the clear. A
