@@ -205,7 +205,10 @@ port-report: $(FINAL) $(HANDOFF_TIMING) flow/port_report.tcl
 # A clean rebuild to GDS, the ECO included, then the sign-off command and
 # the project's own scripts, for release 2.0.1's layout and then for the
 # flush ECO of release 2.1 on it. Every script runs whatever the command
-# found, and the target fails if any failed.
+# found, and the target fails if any failed. The command's cores are held
+# to THREADS: release 2.1's bench compiles to one coroutine of 420,000
+# lines, and its 16 planted faults built at once on every core ran this
+# machine's 47 GB out of memory.
 SIGNOFF_CONFIG  ?= signoff/$(DESIGN_TOP)_1100.toml
 SIGNOFF_ARGS    ?=
 SIGNOFF_SCRIPTS ?= check-scan check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad \
@@ -221,7 +224,7 @@ signoff:
 	$(MAKE) release10-layout
 	$(MAKE) final handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  echo "signoff: $$target"; \
 	  $(MAKE) $$target CHECK_RESET_NETLISTS="$(BUILD)/synth.v $(BUILD)/scan_stitch.v $(BUILD)/final.v" \
@@ -229,7 +232,7 @@ signoff:
 	done; \
 	echo "signoff: release 2.1, the flush ECO on this layout"; \
 	$(MAKE) check-flush-edits flush-handoff || status=1; \
-	signoff run $(FLUSH_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(FLUSH_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) flush-checks || status=1; \
 	exit $$status
 
@@ -243,9 +246,9 @@ signoff:
 # configuration lists no extra bench: the mutants check then counts the
 # design file's testbench alone, as a release does, against the same bars.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(MAKE) flush-sources
-	signoff run $(FLUSH_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(FLUSH_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) place
 	$(MAKE) check-slvt check-slvt-bad SLVT_DEF=$(BUILD)/detail_place.def

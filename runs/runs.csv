@@ -29,3 +29,7 @@ trial-2,2026-12-24 16:28,dc79b95 (isolation in the RTL; synthesis at 0.909 ns; n
 trial-2r,2026-12-24 16:40,dc79b95 carried through the flow,final,31.7,0.0,12.4,none; 836 edges over adjusted capacity with free tracks,0,n/a,reference only; not signed off
 trial-3,2026-12-24 16:52,03345b8 (retire; credit and ingress cures) with a 2 um west margin,final,13.4,0.0,12.4,none; 531 edges over adjusted capacity with free tracks,0,n/a,placed +14.1 ps; sign-off timing +27.2 ps and +11.0 ps; IR 2.85% VDD and 2.59% VSS: FAIL
 layout-1,2026-12-24 17:01,2d6d56a (west bounds; M8 at 10.8 um pitch; hold repair at 18 ps),final,47.0,0.0,14.8,none; 803 edges over adjusted capacity with free tracks,0,n/a,placed +43.2 ps; sign-off timing +46.1 ps and +13.7 ps; IR 1.95% VDD and 1.56% VSS
+eco-flush-1,2026-12-25 04:05,release 2.1 ECO on release 2.0.1 (first edit list: clears and send gate driven by the flush flop; gates at the mean place of their pins),eco-flush (routed),-92.8,-395.3,14.8,none,0,n/a,port 1 flush flop QN 22 loads 194 ps into the send gate and read index (record 12)
+eco-flush-2,2026-12-25 04:07,eco-flush-1 with a second inverter driving the clears,eco-flush (routed),-94.4,-200.0,14.8,none,0,n/a,port 0 read index: clear AND midway between its pins drove 11 fF to D
+eco-flush-3,2026-12-25 04:10,c819218 (gates anchored at their registers; flop drives its inverter and a scan link buffer),eco-flush (routed),46.7,0.0,14.8,none,0,n/a,changed paths +83.7 ps setup and +30.8 ps hold (new cells only)
+eco-flush-4,2026-12-25 04:20,8ae8a81 (nets named apart from cells; spare flops renamed with escaped brackets),eco-flush (routed),46.7,0.0,14.8,none,0,n/a,sign-off timing +45.9 ps and +13.7 ps; changed paths with rerouted nets +60.2 ps and +19.9 ps (31d8082); layout unchanged since
