@@ -31,6 +31,22 @@ ivh_hub_1100,setup_slack_ns,0.04607
 ivh_hub_1100,synth_cells,38090
 ivh_hub_1100,timed_endpoints,73533
 ivh_hub_1100,wire_length_um,556613
+ivh_hub_flush,bench_ingress_latency_cycles,6
+ivh_hub_flush,bench_messages_per_16_cycles,15
+ivh_hub_flush,bench_sync_latency_cycles,7
+ivh_hub_flush,cell_area_um2,8739.57
+ivh_hub_flush,core_area_um2,25067.3
+ivh_hub_flush,die_area_um2,26605.1
+ivh_hub_flush,excepted_endpoints,152
+ivh_hub_flush,exceptions,12
+ivh_hub_flush,hold_slack_ns,0.013694
+ivh_hub_flush,max_delays_ns,0.909
+ivh_hub_flush,period_ns,0.909
+ivh_hub_flush,power_mw,169.464
+ivh_hub_flush,setup_slack_ns,0.0459
+ivh_hub_flush,synth_cells,37215
+ivh_hub_flush,timed_endpoints,73573
+ivh_hub_flush,wire_length_um,559899
 ivh_hub_isolation,bench_ingress_latency_cycles,6
 ivh_hub_isolation,bench_messages_per_16_cycles,15
 ivh_hub_isolation,bench_sync_latency_cycles,7
