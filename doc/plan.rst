@@ -1823,7 +1823,7 @@ abstract must stay byte for byte release 2.0.1's. The ECO netlist is proved
 equivalent to the synthesis of the patched RTL, by sign-off's equivalence
 check and by the project's strict equivalence job, and the RTL check runs
 against the patched RTL. The planted faults undo each rule of the flush and
-let the skid send after it (Gossamer-IVH design review, P1 to P5), and
+let the skid send after it (Gossamer-IVH design review, P1), and
 those of release 2.0.1 are planted again, in the locked RTL, and carried
 into the patched copy. Mutation and coverage run on the patched RTL, with
 the ECO's testbench alone, at the bars of release 2.0.1. ``make signoff``

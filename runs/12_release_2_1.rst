@@ -251,7 +251,10 @@ The whole sign-off of release 2.1 ran in the working tree of commit
 section 2 (``signoff run signoff/ivh_hub_flush.toml -j 8 --record``,
 25 December 2026, 06:33 to 06:57 UTC), and wrote its figures to
 ``runs/signoff.csv``. Two earlier whole runs, without ``-j``, were ended by
-the out-of-memory killer in the faults check (section 4).
+the out-of-memory killer in the faults check (section 4). The DRC and LVS
+of this run read the GDS of run eco-flush-3, which the ECO folder's make
+had not rewritten (section 6); the runs of section 5.2 read the release
+commit's own.
 
 .. code-block:: text
 
@@ -278,17 +281,57 @@ on the report above).
 5.2 Runs on the release commit
 ------------------------------
 
-A clean clone of the release commit runs ``make signoff THREADS=8`` and
-then ``signoff run signoff/ivh_hub_flush.toml --release -j 8`` in one
-folder with a home folder of its own. Their verdicts, times and views are
-added to this section once the runs have ended.
+Release 2.1 is commit c40ae6c. A clean clone of it, started 06:58 UTC on
+25 December 2026, ran ``make signoff THREADS=8`` and then ``signoff run
+signoff/ivh_hub_flush.toml --release -j 8`` in the same folder, with a home
+folder of its own. ``make signoff`` rebuilt release 1.0's layout from
+e3da2ae for the frozen check of release 2.0.1, release 2.0.1's layout, and
+the ECO from it; ``make check-flush-edits`` found the committed edit list,
+and the ECO's DEF had the sha256 of section 2. Both levels ended in SIGNOFF
+PASS, and every own check of both passed, each bad case failing as it must.
+A first release run, started without ``-j 8``, was ended by the
+out-of-memory killer in the faults check after 852 s (exit 137), as in
+section 4, and was run again with it. ``signoff/pending`` holds no row.
+
+.. table:: Runs on the release commit
+
+   ======================================  ========  =============================================
+   Run                                     Time      Verdict
+   ======================================  ========  =============================================
+   ``make signoff``                        4,627 s   both levels SIGNOFF PASS, faults 11 of 11
+                                                     and 16 of 16, exit 0
+   ``signoff run ... --release -j 8``      1,670 s   SIGNOFF PASS, exit 0
+   ======================================  ========  =============================================
+
+.. code-block:: text
+
+   SIGNOFF PASS ivh_hub_1100: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   PASS  mutants      2 of 2 items passed, 1145 s
+   PASS  faults       16 of 16 items passed, 610 s
+   SIGNOFF PASS ivh_hub_flush: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+   PASS  mutants      2 of 2 items passed, 943 s
+   PASS  faults       16 of 16 items passed, 562 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ivh_hub_flush: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The lock check had nothing to compare in the clone, which lies outside the
+project's folder. The own checks of release 2.1 in ``make signoff`` read:
+the edit list the same, scan shift through eight chains of 1,696 to 1,697
+flops, the four-state reset simulation of the patched synthesis and the
+ECO netlist, the SLVT share, the bus plan of release 2.1 (16 buses), the
+strict equivalence job ``EQUIVALENT`` and its bad case ``NOT-EQUIVALENT``,
+the netlist bench (6 and 7 cycles, 15 messages in 16 cycles), the LEF
+pins, the hand-off SDC, the views within 10 ps of flat timing at SS and FF,
+the port report, the rails (1.95% VDD, 1.56% VSS) and the abstract byte
+for byte release 2.0.1's.
 
 6. Hand-off views
 =================
 
-``make flush-handoff`` built the eleven views of release 2.1 below from the
-ECO layout of section 2, in ``build/flush/eco/handoff``. The abstract and
-both SDC files are byte for byte release 2.0.1's (run record 11); the GDS,
+``make signoff`` in the clean clone of section 5.2 built the eleven views of
+release 2.1 below, in ``build/flush/eco/handoff``. The abstract and both
+SDC files are byte for byte release 2.0.1's (run record 11), and the GDS,
 netlist, Liberty and SPEF carry the ECO.
 
 .. table:: Hand-off views of release 2.1
@@ -296,18 +339,26 @@ netlist, Liberty and SPEF carry the ECO.
    ==========================  ================================================================  ===============
    View                        sha256                                                            Release 2.0.1
    ==========================  ================================================================  ===============
-   ``ivh_hub.gds``             faf069ec3e08f2bf2f73145665c5d4f60fabb76107926d09efdbd7e26b7910be  differs
+   ``ivh_hub.gds``             bb6bbcb269e2a585f61254ccb83640510d450196fbd744010e80fb3606d563a7  differs
    ``ivh_hub.lef``             1a39c0a20c726835d5398003d7c006f444b5d5f17ba775becd2fe6fbb9c525cc  equal
-   ``ivh_hub.v``               c5d39a7715d5dd3534101c3ec75ad808ea548dd9d77bc015e7935a6034c79bc6  differs
+   ``ivh_hub.v``               76a239ef3e9d854e94d39c592a59ea6f516217b01cb1c61c00237d98745287a3  differs
    ``ivh_hub_func.sdc``        52ba57bf5ab16c42bb1cb36095bd1c4bb14d9467b17a4f230acd8e007d896526  equal
    ``ivh_hub_shift.sdc``       8d2c0707727e40eb7b11bed8b89d77afbb05a4184c091bb0f8f2b6be63f90b98  equal
    ``ivh_hub_slow.lib``        687576a4bd2e988804a4cf6ac3cece4efea96788f5798759f3e1c5fd406f1921  differs
    ``ivh_hub_typical.lib``     3e9402a045f42fe593b454f0e33f7c2b1f1eef09bf1c544a7ca9a8212e662145  differs
    ``ivh_hub_fast.lib``        af88b83906a0404d93a9a42e864caff5c12fa9c87ea2c1ad6cf9251f1f4d59ff  differs
-   ``ivh_hub_slow.spef``       2cccf75a236678e535109e3e954c22f96385618200c81e03e33e1e5cc637046e  differs
-   ``ivh_hub_typical.spef``    5de4a7d237213d81b2651e9e7818c81d5b732d006607f2a7a622fb4c6df1cc49  differs
-   ``ivh_hub_fast.spef``       3f522947da99cd616ce92b5062a4ec8d170c9586326de3d4471c79a943ac5704  differs
+   ``ivh_hub_slow.spef``       aef4be4fc060712c369dd5ba067b6622e48e85080ef9a49b68321004f7b28454  differs
+   ``ivh_hub_typical.spef``    feb388e445821db78eba7fcc7873c7dcc8d5bce471fe555a8b517b8eedf1963d  differs
+   ``ivh_hub_fast.spef``       1021308d9c677ee1cc2f0a3844762533b6676046e3908c706622b19b91ffd87b  differs
    ==========================  ================================================================  ===============
+
+The views first listed here came from the working tree and were stale: the
+GDS and every view but the abstract had been written from the ECO of run
+eco-flush-3, before its nets were renamed, because the ECO folder's
+make took its final files as very old and never rewrote what follows them.
+The Liberty views are the same, and the netlist, GDS and SPEF differ in
+the new nets' names. The rule now takes only the finish stamp as old,
+and the views above are the release commit's own.
 
 7. Not run or not checked
 =========================

@@ -33,3 +33,4 @@ eco-flush-1,2026-12-25 04:05,release 2.1 ECO on release 2.0.1 (first edit list: 
 eco-flush-2,2026-12-25 04:07,eco-flush-1 with a second inverter driving the clears,eco-flush (routed),-94.4,-200.0,14.8,none,0,n/a,port 0 read index: clear AND midway between its pins drove 11 fF to D
 eco-flush-3,2026-12-25 04:10,c819218 (gates anchored at their registers; flop drives its inverter and a scan link buffer),eco-flush (routed),46.7,0.0,14.8,none,0,n/a,changed paths +83.7 ps setup and +30.8 ps hold (new cells only)
 eco-flush-4,2026-12-25 04:20,8ae8a81 (nets named apart from cells; spare flops renamed with escaped brackets),eco-flush (routed),46.7,0.0,14.8,none,0,n/a,sign-off timing +45.9 ps and +13.7 ps; changed paths with rerouted nets +60.2 ps and +19.9 ps (31d8082); layout unchanged since
+eco-flush-5,2026-12-25 07:43,clean clone of c40ae6c (release 2.1) in make signoff,eco-flush (routed),46.7,0.0,14.8,none,0,n/a,final.def sha256 c8c5d14740ec061c as eco-flush-4; changed paths +60.2 ps and +19.9 ps; sign-off +45.9 ps and +13.7 ps

@@ -81,10 +81,12 @@ FLUSH_ECO   := $(FLUSH_ROOT)/eco
 FLUSH_FINAL := $(FLUSH_ECO)/final.odb $(FLUSH_ECO)/final.def $(FLUSH_ECO)/final.v
 
 # The views and checks of the ECO come from this Makefile's own rules, run
-# with the ECO's folder as the build folder. Its final files are taken as
-# made, so that nothing of the layout flow is run there.
+# with the ECO's folder as the build folder. The finish stage's stamp there
+# is taken as old and never made, so the final files count as made and
+# nothing of the layout flow is run, while the views still follow the
+# final files' dates.
 FLUSH_SUB = $(MAKE) --no-print-directory DESIGN_JSON=$(FLUSH_DESIGN) BUILD_ROOT=$(FLUSH_ROOT) \
-  FLUSH_ROOT=$(FLUSH_ROOT) BUILD=$(FLUSH_ECO) FLUSH_SUBMAKE=1 $(addprefix -o ,$(FLUSH_FINAL) $(FLUSH_ECO)/scan_stitch.v)
+  FLUSH_ROOT=$(FLUSH_ROOT) BUILD=$(FLUSH_ECO) FLUSH_SUBMAKE=1 $(addprefix -o ,$(FLUSH_ECO)/finish.md5 $(FLUSH_ECO)/scan_stitch.v)
 
 ifndef FLUSH_SUBMAKE
 
