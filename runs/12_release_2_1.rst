@@ -316,7 +316,9 @@ section 4, and was run again with it. ``signoff/pending`` holds no row.
    SIGNOFF PASS ivh_hub_flush: 30 passed; not applicable: lock, antenna, rebuilt, levels
 
 The lock check had nothing to compare in the clone, which lies outside the
-project's folder. The own checks of release 2.1 in ``make signoff`` read:
+project's folder. ``eco/flush/masks.py`` on the clone's GDS of both
+releases gave the same 21 changed layers, with the same XOR areas, as the
+working tree's run of section 3. The own checks of release 2.1 in ``make signoff`` read:
 the edit list the same, scan shift through eight chains of 1,696 to 1,697
 flops, the four-state reset simulation of the patched synthesis and the
 ECO netlist, the SLVT share, the bus plan of release 2.1 (16 buses), the
