@@ -9,6 +9,9 @@ module ivh_agent_port
   input  logic                    reset_n,
   input  logic                    scan_en,
 
+  // flush of a disabled port, registered beside the port
+  input  logic                    flush,
+
   // skid write from the fanout
   input  logic                    skid_write,
   input  logic [MESSAGE_BITS-1:0] skid_message,
@@ -71,11 +74,16 @@ module ivh_agent_port
   end
 
   // ---------------------------------------------------------------- skid pointers
-  assign send         = (held != '0) && below_limit;
+  // A flushed skid sends nothing in the cycle of its clearing.
+  assign send         = (held != '0) && below_limit && !flush;
   assign skid_release = send;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+      held        <= '0;
+    end else if (flush) begin
       write_index <= '0;
       read_index  <= '0;
       held        <= '0;
@@ -171,6 +179,11 @@ module ivh_agent_port
     if (!reset_n) begin
       credit_outstanding <= '0;
       below_limit        <= 1'b0;
+      none_outstanding   <= 1'b1;
+      one_outstanding    <= 1'b0;
+    end else if (flush) begin
+      credit_outstanding <= '0;
+      below_limit        <= (CREDIT_BITS'(0) < credit_limit);
       none_outstanding   <= 1'b1;
       one_outstanding    <= 1'b0;
     end else begin

@@ -9,6 +9,7 @@ module ivh_fanout
   input  logic                        reset_n,
   input  logic                        scan_en,
   input  logic [AGENT_PORTS-1:0]      port_enable,
+  input  logic [AGENT_PORTS-1:0]      port_flush,
 
   // queue head
   input  logic                        head_valid,
@@ -64,6 +65,9 @@ module ivh_fanout
   always_ff @(posedge clk) begin
     for (int port = 0; port < AGENT_PORTS; port++) begin
       if (!reset_n) begin
+        free[port]     <= FREE_BITS'(SKID_DEPTH);
+        has_free[port] <= 1'b1;
+      end else if (port_flush[port]) begin
         free[port]     <= FREE_BITS'(SKID_DEPTH);
         has_free[port] <= 1'b1;
       end else begin

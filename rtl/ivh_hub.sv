@@ -156,6 +156,7 @@ module ivh_hub
   logic [AGENT_PORTS-1:0]                          skid_write;
   logic [AGENT_PORTS-1:0]                          skid_release;
   logic [AGENT_PORTS-1:0][CREDIT_BITS-1:0]         credit_limit;
+  logic [AGENT_PORTS-1:0]                          port_flush;
   logic [AGENT_PORTS-1:0][CREDIT_BITS-1:0]         credit_outstanding;
   logic [AGENT_PORTS-1:0]                          credit_error;
   logic [AGENT_PORTS-1:0]                          port_busy;
@@ -343,6 +344,7 @@ module ivh_hub
     .reset_n            (reset_n),
     .scan_en            (scan_en),
     .port_enable        (port_enable),
+    .port_flush         (port_flush),
     .head_valid         (head_valid),
     .head_epoch         (head_message[EPOCH_MSB:EPOCH_LSB]),
     .head_operation     (head_message[OPERATION_MSB:OPERATION_LSB]),
@@ -364,6 +366,7 @@ module ivh_hub
       .clk                (clk),
       .reset_n            (reset_n),
       .scan_en            (scan_en),
+      .flush              (port_flush[port]),
       .skid_write         (skid_write[port]),
       .skid_message       (head_message),
       .skid_release       (skid_release[port]),
@@ -456,6 +459,7 @@ module ivh_hub
     .ingress_enable     (ingress_enable),
     .port_enable        (port_enable),
     .credit_limit       (credit_limit),
+    .port_flush         (port_flush),
     .ack_error          (ack_error),
     .credit_error       (credit_error),
     .credit_outstanding (credit_outstanding),

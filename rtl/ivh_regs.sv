@@ -20,6 +20,7 @@ module ivh_regs
   output logic [INGRESS_PORTS-1:0]                       ingress_enable,
   output logic [AGENT_PORTS-1:0]                         port_enable,
   output logic [AGENT_PORTS-1:0][CREDIT_BITS-1:0]        credit_limit,
+  output logic [AGENT_PORTS-1:0]                         port_flush,
 
   // error events
   input  logic [AGENT_PORTS-1:0]                         ack_error,
@@ -45,6 +46,7 @@ module ivh_regs
   localparam logic [ADDRESS_BITS-1:0] ADDRESS_INGRESS_LEVEL = 16'h001C;
   localparam logic [ADDRESS_BITS-1:0] ADDRESS_CREDIT_LIMIT  = 16'h0020;
   localparam logic [ADDRESS_BITS-1:0] ADDRESS_CREDIT_OUT    = 16'h0040;
+  localparam logic [ADDRESS_BITS-1:0] ADDRESS_PORT_FLUSH    = 16'h0060;
 
   logic                         write_access;
   logic                         ctrl_write;
@@ -56,6 +58,9 @@ module ivh_regs
   logic [AGENT_PORTS-1:0]       limit_write;
   logic [AGENT_PORTS-1:0]       limit_refused;
   logic [AGENT_PORTS-1:0]       limit_load;
+  logic                         flush_write;
+  logic                         flush_refused;
+  logic [AGENT_PORTS-1:0]       flush_pulse;
 
   logic                         write_error;
   logic [AGENT_PORTS-1:0]       ack_error_flags;
@@ -72,6 +77,7 @@ module ivh_regs
   // ---------------------------------------------------------------- write decode
   assign write_access = access_valid && access_write;
   assign ctrl_write   = write_access && (access_address == ADDRESS_CTRL);
+  assign flush_write  = write_access && (access_address == ADDRESS_PORT_FLUSH);
 
   always_comb begin
     for (int port = 0; port < AGENT_PORTS; port++) begin
@@ -97,6 +103,11 @@ module ivh_regs
   assign ctrl_refused = ctrl_write && (|(enable_set & port_locked));
   assign ctrl_load    = ctrl_write && !ctrl_refused;
   assign limit_load   = limit_write & ~limit_refused;
+
+  // A flush is refused whole when it names an enabled port; bits written 0
+  // name no port.
+  assign flush_refused = flush_write && (|(access_write_data[AGENT_PORTS-1:0] & port_enable));
+  assign flush_pulse   = {AGENT_PORTS{flush_write && !flush_refused}} & access_write_data[AGENT_PORTS-1:0];
 
   // ---------------------------------------------------------------- control register
   // Gated banks take their reset through the gate enable.
@@ -140,6 +151,18 @@ module ivh_regs
     assign credit_limit[port] = limit;
   end
 
+  // ---------------------------------------------------------------- port flush
+  // PORT_FLUSH holds no state. The accepted write's pulse is registered once,
+  // and the register is placed beside the skid pointers, credit counters and
+  // free counts that it clears in the next cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_flush <= '0;
+    end else begin
+      port_flush <= flush_pulse;
+    end
+  end
+
   // ---------------------------------------------------------------- error flags
   // A flag set by an event in the cycle of its clearing write stays set.
   assign write_error_clear  = write_access && (access_address == ADDRESS_WRITE_ERROR) && access_write_data[0];
@@ -152,7 +175,7 @@ module ivh_regs
       ack_error_flags    <= '0;
       credit_error_flags <= '0;
     end else begin
-      write_error        <= ctrl_refused || (|limit_refused) || (write_error && !write_error_clear);
+      write_error        <= ctrl_refused || (|limit_refused) || flush_refused || (write_error && !write_error_clear);
       ack_error_flags    <= ack_error | (ack_error_flags & ~ack_error_clear);
       credit_error_flags <= credit_error | (credit_error_flags & ~credit_error_clear);
     end
