@@ -41,7 +41,7 @@ include tools/tools.mk
 -include tests/checks.mk
 -include tests/decap.mk
 -include tests/handoff.mk
--include eco/flush/flush.mk
+-include tests/macro_clocks.mk
 
 # ---------------------------------------------------------------- content stamps
 
@@ -202,26 +202,26 @@ port-report: $(FINAL) $(HANDOFF_TIMING) flow/port_report.tcl
 
 # ---------------------------------------------------------------- sign-off
 
-# A clean rebuild to GDS, the ECO included, then the sign-off command and
-# the project's own scripts, for release 2.0.1's layout and then for the
-# flush ECO of release 2.1 on it. Every script runs whatever the command
-# found, and the target fails if any failed. The command's cores are held
-# to THREADS: release 2.1's bench compiles to one coroutine of 420,000
-# lines, and its 16 planted faults built at once on every core ran this
-# machine's 47 GB out of memory.
-SIGNOFF_CONFIG  ?= signoff/$(DESIGN_TOP)_1100.toml
+# A clean rebuild of release 2.0.1's layout for the frozen footprint, and
+# of this build to GDS and its views, then the sign-off command and the
+# project's own scripts. Every script runs whatever the command found, and
+# the target fails if any failed. The command's cores are held to THREADS:
+# the testbench compiles to one coroutine of 420,000 lines, and its planted
+# faults built at once on every core ran this machine's 47 GB out of memory.
+SIGNOFF_CONFIG  ?= signoff/$(DESIGN_TOP)_lp.toml
 SIGNOFF_ARGS    ?=
 SIGNOFF_SCRIPTS ?= check-scan check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad \
                    check-floorplan check-floorplan-bad check-bus-plan check-bus-plan-bad \
                    equiv check-equiv-bad bench-netlist bench-netlist-bad \
-                   check-lef-pins check-lef-pins-bad handoff-sdc-check handoff-sdc-check-bad \
+                   check-lef-pins check-lef-pins-bad check-lef-same check-lef-same-bad \
+                   handoff-sdc-check handoff-sdc-check-bad \
                    handoff-compare handoff-compare-bad handoff-compare-derate-bad port-report \
                    decap-capacitance decap-capacitance-bad check-gds-repeat check-gds-repeat-bad \
-                   check-ir-rails check-ir-rails-bad
+                   check-ir-rails check-ir-rails-bad check-fold
 
 signoff:
-	$(MAKE) clean-flow clean-flush
-	$(MAKE) release10-layout
+	$(MAKE) clean-flow
+	$(MAKE) release201-layout
 	$(MAKE) final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -230,25 +230,19 @@ signoff:
 	  $(MAKE) $$target CHECK_RESET_NETLISTS="$(BUILD)/synth.v $(BUILD)/scan_stitch.v $(BUILD)/final.v" \
 	    SLVT_DEF=$(BUILD)/final.def || status=1; \
 	done; \
-	echo "signoff: release 2.1, the flush ECO on this layout"; \
-	$(MAKE) check-flush-edits flush-handoff || status=1; \
-	signoff run $(FLUSH_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) flush-checks || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- continuous integration
 
-# The sign-off groups that need no layout, for release 2.0.1 and for the
-# patched sources of release 2.1, the flow through global placement with
-# its checks, the equivalence proof and its bad case, the placed design's
-# own checks, and the early sign-off on the placed DEF.
+# The sign-off groups that need no layout, the flow through global
+# placement with its checks, the equivalence proof and its bad case, the
+# placed design's own checks, and the early sign-off on the placed DEF.
 # The sign-off command takes --release only for a whole run, so the
 # configuration lists no extra bench: the mutants check then counts the
 # design file's testbench alone, as a release does, against the same bars.
 ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
-	$(MAKE) flush-sources
-	signoff run $(FLUSH_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
+	$(MAKE) check-fold
 	$(MAKE) ci-flow
 	$(MAKE) place
 	$(MAKE) check-slvt check-slvt-bad SLVT_DEF=$(BUILD)/detail_place.def
@@ -354,44 +348,58 @@ ci-flow: $(BUILD)/scan_stitch.odb
 clean-flow:
 	rm -rf $(BUILD)
 
-# ---------------------------------------------------------------- release 1.0's footprint
+# ---------------------------------------------------------------- release 2.0.1's footprint
 
-# The 1100 grade keeps release 1.0's outline and pins. Its layout is rebuilt
-# from a clean clone of its release commit, in an environment of its own, so
-# that sign-off's frozen check compares against it.
-RELEASE10_COMMIT := e3da2ae
-RELEASE10        := $(BUILD_ROOT)/release10
-RELEASE10_DEF    := $(RELEASE10)/layout/ivh_hub/final.def
+# The low-power build keeps release 2.0.1's outline, pins and abstract. That
+# layout and its abstract are rebuilt from a clean clone of its release
+# commit, in an environment of its own, so that sign-off's frozen check and
+# the abstract comparison read them.
+RELEASE201_COMMIT := f7705e4
+RELEASE201        := $(BUILD_ROOT)/release201
+RELEASE201_DEF    := $(RELEASE201)/layout/ivh_hub/final.def
+RELEASE201_LEF    := $(RELEASE201)/layout/ivh_hub/handoff/ivh_hub.lef
 
-.PHONY: release10-layout
-release10-layout: $(RELEASE10_DEF)
+.PHONY: release201-layout
+release201-layout: $(RELEASE201_DEF)
 
-$(RELEASE10_DEF):
-	rm -rf $(RELEASE10)
-	mkdir -p $(RELEASE10)
-	git clone -q --no-checkout . $(RELEASE10)/source
-	git -C $(RELEASE10)/source checkout -q $(RELEASE10_COMMIT)
-	cd $(RELEASE10)/source && env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp \
+$(RELEASE201_DEF) $(RELEASE201_LEF) &:
+	rm -rf $(RELEASE201)
+	mkdir -p $(RELEASE201)
+	git clone -q --no-checkout . $(RELEASE201)/source
+	git -C $(RELEASE201)/source checkout -q $(RELEASE201_COMMIT)
+	cd $(RELEASE201)/source && env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp \
 	  FLOW_HOME=$(FLOW_HOME) PDK_ROOT="$${PDK_ROOT:-/opt/pdk}" \
-	  make final THREADS=$(THREADS) BUILD_ROOT=$(abspath $(RELEASE10))/layout \
-	  > $(abspath $(RELEASE10))/build.log 2>&1 || { tail -20 $(RELEASE10)/build.log; exit 1; }
-	@echo "release10-layout: release 1.0 ($(RELEASE10_COMMIT)) rebuilt to $@"
+	  make final $(abspath $(RELEASE201_LEF)) THREADS=$(THREADS) BUILD_ROOT=$(abspath $(RELEASE201))/layout \
+	  > $(abspath $(RELEASE201))/build.log 2>&1 || { tail -20 $(RELEASE201)/build.log; exit 1; }
+	@echo "release201-layout: release 2.0.1 ($(RELEASE201_COMMIT)) rebuilt to $(RELEASE201_DEF)"
 
-# ---------------------------------------------------------------- trial re-timing
+# The abstract is release 2.0.1's byte for byte; the bad case moves one pin
+LEF_SAME_BAD := tests/cases/lef_same_bad/edit.sed
 
-# Release 1.0's routed layout timed at SS under this revision's constraints,
-# every endpoint under RETIME_SLACK ps listed, then counted by class
-RETIME_DIR   := $(BUILD_ROOT)/retime
-RETIME_SLACK ?= 45
+.PHONY: check-lef-same check-lef-same-bad
+check-lef-same: $(RELEASE201_LEF) $(HANDOFF)/$(DESIGN_TOP).lef
+	@cmp $(RELEASE201_LEF) $(HANDOFF)/$(DESIGN_TOP).lef || \
+	  { echo "check-lef-same: FAIL the abstract differs from release 2.0.1's"; exit 1; }
+	@echo "check-lef-same: PASS the abstract is release 2.0.1's, $$(sha256sum < $(HANDOFF)/$(DESIGN_TOP).lef | cut -c1-16)"
 
-.PHONY: trial-retime
-trial-retime: $(RELEASE10_DEF)
-	@mkdir -p $(RETIME_DIR)
-	RETIME_DB=$(RELEASE10)/layout/ivh_hub/final.odb RETIME_OUT=$(RETIME_DIR)/endpoints.txt RETIME_SLACK=$(RETIME_SLACK) \
-	  BUILD_DIR=$(RETIME_DIR) $(LAYOUT_RUN) -log $(RETIME_DIR)/retime.log flow/retime.tcl > /dev/null 2>&1 || \
-	  { tail -20 $(RETIME_DIR)/retime.log; exit 1; }
-	@grep -h '^retime:' $(RETIME_DIR)/retime.log
-	$(PYTHON) flow/retime_classes.py $(RETIME_DIR)/endpoints.txt 0
+check-lef-same-bad: $(RELEASE201_LEF) $(HANDOFF)/$(DESIGN_TOP).lef
+	@mkdir -p $(BUILD)/checks
+	@sed -f $(LEF_SAME_BAD) $(HANDOFF)/$(DESIGN_TOP).lef > $(BUILD)/checks/lef_same_bad.lef
+	@if cmp -s $(RELEASE201_LEF) $(BUILD)/checks/lef_same_bad.lef; then \
+	  echo "check-lef-same-bad: the check passed a changed abstract"; exit 1; \
+	fi
+	@echo "check-lef-same-bad: failed as expected"
+
+# ---------------------------------------------------------------- the fold of release 2.1
+
+# rtl/, the testbench and the model are release 2.0.1's with release 2.1's
+# patches applied; the bad case applies no patch and must differ
+FOLD_DIR := $(BUILD_ROOT)/fold
+FOLD_AT  := a5664cf
+
+.PHONY: check-fold
+check-fold:
+	FOLD_DIR=$(FOLD_DIR) FOLD_COMMIT=$(RELEASE201_COMMIT) FOLD_AT=$(FOLD_AT) tests/fold_check.sh
 
 # ---------------------------------------------------------------- bus plan
 

@@ -1,25 +1,29 @@
 # ============================================================================
-# ivh_hub_1100.toml  Sign-off of the hub's 1100 speed grade (release 2.0)
+# ivh_hub_lp.toml  Sign-off of the low-power build of the 1100 grade (release 3.0)
 # ============================================================================
 
-include = "signoff/ivh_hub_1100.limits.toml"
+include = "signoff/ivh_hub_lp.limits.toml"
 design  = "design.json"
 
+# The layout's folder; -D layout=... judges another build of the same RTL
+[vars]
+layout = "build/ivh_hub"
+
 [files]
-synth = "build/ivh_hub/synth.v"
-def   = "build/ivh_hub/final.def"
-gds   = "build/ivh_hub/final.gds"
+synth = "$layout/synth.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ---------------------------------------------------------------- footprint
-# The footprint of release 1.0, rebuilt from its release commit by
-# 'make release10-layout': the same outline, and every pin on the same
+# The footprint of release 2.0.1, rebuilt from its release commit by
+# 'make release201-layout': the same outline, and every pin on the same
 # edge and layer, in the same place and order. Inside it, the floorplan
-# and placement are the grade's own.
+# and placement are this build's own.
 
 [frozen]
-start  = "build/release10/layout/ivh_hub/final.def"
+start  = "build/release201/layout/ivh_hub/final.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "the die takes either speed grade without a new floorplan"
+reason = "the die takes the low-power build in release 2.0.1's footprint without a new floorplan"
 
 # ---------------------------------------------------------------- modes
 
@@ -128,7 +132,7 @@ reason = "one tester clock source for both clocks and reset bypass in test mode;
 
 # ---------------------------------------------------------------- faults
 # Each patch undoes the RTL fix of one serious design review case, or one
-# rule of agent port isolation
+# rule of agent port isolation or of the agent port flush
 
 [[fault]]
 patch = "tests/faults/retire_ignores_epoch_state.patch"
@@ -172,4 +176,24 @@ fails = "bench:run/test=isolation,seed=12"
 
 [[fault]]
 patch = "tests/faults/limit_ignores_busy.patch"
+fails = "bench:run/test=isolation,seed=12"
+
+[[fault]]
+patch = "tests/faults/flush_refusal.patch"
+fails = "bench:run/test=isolation,seed=12"
+
+[[fault]]
+patch = "tests/faults/flush_skid_clear.patch"
+fails = "bench:run/test=isolation,seed=12"
+
+[[fault]]
+patch = "tests/faults/flush_credit_clear.patch"
+fails = "bench:run/test=isolation,seed=12"
+
+[[fault]]
+patch = "tests/faults/flush_free_count.patch"
+fails = "bench:run/test=isolation,seed=12"
+
+[[fault]]
+patch = "tests/faults/flush_send_after.patch"
 fails = "bench:run/test=isolation,seed=12"
