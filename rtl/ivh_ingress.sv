@@ -118,6 +118,7 @@ module ivh_ingress
   // address, and the read returns the old word as it must.
   ivh_sram_64x64 u_buffer_low (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (buffer_write),
     .write_address (write_pointer[ADDRESS_WIDTH-1:0]),
     .write_data    (input_message[63:0]),
@@ -128,6 +129,7 @@ module ivh_ingress
 
   ivh_sram_64x64 u_buffer_high (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (buffer_write),
     .write_address (write_pointer[ADDRESS_WIDTH-1:0]),
     .write_data    (input_message[127:64]),

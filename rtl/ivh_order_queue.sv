@@ -190,6 +190,7 @@ module ivh_order_queue
   // address, and the read returns the old word as it must.
   ivh_sram_128x64 u_buffer_low (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (buffer_write),
     .write_address (write_pointer[ADDRESS_WIDTH-1:0]),
     .write_data    (entry_message[63:0]),
@@ -200,6 +201,7 @@ module ivh_order_queue
 
   ivh_sram_128x64 u_buffer_high (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (buffer_write),
     .write_address (write_pointer[ADDRESS_WIDTH-1:0]),
     .write_data    (entry_message[127:64]),

@@ -142,6 +142,7 @@ module ivh_scoreboard
   // ---------------------------------------------------------------- count memory
   ivh_sram_64x64 u_counts (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (accept),
     .write_address (update_slot),
     .write_data    (new_word),
