@@ -170,22 +170,66 @@ puts [format "spares: %d cells in %d clusters, every register within %.1f um of 
 
 # ---------------------------------------------------------------- register files
 
-# The register files' clock pins leave the clock net while the tree is
-# built, so that the builder does not give them a tree of their own; each
-# macro gets its own leaf buffer on the register tree afterwards.
+# Each register file clock pin is driven by its own gated stage from the
+# RTL, a clock gate and a strong buffer. The gates leave the clock net
+# while the tree is built, so that the builder does not give them a tree of
+# their own, and are tapped from the register tree afterwards. Each stage
+# stands in front of its macro's pin edge, at the height of the pins.
+proc stage_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not connected"
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "[$net getName] has no driver"
+  }
+  return [$driver getInst]
+}
+
 set macros {}
+set gates  {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-    foreach pin {rclk wclk} {
-      set iterm [$inst findITerm $pin]
-      if {[$iterm getNet] ne $clock_net} {
-        error "[$inst getName]/$pin is not on the fabric clock"
-      }
-      $iterm disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend macros $inst
+  foreach pin {rclk wclk} {
+    set buffer [stage_driver [$inst findITerm $pin]]
+    set gate   [stage_driver [$buffer findITerm A]]
+    if {![string match BUF* [[$buffer getMaster] getName]] || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/$pin is not driven by a clock gate and a buffer"
     }
+    set iterm [$gate findITerm CLK]
+    if {[$iterm getNet] ne $clock_net} {
+      error "[$gate getName] is not on the fabric clock"
+    }
+    $iterm disconnect
+    lappend gates $inst $pin $gate $buffer
   }
 }
+
+set gap [expr {round(($flow(macro_halo) + 1.0) * $dbu)}]
+foreach {macro pin gate buffer} $gates {
+  lassign [pin_centre [$macro findITerm $pin]] pin_x pin_y
+  set row [expr {$pin eq "rclk" ? 1 : -1}]
+  set y   [expr {$pin_y + $row * [[$gate getMaster] getHeight] / 2}]
+  set box [$macro getBBox]
+  set buffer_width [[$buffer getMaster] getWidth]
+  set gate_width   [[$gate getMaster] getWidth]
+  if {[$macro getOrient] eq "MY"} {
+    set x [expr {[$box xMax] + $gap + $buffer_width / 2}]
+    place_near $buffer $x $y
+    place_near $gate [expr {$x + $buffer_width / 2 + $gate_width / 2}] $y
+  } else {
+    set x [expr {[$box xMin] - $gap - $buffer_width / 2}]
+    place_near $buffer $x $y
+    place_near $gate [expr {$x - $buffer_width / 2 - $gate_width / 2}] $y
+  }
+}
+puts "clocks: [expr {[llength $gates] / 4}] register file clock pins, each behind its own gate and buffer"
+connect_supplies
+detailed_placement
 
 # ---------------------------------------------------------------- clock trees
 
@@ -199,7 +243,7 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# ---------------------------------------------------------------- macro leaf buffers
+# ---------------------------------------------------------------- macro gate taps
 
 # Tree buffers of the fabric clock ahead of any clock gate
 proc register_tree {net} {
@@ -217,11 +261,11 @@ proc register_tree {net} {
   return $found
 }
 
-# The tap whose arrival at the slow corner, plus the leaf buffer's own
-# delay and its wire, comes nearest the target
-proc best_tap {macro delay} {
+# The tap whose arrival at the slow corner, plus the gated stage's own
+# delay and its wire, brings the macro pin nearest the target
+proc best_tap {gate delay} {
   global taps radius dbu target flow
-  lassign [pin_centre [$macro findITerm rclk]] pin_x pin_y
+  lassign [pin_centre [$gate findITerm CLK]] pin_x pin_y
   set best ""
   set best_cost ""
   foreach {inst arrival} $taps {
@@ -238,14 +282,14 @@ proc best_tap {macro delay} {
     }
   }
   if {$best eq ""} {
-    error "no register tree buffer within $flow(macro_tap_radius) um of [$macro getName]"
+    error "no register tree buffer within $flow(macro_tap_radius) um of [$gate getName]"
   }
   return $best
 }
 
-proc tap_distance {tap macro} {
+proc tap_distance {tap gate} {
   global dbu
-  lassign [pin_centre [$macro findITerm rclk]] pin_x pin_y
+  lassign [pin_centre [$gate findITerm CLK]] pin_x pin_y
   lassign [pin_centre [$tap findITerm Y]] tap_x tap_y
   expr {(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / double($dbu)}
 }
@@ -258,47 +302,29 @@ foreach inst [register_tree $clock_net] {
   lappend taps $inst [clock_arrival [get_pins [$inst getName]/Y] slow clk]
 }
 
-# The buffer stands in front of the pin edge, at the height of the pins
-set index 0
-foreach macro $macros {
-  set name   clkbuf_macro_$index
-  set buffer [odb::dbInst_create $block [$db findMaster $flow(macro_clock_buffer)] $name]
-  set leaf   [odb::dbNet_create $block ${name}_net]
-  [$buffer findITerm Y] connect $leaf
-  foreach pin {rclk wclk} {
-    [$macro findITerm $pin] connect $leaf
-  }
-  [$buffer findITerm A] connect [[[best_tap $macro $flow(macro_clock_delay)] findITerm Y] getNet]
-  lassign [pin_centre [$macro findITerm rclk]] pin_x pin_y
-  set box [$macro getBBox]
-  set gap [expr {round(($flow(macro_halo) + 1.0) * $dbu)}]
-  if {[$macro getOrient] eq "MY"} {
-    set x [expr {[$box xMax] + $gap + [[$buffer getMaster] getWidth] / 2}]
-  } else {
-    set x [expr {[$box xMin] - $gap - [[$buffer getMaster] getWidth] / 2}]
-  }
-  place_near $buffer $x $pin_y
-  set macro_buffer($macro) $buffer
-  incr index
+foreach {macro pin gate buffer} $gates {
+  [$gate findITerm CLK] connect [[[best_tap $gate $flow(macro_gate_delay)] findITerm Y] getNet]
 }
-connect_supplies
-detailed_placement
 estimate_parasitics -placement
 
-# Later passes take each buffer's own delay as placed, less the wire
-# that its tap reaches it by
+# Later passes take each stage's own delay as placed, less the wire that
+# its tap reaches it by
 for {set pass 1} {$pass < $flow(macro_tap_passes)} {incr pass} {
-  foreach macro $macros {
-    set buffer $macro_buffer($macro)
-    set tap    [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
-    set delay  [expr {[clock_arrival [get_pins [$macro getName]/rclk] slow clk] -
-                      [clock_arrival [get_pins [$tap getName]/Y] slow clk] -
-                      $flow(macro_tap_wire) * [tap_distance $tap $macro]}]
-    set tap [best_tap $macro $delay]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
+  foreach {macro pin gate buffer} $gates {
+    set tap   [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    set delay [expr {[clock_arrival [get_pins [$macro getName]/$pin] slow clk] -
+                     [clock_arrival [get_pins [$tap getName]/Y] slow clk] -
+                     $flow(macro_tap_wire) * [tap_distance $tap $gate]}]
+    set tap [best_tap $gate $delay]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [[$tap findITerm Y] getNet]
   }
   estimate_parasitics -placement
+}
+
+# The stages stay as the RTL gives them through the repairs
+foreach {macro pin gate buffer} $gates {
+  set_dont_touch [list [$gate getName] [$buffer getName]]
 }
 
 # ---------------------------------------------------------------- timing repair
@@ -325,9 +351,9 @@ estimate_parasitics -placement
 report_timing_summary "clock tree"
 report_clock_spread
 set mean [mean_clock_arrival clk slow]
-foreach macro $macros {
-  set arrival [clock_arrival [get_pins [$macro getName]/rclk] slow clk]
-  puts [format "clocks: [plain_name $macro] at %.1f ps, %+.1f ps from the registers' mean" $arrival [expr {$arrival - $mean}]]
+foreach {macro pin gate buffer} $gates {
+  set arrival [clock_arrival [get_pins [$macro getName]/$pin] slow clk]
+  puts [format "clocks: [plain_name $macro]/$pin at %.1f ps, %+.1f ps from the registers' mean" $arrival [expr {$arrival - $mean}]]
 }
 report_port_skew
 check_slvt

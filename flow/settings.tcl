@@ -136,14 +136,13 @@ set flow(clock_wire_layer)     M5
 set flow(clock_max_skew)       40
 set flow(clock_max_slew)       60
 
-# Each register file gets one strong buffer for both of its clock pins,
-# tapped from the register tree where the arrival plus its own delay comes
-# a little ahead of the registers' mean, which eases the macros' 50 ps
-# hold. Taps are sought within a radius, their wire priced in ps a um.
-set flow(macro_clock_buffer)   BUFx16f_ASAP7_75t_L
-set flow(macro_clock_delay)    25
+# Each register file clock pin's gated stage is tapped from the register
+# tree where the arrival plus the stage's own delay comes a little ahead of
+# the registers' mean, which eases the macros' 50 ps hold. Taps are sought
+# within a radius, their wire priced in ps a um.
+set flow(macro_gate_delay)     60
 set flow(macro_clock_lead)     10
-set flow(macro_tap_radius)     80.0
+set flow(macro_tap_radius)     130.0
 set flow(macro_tap_wire)       0.5
 set flow(macro_tap_passes)     3
 
