@@ -34,3 +34,6 @@ eco-flush-2,2026-12-25 04:07,eco-flush-1 with a second inverter driving the clea
 eco-flush-3,2026-12-25 04:10,c819218 (gates anchored at their registers; flop drives its inverter and a scan link buffer),eco-flush (routed),46.7,0.0,14.8,none,0,n/a,changed paths +83.7 ps setup and +30.8 ps hold (new cells only)
 eco-flush-4,2026-12-25 04:20,8ae8a81 (nets named apart from cells; spare flops renamed with escaped brackets),eco-flush (routed),46.7,0.0,14.8,none,0,n/a,sign-off timing +45.9 ps and +13.7 ps; changed paths with rerouted nets +60.2 ps and +19.9 ps (31d8082); layout unchanged since
 eco-flush-5,2026-12-25 07:43,clean clone of c40ae6c (release 2.1) in make signoff,eco-flush (routed),46.7,0.0,14.8,none,0,n/a,final.def sha256 c8c5d14740ec061c as eco-flush-4; changed paths +60.2 ps and +19.9 ps; sign-off +45.9 ps and +13.7 ps
+baseline-1,2026-12-25 11:16,a5664cf (release 2.1's RTL folded; release 2.0.1's flow and floorplan unchanged),final,23.8,0.0,16.3,none; 728 edges over adjusted capacity with free tracks,0,n/a,baseline of release 3.0; sign-off power 169.53 mW (--only power)
+lp-1,2026-12-25 11:22,2fc2849 (gated stages from the RTL; taps within 80 um),final,12.9,0.0,13.3,none; 586 edges over adjusted capacity with free tracks,0,n/a,port 1 ingress macro pins 49 to 51 ps after the registers' mean at SS; sign-off power 102.80 mW (--only power)
+lp-2,2026-12-25 11:27,e15e14d (taps within 130 um),final,69.4,0.0,14.3,none; 562 edges over adjusted capacity with free tracks,0,n/a,every macro pin within -15.0 to +17.2 ps of the registers' mean after the tree
