@@ -41,6 +41,7 @@ include tools/tools.mk
 -include tests/checks.mk
 -include tests/decap.mk
 -include tests/handoff.mk
+-include tests/power.mk
 -include tests/macro_clocks.mk
 
 # ---------------------------------------------------------------- content stamps
@@ -217,7 +218,8 @@ SIGNOFF_SCRIPTS ?= check-scan check-scan-bad check-reset-x check-reset-x-bad che
                    handoff-sdc-check handoff-sdc-check-bad \
                    handoff-compare handoff-compare-bad handoff-compare-derate-bad port-report \
                    decap-capacitance decap-capacitance-bad check-gds-repeat check-gds-repeat-bad \
-                   check-ir-rails check-ir-rails-bad check-fold
+                   check-ir-rails check-ir-rails-bad check-fold check-macro-clocks check-macro-clocks-bad \
+                   power-groups power-groups-bad
 
 signoff:
 	$(MAKE) clean-flow
