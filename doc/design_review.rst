@@ -12,8 +12,9 @@ the closure of the frozen design (C1 to C7) and the faults of the agent
 port isolation of release 1.1, found by reading its rules against the RTL
 (I1 to I11). A second table keeps the faults of the 1100 speed grade (G1
 to G6), a third the gaps in the testbench that release 2.0.1 closed (T1
-to T7), and a fourth the faults of the agent port flush of release 2.1 (P1
-to P6). Each has its failing case, its severity, the fix now in the
+to T7), a fourth the faults of the agent port flush of release 2.1 (P1
+to P6), and a fifth the faults of the low-power build of release 3.0 (L1
+to L3). Each has its failing case, its severity, the fix now in the
 Gossamer-IVH specification or the Gossamer-IVH interface specification, or
 the reason for none, and the test or run that covers it. A serious case
 fixed in the RTL names the planted fault that undoes its fix, a patch in
@@ -659,3 +660,84 @@ copy of the RTL.
      - equiv and the strict equivalence job on the ECO netlist, four-state
        reset simulation
 
+Review of the low-power build (release 3.0)
+===========================================
+
+The plan of the low-power build was worked through by concrete cases and
+its budgets recomputed, and the plan was fixed as below (L1 to L3). The
+power figures, recomputed from the register file's Liberty, agree with the
+Gossamer-IVH specification, section 20.2. L1 is fixed in the wrappers, but
+a wrapper without its clock buffer behaves the same at every port, so no
+planted fault can cover it, and the layout's clock checks do.
+
+.. list-table:: Findings of release 3.0
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - Each of the 36 gates drives one 25 fF macro clock pin. The tree
+       builder leaves a clock net with one sink alone and repair skips
+       clock nets, so nothing follows the gate. An ICGx1 gives 220 to
+       246 ps of slew at TT and 357 to 399 ps at SS, against sign-off's
+       60 ps clock-pin limit at typical and the macro's 227 ps maximum
+       transition. It also delays the pin by 184 to 200 ps at SS against
+       85 ps at FF, which comes off every enable's setup and spreads the
+       macro's clock between corners, and the ack loop's read and write
+       clocks on two weak branches take about 20 ps of OCV.
+     - serious
+     - Each gated stage in the wrapper is an ICGx1 followed by a
+       BUFx12f_ASAP7_75t_R that drives the pin, expected at about 30 ps at
+       TT and 55 ps at SS with about 50 ps of insertion delay, which leaves
+       about 5 ps of OCV on the loop. Gate and buffer are kept from repair,
+       placed in front of the macro's pin edge and tapped so that the pin
+       arrives near the registers' mean less 10 ps (specification,
+       sections 20.3 and 20.4).
+     - sign-off's clocks and electrical checks; ``make
+       check-macro-clocks``, which fails on a pin over 60 ps at TT or
+       227 ps at any corner (layout lp-2: 22.6 ps TT, 32.7 ps SS); the
+       slew and latency of the 36 macro clock pins at TT, SS and FF and the
+       ack loop's slack at SS in run record 13
+   * - L2
+     - The plan had die integration take only new timing and power views.
+       Scan chains are stitched again by location after the new placement,
+       so each chain's order changes and its length can move within the 1%
+       balance. A chain whose length changes parity flips its polarity
+       (release 2.1's chain 7 has 1,696 flops and a true output), and a
+       test program built from release 2.1's table fails on a good die. The
+       bus plan of release 2.1 no longer matches a placed and routed
+       layout, and the GDS, netlist and SPEF are new.
+     - serious
+     - Only the outline, the pins, the pin order and the LEF abstract stay
+       release 2.0.1's. The GDS, netlist, SPEF, Liberty and SDC views, the
+       scan chains with their table from release 3.0's own scan trace, and
+       a bus plan rebuilt from its flat timing are handed over as new
+       (specification, section 20.5; Gossamer-IVH integration notes,
+       section 14).
+     - the scan shift simulation (``make check-scan``) through every chain
+       of the new layout and the chain table from its trace; ``make
+       check-bus-plan`` on the new layout; ``make check-lef-same`` against
+       release 2.0.1's abstract; sign-off's frozen check
+   * - L3
+     - Release 2.1's locked testbench catches 27 of 30 mutants, one above
+       the bar of 26. A mutant that holds a gate open changes power alone,
+       so the testbench cannot catch it, and the mutants check counts every
+       survivor. Two such survivors from logic added for the gates give 25
+       of 30 and fail the release. Falling back at the ingress to the
+       buffer's non-empty state, high in about 80% of the workload, would
+       also leave the block at 131 to 145 mW.
+     - minor
+     - Every gate's enable is the enable that its macro samples on that
+       port (``write_enable``, ``read_enable``), so no logic exists only
+       for a gate. The ingress gates take their exact enables, which the
+       power derivation assumes, and the scoreboard's take ``accept`` and
+       ``ack_valid_q`` (specification, section 20.3).
+     - the mutants check at the release bars with the locked testbench
+       alone (27 of 30 and 20 of 20, the survivors those of release 2.1);
+       the gate list of run record 13 with each enable and its activity at
+       the workload; the faults ``read_gate_misses_access`` and
+       ``write_gate_misses_access``

@@ -23,8 +23,9 @@ registers and ordering rules are those of the Gossamer-IVH interface
 specification, and the design, floorplan and clocking those of the
 Gossamer-IVH specification. Sections 1 to 11 give the 1.0 GHz grade,
 releases 1.0 and 1.1, section 12 what changes for the die with the 1100
-grade, release 2.0, whose fabric clock runs at 1.1 GHz, and section 13 what
-the flush ECO of release 2.1 changes.
+grade, release 2.0, whose fabric clock runs at 1.1 GHz, section 13 what
+the flush ECO of release 2.1 changes, and section 14 what the low-power
+build of release 3.0 changes.
 
 1. Block
 ========
@@ -1050,7 +1051,86 @@ Release 2.0.1 has 13,567 flops on its chains and release 2.1 13,575. The
 50 spare flops that are left, and the four reset synchronizer stages, are
 on no chain. A load takes 1,697 shift cycles, 17.0 us at 100 MHz.
 
-14. Known weaknesses
+14. Release 3.0
+===============
+
+Release 3.0 is the low-power build of the 1100 grade. It has the function
+of release 2.1 and clocks each register file clock pin only in the cycles
+in which that port of the macro reads or writes (Gossamer-IVH
+specification, section 20). The ports, the registers, their programming
+and every cycle of the Gossamer-IVH interface specification are those of
+release 2.1, so software and the die's logic around the block need no
+change. The whole flow runs again from synthesis, and every cell may move,
+so only the footprint and the abstract stay as they were (Gossamer-IVH
+design review, L2). The figures come from run record 13.
+
+14.1 What changes for the die
+-----------------------------
+
+The views and figures that the die takes from release 3.0 are listed
+below against release 2.1.
+
+.. table:: Changes of release 3.0 for die integration
+
+   ======================  ========================================================================
+   Item                    Release 3.0 against release 2.1
+   ======================  ========================================================================
+   outline, pins, order    unchanged, release 2.0.1's, held by sign-off's frozen check against
+                           release 2.0.1's routed layout
+   LEF abstract            unchanged, byte for byte release 2.0.1's (``make check-lef-same``)
+   GDS                     new layout, so every drawn layer may change
+   netlist                 new, with the same ports
+   timing views            new Liberty and SPEF for each corner
+   constraints             new SDC of both modes, written from the new layout, with the clocks,
+                           port budgets and exceptions of release 2.1
+   scan                    chains stitched again by location, with new order, lengths and
+                           polarities (section 14.2)
+   bus plan                rebuilt from the new layout's flat timing (Gossamer-IVH bus plan)
+   power, workload, TT     102.7 mW, against 169.5 mW of release 2.1 (run record 12)
+   registers, software     unchanged
+   ======================  ========================================================================
+
+Sign-off's IR check still counts 2.2 mW for each register file, whatever
+its activity, so the die grid keeps the shares of section 12.4. The block
+must keep a hold slack of at least 10 ps at every corner, a locked goal,
+so the margin for flat timing of section 12.5 stands once release 3.0 is
+signed off.
+
+14.2 Scan chains
+----------------
+
+The chains are stitched again by location after the new placement, so the
+order of flops on every chain is new and its length can move within the
+1% balance. Each flop shifts from SI to QN, so a chain whose length
+changes parity takes the other polarity. A test program built from the
+table of release 2.1 (section 13.2) must not be used on release 3.0. The
+lengths and polarities of release 3.0's chains, from the scan trace of its
+hand-off netlist (``tests/scan/scan_chains.py``), are given below with
+release 2.1's. In to out gives whether ``scan_out[n]`` carries the
+complement of the bits taken in on ``scan_in[n]``, and chain 3 keeps its
+lockup latch.
+
+.. table:: Scan chains of releases 2.1 and 3.0
+
+   =====  ============  ============  =================  =================
+   Chain  Flops, 2.1    Flops, 3.0    In to out, 2.1     In to out, 3.0
+   =====  ============  ============  =================  =================
+   0      1,697         1,697         inverted           inverted
+   1      1,697         1,697         inverted           inverted
+   2      1,697         1,697         inverted           inverted
+   3      1,697         1,697         inverted           inverted
+   4      1,697         1,697         inverted           inverted
+   5      1,697         1,697         inverted           inverted
+   6      1,697         1,697         inverted           inverted
+   7      1,696         1,696         true               true
+   =====  ============  ============  =================  =================
+
+Release 3.0 has 13,575 flops on its chains, as release 2.1, and the
+lengths and polarities happen to match, but the order of flops on every
+chain is new. The 58 spare flops and the four reset synchronizer stages
+are on no chain. A load takes 1,697 shift cycles, 17.0 us at 100 MHz.
+
+15. Known weaknesses
 ====================
 
 The points below are open or were found and left as they are.

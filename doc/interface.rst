@@ -24,6 +24,11 @@ same ports, registers and rules. Release 2.1 adds one write-only register,
 ``PORT_FLUSH``, which empties a disabled agent port (section 6.5); every
 other rule of release 1.1 holds unchanged in release 2.1.
 
+Release 3.0 is release 2.1 rebuilt to draw less power. It changes nothing
+at the ports, in the registers or in the timing of the interface, so every
+rule and every cycle count that this document gives for release 2.1 holds
+for release 3.0.
+
 1. Conventions
 ==============
 

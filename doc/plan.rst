@@ -16,15 +16,17 @@ hub is one flat ASAP7 block with 18 SRAM macros and about 50,000 standard
 cells. Its ports, registers and ordering rules are given in the
 Gossamer-IVH interface specification and are not repeated here.
 
-At this revision the hub is the 1100 speed grade, release 2.0, whose fabric
-clock runs at 1.1 GHz (section 17). Release 1.0 ran the same design at
+At this revision the hub is release 3.0, the low-power build of the 1100
+speed grade, whose fabric clock runs at 1.1 GHz (sections 17 and 20). Release 1.0 ran the same design at
 1.0 GHz, and release 1.1 kept its layout and added the isolation of an
 agent port through a metal-only change on spare cells (section 16). The
 1100 grade has the function of release 1.1 in its RTL and the footprint of
 release 1.0. Sections 1 to 16 give the design with the periods, budgets and
 figures of the 1.0 GHz grade, and section 17 gives what the 1100 grade
 changes. Release 2.1 adds the flush of an agent port as a functional ECO on
-the routed layout of release 2.0.1 (section 19).
+the routed layout of release 2.0.1 (section 19). Release 3.0 has release
+2.1's function and footprint and clocks each register file clock pin only
+in the cycles that access it, to draw less power (section 20).
 
 1. Design
 =========
@@ -1250,9 +1252,10 @@ picoseconds for both grades.
    ====================  ======================================================  ====================================
 
 Releases 1.0 and 1.1 were signed off against the targets of the 1.0 GHz
-grade, release 1.1 in a configuration of its own (section 16.3). At this
-revision ``make signoff`` signs off the 1100 grade against its own locked
-limits (section 17.1).
+grade, release 1.1 in a configuration of its own (section 16.3). Releases
+2.0 to 2.1 were signed off against the locked limits of the 1100 grade
+(section 17.1), and release 3.0 against those of its low-power build,
+which add a power goal (section 20).
 
 16. Release 1.1
 ===============
@@ -1376,8 +1379,8 @@ sign-off configuration ``signoff/ivh_hub_1100.toml`` and the locked limits
 The targets stand in section 15, and the sections below derive those that
 change with the period.
 
-At this revision ``make signoff`` signs off the 1100 grade, and the levels
-of releases 1.0 and 1.1 are retired. The isolation change is in the RTL,
+From release 2.0 on, ``make signoff`` signs off the 1100 grade, and the
+levels of releases 1.0 and 1.1 are retired. The isolation change is in the RTL,
 so release 1.1's patch of the register unit no longer applies, release
 1.0's enables run fails on the new clear rule, and release 1.1's edit list
 maps onto release 1.0's netlist, which this revision no longer builds
@@ -1693,7 +1696,8 @@ The RTL, the testbench and the reference model of release 2.0.1 are locked
 as released. Every change of release 2.1 to them is a patch in
 ``eco/flush``, which make applies to a copy in ``build/flush/src``, and
 ``eco/flush/design.json`` names that copy. Release 2.0.1 therefore still
-builds and signs off from the same checkout.
+built and signed off from release 2.1's checkout. Release 3.0 folds the
+patches into the sources (section 20.1).
 
 19.2 Synthesis of the patched RTL
 ---------------------------------
@@ -1828,7 +1832,8 @@ those of release 2.0.1 are planted again, in the locked RTL, and carried
 into the patched copy. Mutation and coverage run on the patched RTL, with
 the ECO's testbench alone, at the bars of release 2.0.1. ``make signoff``
 signs off release 2.0.1 and then release 2.1 with every own check that
-applies to it.
+applies to it. These files and targets are release 2.1's, rebuilt from a
+clean clone of its release commit c40ae6c.
 
 The protocol models of section 14.2 are not extended for the flush. The
 message model empties a disabled port's skid in the step of the disable,
@@ -1842,3 +1847,262 @@ and the discarded messages, which no property of a disabled port follows.
 The scoreboard model's port clears its enable too, but holds no skid or
 credit, so nothing of it is touched by a flush. The testbench covers what
 the models leave out (section 14.1).
+
+20. Release 3.0 (low-power build)
+=================================
+
+20.1 Change
+-----------
+
+Release 3.0 is the 1100 grade with the function of release 2.1, built so
+that each register file clock pin is clocked only in the cycles in which
+that port of the macro reads or writes. At the sustained workload release
+2.0.1 draws 169.4 mW (run record 11), of which the kit's Liberty puts
+148.4 mW in the 18 register files (section 20.2), whose clock pins had an
+edge in every cycle. The level is
+``ivh_hub_lp``, with the sign-off configuration ``signoff/ivh_hub_lp.toml``
+and the locked limits ``signoff/ivh_hub_lp.limits.toml``. These are release
+2.1's limits with one more goal, ``power_mw`` at most 140 mW at the
+workload.
+
+The function, every cycle count, the ports and registers, the 18 macros,
+both modes, both clocks, the footprint and every other limit are those of
+release 2.1. The floorplan, the macro places, the power grid, the scan
+stitch and the stages of the flow are release 2.0.1's. What changes is
+listed below.
+
+- The flush of release 2.1 is folded into ``rtl/`` by commit a5664cf. At
+  that commit ``rtl/`` is release 2.0.1's RTL with the flush patch applied,
+  byte for byte, which ``make check-fold`` checks. The testbench and the
+  reference model are release 2.1's, locked and unchanged.
+- The two SRAM wrappers gate each macro clock pin (section 20.3), and the
+  ingress, ordered queue and scoreboard units pass ``scan_en`` to them.
+  Nothing else in the RTL changes.
+- The clock tree stage taps each gated stage from the register tree in
+  place of release 2.0.1's leaf buffer for each macro (section 20.4).
+- The whole flow runs again from synthesis to GDS, so every view but the
+  abstract is new (section 20.5).
+
+20.2 Power derivation
+---------------------
+
+The kit's register file Liberty, of both sizes, charges 1.345 pJ on every
+rising and every falling edge of each clock pin, whether or not the macro
+reads or writes. It is a typical view only, so every figure of this
+section is an estimate. The power of one macro at 1.1 GHz is derived below.
+
+.. table:: Power of one register file at 1.1 GHz
+
+   ===============================================  =========
+   Item                                             Figure
+   ===============================================  =========
+   energy of one clock pin edge                     1.345 pJ
+   edges in a cycle, ``rclk`` and ``wclk``          4
+   clock pin energy in a cycle                      5.38 pJ
+   clock pin power, every cycle clocked             5.918 mW
+   leakage                                          0.129 mW
+   sign-off's addition (``[power] macro_mw``)       2.2 mW
+   sum with ungated clock pins                      8.247 mW
+   ===============================================  =========
+
+Sign-off's addition and the leakage stay whatever the activity, 41.9 mW
+for the 18 macros. Only the clock pin power follows the share of cycles in
+which a pin has an edge. Each group is listed below with the clock pin
+activity of section 20.3.
+
+.. table:: Register file power at the workload
+
+   ====================  ======  ===================  =============  ===================
+   Group                 Macros  Clock pin activity   Release 2.0.1  Release 3.0,
+                                                      (mW)           expected (mW)
+   ====================  ======  ===================  =============  ===================
+   ingress buffers       8       at most 23.4%        66.0           at most 29.7
+   ordered queue         2       about 90%            16.5           about 15.3
+   scoreboards           8       70 to 100%           66.0           51.8 to 66.0
+   register files        18                           148.4          96.8 to 111.0
+   logic and clock tree                               about 21       about 21
+   block                                              169.4          118 to 132
+   ====================  ======  ===================  =============  ===================
+
+The ingress buffers alone save at least 8 x 5.918 x 0.766 = 36.3 mW, so the
+block reads about 133 mW or less before the scoreboards' share. Against
+the goal of 140 mW the estimate leaves 8 mW or more for the 36 gated
+stages, the gated clock nets and the error of the estimate. The measured
+figure stands in section 20.6, and the run record gives the power by group
+(register files, clock network, registers, combinational logic, leakage)
+before and after.
+
+20.3 Gated stages
+-----------------
+
+Each SRAM wrapper, ``ivh_sram_64x64`` and ``ivh_sram_128x64``, drives each
+clock pin of its macro through a stage of its own: an ``ivh_clock_gate``
+(ICGx1) followed by a BUFx12f_ASAP7_75t_R that drives the pin. The gate's
+enable is the enable that the macro samples on the same port,
+``write_enable`` (to ``wen_in``) for ``wclk`` and ``read_enable`` (to
+``ren_in``) for ``rclk``, and its test enable is ``scan_en``. An ICGx1 alone
+would drive the 25 fF pin at 220 to 246 ps at TT, over sign-off's 60 ps
+clock-pin limit at typical, and at 357 to 399 ps at SS, over the macro's
+227 ps maximum transition. The tree builder leaves a net with one sink
+alone, so the buffer is part of the RTL (Gossamer-IVH design review, L1). The stage is expected to give about 30 ps
+of slew at TT and 55 ps at SS, with about 50 ps of insertion delay.
+
+No logic exists only for a gate. A mutant of such logic would change power
+and nothing at the ports, which the locked testbench cannot catch
+(Gossamer-IVH design review, L3), while a mutant of a macro's own enable
+changes what the macro stores or returns. The 36 gated pins are listed
+below by group, with the origin of each enable and the clock pin activity
+expected at the workload. In each wrapper the macro is ``u_macro``, the
+gates are ``u_write_gate`` and ``u_read_gate``, and the buffers are
+``u_write_clock_buffer`` and ``u_read_clock_buffer``.
+
+.. table:: Gated register file clock pins
+
+   ====================  ====  ======================================  ================  ========================================  ==========
+   Group and pin         Pins  Wrapper instances                       Enable            Origin of the enable                      Activity
+   ====================  ====  ======================================  ================  ========================================  ==========
+   ingress, ``wclk``     8     ``u_buffer_low`` and ``u_buffer_high``  ``buffer_write``  combinational, the input register's       at most
+                               of ``g_ingress[0..3].u_ingress``                          ``input_valid`` while the message does    23.4%
+                                                                                         not bypass the buffer
+   ingress, ``rclk``     8     as above                                ``buffer_read``   combinational, buffer not empty and room  at most
+                                                                                         in the head, from the pointers,           23.4%
+                                                                                         ``front_valid``, ``back_valid``,
+                                                                                         ``read_pending`` and the arbiter's grant
+   queue, ``wclk``       2     ``u_buffer_low`` and ``u_buffer_high``  ``buffer_write``  combinational, the entry register's       about 90%
+                               of ``u_order_queue``                                      ``entry_valid`` while the entry does not
+                                                                                         bypass the buffer
+   queue, ``rclk``       2     as above                                ``buffer_read``   combinational, as at the ingress, with    about 90%
+                                                                                         the fan-out's ``head_pop``
+   scoreboard, ``wclk``  8     ``u_counts`` of                         ``accept``        combinational, the end of the ack update  70 to 100%
+                               ``g_port[0..7].u_scoreboard``                             loop (``update_valid_q && update_ok &&
+                                                                                         agent_fits``)
+   scoreboard, ``rclk``  8     as above                                ``ack_valid_q``   the ack port register                     70 to 100%
+   ====================  ====  ======================================  ================  ========================================  ==========
+
+A gated macro behaves as the ungated macro with that enable low. Without an
+edge on ``wclk`` the macro writes nothing. Without an edge on ``rclk`` its
+read data hold, and the project's macro model
+(``models/fakeregfile_64x64.sv``) holds ``rdata_out`` at an edge with
+``ren_in`` low as well. No register takes read data in a cycle that follows
+no read. The ingress buffer and the ordered queue select ``read_message``
+only with ``read_pending``, the registered read enable. The scoreboard uses
+``read_word`` only through ``update_read_q``, which is loaded with the
+read, and only in a cycle in which ``update_valid_q`` shows a read in the
+cycle before. In ``shift`` the test enable holds every gate open, so every
+macro sees the shift clock as in release 2.0.1.
+
+20.4 Clock tree of the gated macro pins
+---------------------------------------
+
+The clock pins of the 36 gates leave the clock net while the tree is
+built, so that the builder gives them no tree of their own, and are tapped
+from the register tree afterwards (``flow/cts.tcl``). Before the tree is
+built each gate and its buffer are found by query from the macro pin that
+they drive, kept from repair, and placed in front of the macro's pin edge,
+``rclk``'s stage half a row above its pin and ``wclk``'s half a row below.
+Each gate is then tapped from the register tree buffer within 130 um whose
+arrival at SS, plus the stage's delay and 0.5 ps a um of wire, brings the
+macro pin nearest the registers' mean less 10 ps, as release 2.0.1 did with
+one leaf buffer for each macro (section 12). The first pass takes 60 ps for
+the stage, and two more passes take each stage's delay as placed. The
+aim is that the macros' 50 ps hold (with the 10% derate) at FF and their
+read data paths at SS see the skew of release 2.0.1 or better. Within
+80 um the west ingress macros of port 1 found no tap early enough for the
+longer stage and came about 50 ps late, so the radius is 130 um. Run
+record 13 lists every macro pin's latency against the mean of the
+registers that launch into its macro and capture from it, at TT, SS and
+FF, with its slew. At SS the pins lie from 20.5 ps before to 16.5 ps after
+their launch registers' mean, against 17.0 ps before to 4.1 ps after in
+the layout of the folded RTL with release 2.0.1's leaf buffers. The ordered
+queue's pins are the earliest, which eases their hold, and port 1's
+ingress pins the latest, since no tap within reach is earlier.
+
+A gate samples its enable at its own clock pin, a stage delay ahead of the
+macro pin, so every enable must reach its gate about 50 ps earlier than it
+must reach the macro. The tightest is the scoreboard's ``accept``, the end
+of the one-cycle ack update loop (section 4.3), which now also ends at the
+write gate. The loop keeps its cycle. Its read clock, which launches the
+read data, and its write clock, which captures the new word, now leave the
+register tree on two branches, each through its own stage and possibly
+from different taps, where release 2.0.1 drove both pins from one buffer.
+The 5% OCV of both branches past their common point is charged to the
+loop, about 5 ps over the two stages and more where the taps differ.
+
+20.5 Die integration
+--------------------
+
+The outline, the pins, the pin order and the LEF abstract stay release
+2.0.1's. Sign-off's frozen check holds pins, pin order and outline against
+release 2.0.1's routed DEF, and ``make check-lef-same`` requires the
+abstract to equal release 2.0.1's byte for byte. Both come from a clean
+clone of release 2.0.1's commit f7705e4, rebuilt by ``make
+release201-layout``. The full flow runs again and every cell may move, so
+every other view handed to die integration is new (Gossamer-IVH design
+review, L2), as listed below.
+
+.. table:: Hand-off of release 3.0
+
+   ========================  ============================================================
+   View                      Release 3.0
+   ========================  ============================================================
+   outline, pins, order      release 2.0.1's
+   LEF abstract              release 2.0.1's, byte for byte
+   GDS                       new
+   netlist                   new, with the same ports
+   Liberty, three corners    new
+   SPEF, three corners       new
+   SDC, both modes           new, written from the new layout; the project's constraints
+                             are unchanged
+   scan chains               stitched again by location; order, lengths and polarities
+                             from release 3.0's own scan trace
+   bus plan                  rebuilt from the new layout's flat timing
+   ========================  ============================================================
+
+The ports, the registers and their programming are unchanged
+(Gossamer-IVH interface specification). The Gossamer-IVH integration notes,
+section 14, give what the die must take again.
+
+20.6 Synthesis, layout and sign-off
+-----------------------------------
+
+The figures of release 3.0 are listed below beside release 2.1's sign-off
+(run record 12). They come from layout lp-2 and sign-off's runs on it,
+and run record 13 gives the runs of the release commit.
+
+.. table:: Results of release 3.0
+
+   ==============================  ====================  ==============  ================================
+   Figure                          Target                Release 2.1     Release 3.0
+   ==============================  ====================  ==============  ================================
+   synthesized cells               at most 150,000       37,215          38,236 (13,579 registers)
+   worst setup at SS, ``func``     0 ps or more          +45.9 ps        +76.0 ps
+   worst hold, every corner        10 ps or more         +13.7 ps at FF  +12.9 ps at FF
+   ack update loop at SS           0 ps or more                          +103.4 ps to the write gate,
+                                                                         +69.4 ps to the write data
+   slew at the 36 macro pins       60 ps at TT           about 30 ps     22.6 ps TT, 32.7 ps SS,
+                                                                         17.6 ps FF
+   macro pin latency at SS         registers' mean                       -20.5 to +16.5 ps from the
+                                   less 10 ps                            launch registers' mean
+   static IR drop                  2.55% VDD, 2.30% VSS  1.95%, 1.56%    1.52%, 1.17%
+   power at the workload, TT       at most 140 mW        169.5 mW        102.7 mW
+   mutants caught                  at least 26 of 30     27 of 30        27 of 30, 20 of 20
+   ==============================  ====================  ==============  ================================
+
+The power falls by 66.8 mW, more than the 37 to 51 mW of section 20.2,
+because the workload's activities are lower than estimated there. At the
+workload the ingress gates pass an edge in 16.0 to 16.1% of cycles, the
+scoreboards' in 68.6%, and the ordered queue's in none, since the queue's
+head registers and its bypass carry every message at 15 per 16 cycles, and
+its buffer is written only once both head registers are full, which the
+workload never reaches. The register files
+then draw 82.2 mW, of which 41.9 mW is sign-off's fixed share and leakage.
+
+``make signoff`` rebuilds release 2.0.1's layout from its release commit,
+builds release 3.0 from a clean checkout to GDS and its views, and runs
+sign-off on level ``ivh_hub_lp`` and the project's scripts, ``make
+check-fold`` and ``make check-lef-same`` among them. The 16 planted faults
+of release 2.1 are planted again in the new RTL, with one more for each
+gating rule, a read gate and a write gate whose enable misses an access. Mutation runs with the
+locked testbench alone at the release bars, and since the bar counts every
+survivor, the gates take no logic of their own that a mutant could hold
+open without changing a macro's enable.
