@@ -554,7 +554,11 @@ rounding that is a core of 252.288 x 99.360 um (2.54:1, 46.0% starting
 utilization) and a die of 256.608 x 103.680 um, and the macros take 17.2%
 of the core. The flow's settings fix this outline from the freeze on, and
 an RTL change after it needs a reason from a report, a review or a failing
-test. The one change before release 1.0, the defined zero of the skid read
+test. The floorplan check holds the freeze's 11,531.9 um2 over the core to
+46% within one point and reports the current netlist's starting
+utilization beside it, since every later release keeps this outline: 46.8%
+for releases 2.0 to 2.1 and 47.0% for release 3.0, whose zones stay under
+60% at placement. The one change before release 1.0, the defined zero of the skid read
 (section 7.1), was made so that the equivalence proof need not take an
 unknown read as any value. Release 1.1 changes the register unit after
 release and keeps the released RTL as it is (section 16).

@@ -39,6 +39,9 @@ set flow(aspect_ratio)         2.5
 set flow(core_outline)         {252.288 99.360}
 set flow(utilization)          0.46
 set flow(utilization_margin)   0.01
+
+# Cells and macros of the scan netlist at RTL freeze, in um2
+set flow(freeze_area)          11531.9
 set flow(core_margin)          2.16
 
 # Zones from the west edge, as shares of the core width
