@@ -1,5 +1,5 @@
 # ============================================================================
-# edit.sed  Stitched netlist with one AND gate made an OR
+# edit.sed  Stitched netlist with one output buffer made an inverter
 # ============================================================================
 
-0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /
+0,/ BUFx[0-9a-z]*_ASAP7_75t_\([A-Z]*\) \(output[0-9]*\) /s// INVx2_ASAP7_75t_\1 \2 /
