@@ -132,7 +132,8 @@ reason = "one tester clock source for both clocks and reset bypass in test mode;
 
 # ---------------------------------------------------------------- faults
 # Each patch undoes the RTL fix of one serious design review case, or one
-# rule of agent port isolation or of the agent port flush
+# rule of agent port isolation, of the agent port flush or of register file
+# clock gating
 
 [[fault]]
 patch = "tests/faults/retire_ignores_epoch_state.patch"
@@ -197,3 +198,11 @@ fails = "bench:run/test=isolation,seed=12"
 [[fault]]
 patch = "tests/faults/flush_send_after.patch"
 fails = "bench:run/test=isolation,seed=12"
+
+[[fault]]
+patch = "tests/faults/read_gate_misses_access.patch"
+fails = "bench:run/test=random,seed=10"
+
+[[fault]]
+patch = "tests/faults/write_gate_misses_access.patch"
+fails = "bench:run/test=random,seed=11"
