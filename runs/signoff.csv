@@ -63,3 +63,19 @@ ivh_hub_isolation,setup_slack_ns,0.03875
 ivh_hub_isolation,synth_cells,38210
 ivh_hub_isolation,timed_endpoints,70693
 ivh_hub_isolation,wire_length_um,587171
+ivh_hub_lp,bench_ingress_latency_cycles,6
+ivh_hub_lp,bench_messages_per_16_cycles,15
+ivh_hub_lp,bench_sync_latency_cycles,7
+ivh_hub_lp,cell_area_um2,8848.7
+ivh_hub_lp,core_area_um2,25067.3
+ivh_hub_lp,die_area_um2,26605.1
+ivh_hub_lp,excepted_endpoints,152
+ivh_hub_lp,exceptions,12
+ivh_hub_lp,hold_slack_ns,0.012911
+ivh_hub_lp,max_delays_ns,0.909
+ivh_hub_lp,period_ns,0.909
+ivh_hub_lp,power_mw,102.732
+ivh_hub_lp,setup_slack_ns,0.07601
+ivh_hub_lp,synth_cells,38236
+ivh_hub_lp,timed_endpoints,73681
+ivh_hub_lp,wire_length_um,565839
