@@ -1202,8 +1202,10 @@ layout and IR drop. The project's own scripts cover the rest: a scan shift
 simulation through every chain, a short four-state simulation in which no
 control output is unknown after reset, the SLVT share, the floorplan and
 scan rules on the placed design, and the bus plan against the routed
-design. Each script is seen to fail once on a bad input from
-``tests/cases``.
+design. Release 3.0 adds the slew and latency of every register file clock
+pin at each corner, the power by group at the workload, the fold's byte
+comparison and the abstract against release 2.0.1's (section 20). Each
+script is seen to fail once on a bad input from ``tests/cases``.
 
 15. Sign-off targets
 ====================
