@@ -382,6 +382,72 @@ flat timing, the port report, the decap capacitance, two GDS streams
 identical, the rails (1.52% VDD, 1.17% VSS), the bus plan (16 buses), the
 fold, the clock pin table and the power by group.
 
+9.2 Runs on the release commit
+------------------------------
+
+The first release commit, fc2b839, carried every design, flow and layout
+file of release 3.0, but not the bad case's dump of ``make power-groups``,
+which the ignore rule for dumps had kept out. A clean clone of it, started
+12:39 UTC on 25 December 2026, ran ``make signoff THREADS=8``: sign-off
+ended in SIGNOFF PASS (faults 18 of 18, record 18 of 18) and every own
+check passed, but ``power-groups-bad`` stopped on the missing input rather
+than on the share of annotated pins, so the target ended with exit 2 after
+2,827 s. Its release run was stopped. Commit 122b606 added the dump, and
+release 3.0 is commit 144e40a.
+
+A clean clone of 144e40a, started 13:29 UTC on 25 December 2026, ran ``make
+signoff THREADS=8`` and then ``signoff run signoff/ivh_hub_lp.toml
+--release -j 8`` in the same folder, with a home folder of its own. ``make
+signoff`` rebuilt release 2.0.1's layout and abstract from f7705e4, then
+release 3.0 to GDS and its views, whose eleven files equal those of layout
+lp-2 in section 11 byte for byte. Sign-off ended in SIGNOFF PASS and every
+own check passed, each bad case failing as it must. ``signoff/pending``
+holds no row.
+
+.. table:: Runs on the release commit
+
+   ======================================  ========  =============================================
+   Run                                     Time      Verdict
+   ======================================  ========  =============================================
+   ``make signoff``                        2,996 s   SIGNOFF PASS, faults 18 of 18, record 18 of
+                                                     18, every own check passing, exit 0
+   ``signoff run ... --release -j 8``      2,633 s   SIGNOFF PASS, exit 0
+   ======================================  ========  =============================================
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 123 s
+   PASS  mutants      2 of 2 items passed, 1128 s
+   PASS  faults       18 of 18 items passed, 691 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ivh_hub_lp: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 106 s
+   PASS  mutants      2 of 2 items passed, 1447 s
+   PASS  faults       18 of 18 items passed, 1171 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ivh_hub_lp: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The first block is ``make signoff``'s sign-off, the second the release
+run's. Release 3.0 is signed off at the release bars.
+
+The lock check had nothing to compare in the clone, which lies outside the
+project's folder. The own checks in ``make signoff`` read: scan shift
+through eight chains of 1,696 to 1,697 flops on the stitched and final
+netlists, the four-state reset simulation of three netlists, the floorplan
+rules (at RTL freeze 46.0%, starting 47.0%), the bus plan (16 buses), the
+strict equivalence job EQUIVALENT and its bad case NOT-EQUIVALENT, the
+netlist bench (6 and 7 cycles, 15 messages in 16 cycles), the LEF pins and
+the abstract byte for byte release 2.0.1's, the hand-off SDC in both modes,
+the views within 10 ps of flat timing at SS and FF, the port report, the
+decap capacitance, two GDS streams identical, the rails (1.52% VDD, 1.17%
+VSS), the SLVT share (2.06%), the fold, the 36 clock pins (22.6 ps at TT
+at most) and the power by group (103.0 mW). ``.ci/run`` passed on a clean
+clone of fc2b839 with an empty home folder in 561 s, beside the first
+``make signoff``.
+
 10. Scan chains
 ===============
 

@@ -38,3 +38,4 @@ baseline-1,2026-12-25 11:16,a5664cf (release 2.1's RTL folded; release 2.0.1's f
 lp-1,2026-12-25 11:22,2fc2849 (gated stages from the RTL; taps within 80 um),final,12.9,0.0,13.3,none; 586 edges over adjusted capacity with free tracks,0,n/a,port 1 ingress macro pins 49 to 51 ps after the registers' mean at SS; sign-off power 102.80 mW (--only power)
 lp-2,2026-12-25 11:27,e15e14d (taps within 130 um),final,69.4,0.0,14.3,none; 562 edges over adjusted capacity with free tracks,0,n/a,every macro pin within -15.0 to +17.2 ps of the registers' mean after the tree
 rel21-rebuild,2026-12-25 12:00,clean clone of c40ae6c (release 2.1) with make final eco-flush flush-handoff THREADS=4,eco-flush (routed),n/a,n/a,n/a,n/a,n/a,n/a,final.def sha256 c8c5d14740ec061c as eco-flush-4; power by group 169.84 mW (make power-groups)
+release-3.0,2026-12-25 13:30,clean clone of 144e40a (release 3.0) in make signoff THREADS=8,final,76.0,0.0,12.9,none; 562 edges over adjusted capacity with free tracks,0,8848.7,every hand-off view byte for byte layout lp-2's; SIGNOFF PASS in make signoff and --release
