@@ -203,27 +203,28 @@ port-report: $(FINAL) $(HANDOFF_TIMING) flow/port_report.tcl
 
 # ---------------------------------------------------------------- sign-off
 
-# A clean rebuild of release 2.0.1's layout for the frozen footprint, and
+# A clean rebuild of release 3.0's layout for the frozen pin order and the
+# pin comparison, and
 # of this build to GDS and its views, then the sign-off command and the
 # project's own scripts. Every script runs whatever the command found, and
 # the target fails if any failed. The command's cores are held to THREADS:
 # the testbench compiles to one coroutine of 420,000 lines, and its planted
 # faults built at once on every core ran this machine's 47 GB out of memory.
-SIGNOFF_CONFIG  ?= signoff/$(DESIGN_TOP)_lp.toml
+SIGNOFF_CONFIG  ?= signoff/$(DESIGN_TOP)_compact.toml
 SIGNOFF_ARGS    ?=
 SIGNOFF_SCRIPTS ?= check-scan check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad \
                    check-floorplan check-floorplan-bad check-bus-plan check-bus-plan-bad \
                    equiv check-equiv-bad bench-netlist bench-netlist-bad \
-                   check-lef-pins check-lef-pins-bad check-lef-same check-lef-same-bad \
+                   check-lef-pins check-lef-pins-bad check-pin-offsets check-pin-offsets-bad \
                    handoff-sdc-check handoff-sdc-check-bad \
                    handoff-compare handoff-compare-bad handoff-compare-derate-bad port-report \
                    decap-capacitance decap-capacitance-bad check-gds-repeat check-gds-repeat-bad \
-                   check-ir-rails check-ir-rails-bad check-fold check-macro-clocks check-macro-clocks-bad \
+                   check-ir-rails check-ir-rails-bad check-source check-source-bad check-macro-clocks check-macro-clocks-bad \
                    power-groups power-groups-bad
 
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) release201-layout
+	$(MAKE) release30-layout
 	$(MAKE) final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -244,7 +245,7 @@ signoff:
 # design file's testbench alone, as a release does, against the same bars.
 ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
-	$(MAKE) check-fold
+	$(MAKE) check-source check-source-bad
 	$(MAKE) ci-flow
 	$(MAKE) place
 	$(MAKE) check-slvt check-slvt-bad SLVT_DEF=$(BUILD)/detail_place.def
@@ -350,58 +351,73 @@ ci-flow: $(BUILD)/scan_stitch.odb
 clean-flow:
 	rm -rf $(BUILD)
 
-# ---------------------------------------------------------------- release 2.0.1's footprint
+# ---------------------------------------------------------------- release 3.0's layout
 
-# The low-power build keeps release 2.0.1's outline, pins and abstract. That
-# layout and its abstract are rebuilt from a clean clone of its release
-# commit, in an environment of its own, so that sign-off's frozen check and
-# the abstract comparison read them.
-RELEASE201_COMMIT := f7705e4
-RELEASE201        := $(BUILD_ROOT)/release201
-RELEASE201_DEF    := $(RELEASE201)/layout/ivh_hub/final.def
-RELEASE201_LEF    := $(RELEASE201)/layout/ivh_hub/handoff/ivh_hub.lef
+# The compact build keeps release 3.0's pin order and every west and east
+# pin's layer and place along its edge. That layout and its abstract are
+# rebuilt from a clean clone of release 3.0's commit, in an environment of
+# its own, so that sign-off's frozen check and the pin comparison read them.
+RELEASE30_COMMIT := 144e40a
+RELEASE30        := $(BUILD_ROOT)/release30
+RELEASE30_DEF    := $(RELEASE30)/layout/ivh_hub/final.def
+RELEASE30_LEF    := $(RELEASE30)/layout/ivh_hub/handoff/ivh_hub.lef
 
-.PHONY: release201-layout
-release201-layout: $(RELEASE201_DEF)
+.PHONY: release30-layout
+release30-layout: $(RELEASE30_DEF)
 
-$(RELEASE201_DEF) $(RELEASE201_LEF) &:
-	rm -rf $(RELEASE201)
-	mkdir -p $(RELEASE201)
-	git clone -q --no-checkout . $(RELEASE201)/source
-	git -C $(RELEASE201)/source checkout -q $(RELEASE201_COMMIT)
-	cd $(RELEASE201)/source && env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp \
+$(RELEASE30_DEF) $(RELEASE30_LEF) &:
+	rm -rf $(RELEASE30)
+	mkdir -p $(RELEASE30)
+	git clone -q --no-checkout . $(RELEASE30)/source
+	git -C $(RELEASE30)/source checkout -q $(RELEASE30_COMMIT)
+	cd $(RELEASE30)/source && env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp \
 	  FLOW_HOME=$(FLOW_HOME) PDK_ROOT="$${PDK_ROOT:-/opt/pdk}" \
-	  make final $(abspath $(RELEASE201_LEF)) THREADS=$(THREADS) BUILD_ROOT=$(abspath $(RELEASE201))/layout \
-	  > $(abspath $(RELEASE201))/build.log 2>&1 || { tail -20 $(RELEASE201)/build.log; exit 1; }
-	@echo "release201-layout: release 2.0.1 ($(RELEASE201_COMMIT)) rebuilt to $(RELEASE201_DEF)"
+	  make final $(abspath $(RELEASE30_LEF)) THREADS=$(THREADS) BUILD_ROOT=$(abspath $(RELEASE30))/layout \
+	  > $(abspath $(RELEASE30))/build.log 2>&1 || { tail -20 $(RELEASE30)/build.log; exit 1; }
+	@echo "release30-layout: release 3.0 ($(RELEASE30_COMMIT)) rebuilt to $(RELEASE30_DEF)"
 
-# The abstract is release 2.0.1's byte for byte; the bad case moves one pin
-LEF_SAME_BAD := tests/cases/lef_same_bad/edit.sed
+# ---------------------------------------------------------------- sources of release 3.0
 
-.PHONY: check-lef-same check-lef-same-bad
-check-lef-same: $(RELEASE201_LEF) $(HANDOFF)/$(DESIGN_TOP).lef
-	@cmp $(RELEASE201_LEF) $(HANDOFF)/$(DESIGN_TOP).lef || \
-	  { echo "check-lef-same: FAIL the abstract differs from release 2.0.1's"; exit 1; }
-	@echo "check-lef-same: PASS the abstract is release 2.0.1's, $$(sha256sum < $(HANDOFF)/$(DESIGN_TOP).lef | cut -c1-16)"
+# rtl/, the testbench and the model are release 3.0's byte for byte; the
+# bad case compares them with release 2.0.1's, which must differ
+SOURCE_BAD_COMMIT := f7705e4
 
-check-lef-same-bad: $(RELEASE201_LEF) $(HANDOFF)/$(DESIGN_TOP).lef
+.PHONY: check-source check-source-bad
+check-source:
+	@tests/source_check.sh $(RELEASE30_COMMIT)
+
+check-source-bad:
+	@tests/source_check.sh $(SOURCE_BAD_COMMIT) bad
+
+# ---------------------------------------------------------------- west and east pins
+
+# Every west and east pin on release 3.0's layer and place along its edge,
+# and the south pins in its order; the bad case moves one east pin a
+# track, puts a west pin on the other layer and swaps two south pins
+PIN_OFFSETS_LEF ?= $(HANDOFF)/$(DESIGN_TOP).lef
+PIN_OFFSETS_BAD := tests/cases/pin_offsets_bad
+
+.PHONY: check-pin-offsets check-pin-offsets-bad
+check-pin-offsets: $(RELEASE30_LEF) $(PIN_OFFSETS_LEF)
+	@$(PYTHON) checks/pin_offsets.py $(RELEASE30_LEF) $(PIN_OFFSETS_LEF)
+
+check-pin-offsets-bad: $(RELEASE30_LEF) $(PIN_OFFSETS_LEF)
 	@mkdir -p $(BUILD)/checks
-	@sed -f $(LEF_SAME_BAD) $(HANDOFF)/$(DESIGN_TOP).lef > $(BUILD)/checks/lef_same_bad.lef
-	@if cmp -s $(RELEASE201_LEF) $(BUILD)/checks/lef_same_bad.lef; then \
-	  echo "check-lef-same-bad: the check passed a changed abstract"; exit 1; \
+	@sed -E -z -f $(PIN_OFFSETS_BAD)/edit.sed $(PIN_OFFSETS_LEF) > $(BUILD)/checks/pin_offsets_bad.lef
+	@if cmp -s $(PIN_OFFSETS_LEF) $(BUILD)/checks/pin_offsets_bad.lef; then \
+	  echo "check-pin-offsets-bad: the edit changed nothing"; exit 1; \
 	fi
-	@echo "check-lef-same-bad: failed as expected"
-
-# ---------------------------------------------------------------- the fold of release 2.1
-
-# rtl/, the testbench and the model are release 2.0.1's with release 2.1's
-# patches applied; the bad case applies no patch and must differ
-FOLD_DIR := $(BUILD_ROOT)/fold
-FOLD_AT  := a5664cf
-
-.PHONY: check-fold
-check-fold:
-	FOLD_DIR=$(FOLD_DIR) FOLD_COMMIT=$(RELEASE201_COMMIT) FOLD_AT=$(FOLD_AT) tests/fold_check.sh
+	@if $(PYTHON) checks/pin_offsets.py $(RELEASE30_LEF) $(BUILD)/checks/pin_offsets_bad.lef \
+	    > $(BUILD)/checks/pin_offsets_bad.log 2>&1; then \
+	  echo "check-pin-offsets-bad: the check passed a bad abstract"; exit 1; \
+	fi
+	@grep -q -v '^#' $(PIN_OFFSETS_BAD)/expected.txt || { echo "check-pin-offsets-bad: no expected faults"; exit 1; }
+	@grep -v '^#' $(PIN_OFFSETS_BAD)/expected.txt | while read -r expected; do \
+	  grep -q -F -- "$$expected" $(BUILD)/checks/pin_offsets_bad.log || \
+	    { echo "check-pin-offsets-bad: no fault '$$expected'"; exit 1; }; \
+	done
+	@grep -h 'FAIL' $(BUILD)/checks/pin_offsets_bad.log
+	@echo "check-pin-offsets-bad: failed as expected"
 
 # ---------------------------------------------------------------- bus plan
 

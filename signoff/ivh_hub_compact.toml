@@ -1,8 +1,8 @@
 # ============================================================================
-# ivh_hub_lp.toml  Sign-off of the low-power build of the 1100 grade (release 3.0)
+# ivh_hub_compact.toml  Sign-off of the compact build (release 4.0)
 # ============================================================================
 
-include = "signoff/ivh_hub_lp.limits.toml"
+include = "signoff/ivh_hub_compact.limits.toml"
 design  = "design.json"
 
 # The layout's folder; -D layout=... judges another build of the same RTL
@@ -14,16 +14,15 @@ synth = "$layout/synth.v"
 def   = "$layout/final.def"
 gds   = "$layout/final.gds"
 
-# ---------------------------------------------------------------- footprint
-# The footprint of release 2.0.1, rebuilt from its release commit by
-# 'make release201-layout': the same outline, and every pin on the same
-# edge and layer, in the same place and order. Inside it, the floorplan
-# and placement are this build's own.
+# ---------------------------------------------------------------- pin order
+# Release 3.0's layout, rebuilt from its release commit by
+# 'make release30-layout'. The compact build's outline and pin shapes are
+# new; every pin keeps its edge and its place in the order.
 
 [frozen]
-start  = "build/release201/layout/ivh_hub/final.def"
-keep   = ["pins", "pin_order", "outline"]
-reason = "the die takes the low-power build in release 2.0.1's footprint without a new floorplan"
+start  = "build/release30/layout/ivh_hub/final.def"
+keep   = ["pin_order"]
+reason = "the die keeps release 3.0's pin order on each edge; the compact outline moves the east edge and the south pins"
 
 # ---------------------------------------------------------------- modes
 
