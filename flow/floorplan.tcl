@@ -21,7 +21,7 @@ set dbu   [$block getDefUnits]
 # ---------------------------------------------------------------- outline
 
 # The scan swap follows this stage, so each flop counts at its scan twin's
-# size and the core is sized for the scan netlist.
+# size, and the starting utilization is that of the scan netlist.
 proc scan_twin {name} {
   if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> size vt]} {
     return SDFHx${size}_ASAP7_75t_$vt
@@ -48,17 +48,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Height in steps of 2.16 um, a multiple of both the row and the M4 pitch
-set core_area   [expr {($cell_area + $macro_area) / $flow(utilization)}]
-set row_step    2.16
-set site_width  0.054
-set core_height [expr {$row_step * round(sqrt($core_area / $flow(aspect_ratio)) / $row_step)}]
-set core_width  [expr {$site_width * 8 * round($core_area / $core_height / ($site_width * 8))}]
-
-# The outline is frozen with the RTL; the derivation above stays as the
-# check that the frozen outline still gives the starting utilization
-if {[llength $flow(core_outline)] == 2} {
-  lassign $flow(core_outline) core_width core_height
+# The compact build's outline is set by its die slot: the earlier height,
+# which the east edge's pins need, and the width that keeps the die within
+# the area goal, in steps of eight sites. The stage stops on an outline
+# that breaks either rule.
+lassign $flow(core_outline) core_width core_height
+set die_width  [expr {$core_width + 2 * $flow(core_margin)}]
+set die_height [expr {$core_height + 2 * $flow(core_margin)}]
+if {abs($die_height - $flow(die_height)) > 1e-6} {
+  error [format "die height %.3f um, not %.3f um" $die_height $flow(die_height)]
+}
+if {$die_width * $die_height > $flow(die_area_max)} {
+  error [format "die area %.1f um2 over the goal of %.0f um2" [expr {$die_width * $die_height}] $flow(die_area_max)]
+}
+if {abs($core_width / (8 * 0.054) - round($core_width / (8 * 0.054))) > 1e-6} {
+  error [format "core width %.3f um is not a whole number of eight-site steps" $core_width]
 }
 
 set margin $flow(core_margin)
@@ -75,8 +79,8 @@ initialize_floorplan \
   -site      $flow(site)
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, start utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um, start utilization %.1f%%" \
+  $cell_area $macro_area $die_ux $die_uy [expr {$die_ux * $die_uy}] $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # ---------------------------------------------------------------- macros
@@ -155,16 +159,28 @@ foreach {outer inner y} [list 0 1 $north_y 3 2 $south_y] {
   set ingress_end $x_end
 }
 
-# Ordered queue: one facing pair in the middle band of the centre west zone
-set zone_middle [expr {$core_lx + $core_width * ($flow(zone_west) + $flow(zone_centre_west)) / 2.0}]
+# Ordered queue: one facing pair in the middle band between the ingress
+# rows, under the inner ingress pairs, where the arbiter feeds it and the
+# centre zone keeps its rows for the skids
 set pair_width  [expr {2 * [[[lindex $queue 0] getMaster] getWidth] / 1000.0 + $flow(macro_channel)}]
-set queue_x [snap [expr {$zone_middle - $pair_width / 2.0}] $x_grid]
+set queue_x [snap_up [expr {$ingress_end - $pair_width}] $x_grid]
 set queue_y [snap [expr {$core_ly + ($core_height - $large_height) / 2.0}] $y_grid]
 place_pair [macro_named $queue {u_buffer_low\.}] [macro_named $queue {u_buffer_high\.}] $queue_x $queue_y
 
+# The queue must clear the ingress rows' halos above and below it
+set band_low  [expr {$south_y + $small_height + 2 * $flow(macro_halo)}]
+set band_high [expr {$north_y - 2 * $flow(macro_halo)}]
+if {$queue_y < $band_low || $queue_y + $large_height > $band_high} {
+  error [format "queue macros at y %.3f to %.3f um leave the middle band of %.3f to %.3f um" \
+    $queue_y [expr {$queue_y + $large_height}] $band_low $band_high]
+}
+
 # Scoreboards: ports 0 to 3 along the north edge and 4 to 7 along the
-# south edge, in port order from the start of the east zone.
-set east_start [snap_up [expr {$core_lx + $core_width * $flow(zone_centre) + $flow(macro_halo)}] $x_grid]
+# south edge, in port order, the rows ending the east gap short of the core
+# edge, where the east ports' edge registers stand between the rows
+set small_width [expr {[[[lindex $scoreboard 0] getMaster] getWidth] / 1000.0}]
+set rows_width  [expr {4 * $small_width + 2 * $flow(macro_channel) + $flow(macro_gap)}]
+set east_start  [snap [expr {$core_ux - $flow(east_gap) - $rows_width}] $x_grid]
 foreach {first y} [list 0 $north_y 4 $south_y] {
   set x $east_start
   foreach pair {0 2} {
@@ -176,13 +192,22 @@ foreach {first y} [list 0 $north_y 4 $south_y] {
   set scoreboard_end $x_end
 }
 
-# The macro groups must stay inside their zones and clear the edge bands
-if {$ingress_end + $flow(macro_halo) > $core_lx + $core_width * ($flow(zone_west) + 0.05)} {
-  error "ingress macros reach [format %.1f $ingress_end] um, beyond the west zone"
+# Each macro group must stay inside its zone, and the scoreboards clear
+# the east gap
+set west_end   [expr {$core_lx + $core_width * $flow(zone_west)}]
+set east_begin [expr {$core_lx + $core_width * $flow(zone_centre)}]
+if {$ingress_end + $flow(macro_halo) > $west_end || $queue_x + $pair_width + $flow(macro_halo) > $west_end} {
+  error [format "ingress or queue macros reach %.1f um, beyond the west zone's %.1f um" \
+    [expr {max($ingress_end, $queue_x + $pair_width)}] $west_end]
 }
-if {$scoreboard_end + $flow(macro_halo) > $core_ux - $flow(edge_band) / 2.0} {
-  error "scoreboard macros reach [format %.1f $scoreboard_end] um, into the east edge band"
+if {$east_start - $flow(macro_halo) < $east_begin} {
+  error [format "scoreboard macros start at %.1f um, ahead of the east zone's %.1f um" $east_start $east_begin]
 }
+if {$scoreboard_end > $core_ux - $flow(east_gap) + 1e-6} {
+  error [format "scoreboard macros reach %.1f um, into the east gap" $scoreboard_end]
+}
+puts [format "floorplan: ingress rows to %.1f um, queue at %.1f to %.1f um, scoreboard rows %.1f to %.1f um, east gap %.1f um" \
+  $ingress_end $queue_x [expr {$queue_x + $pair_width}] $east_start $scoreboard_end [expr {$core_ux - $scoreboard_end}]]
 
 set faults [macro_faults]
 if {[llength $faults]} {

@@ -176,10 +176,26 @@ if {$flow(west_bounds)} {
 
 # ---------------------------------------------------------------- placement
 
+# The compact rows need part of each macro channel for the placer to stay
+# under its target density, so the channels' blockages open to a share of
+# their sites during global placement. DEF has no soft blockage with a
+# density, so they close again before the database is saved.
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    $blockage setMaxDensity $flow(channel_density)
+  }
+}
+
 global_placement \
   -timing_driven \
   -routability_driven \
   -density $flow(place_density)
+
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    $blockage setMaxDensity 0
+  }
+}
 
 puts "placement: global, density $flow(place_density), [llength [$block getInsts]] instances"
 

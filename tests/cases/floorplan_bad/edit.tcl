@@ -4,6 +4,22 @@
 
 set block [ord::get_db_block]
 
+# The die widened to release 3.0's width and raised by two rows of pins
+$block setDieArea [odb::new_Rect 0 0 256608 105840]
+
+# The east zone's cells moved into the centre zone
+set core [$block getCoreArea]
+set east_from [expr {[$core xMin] + round(0.665 * [$core dx])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x >= $east_from} {
+    $inst setLocation [expr {$x - 34000}] $y
+  }
+}
+
 # One scoreboard macro turned, so that its pins face north
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match {g_port*5*u_counts*} [$inst getName]]} {

@@ -1,6 +1,7 @@
 # ============================================================================
-# settings.tcl  Settings that break the routing and utilization targets
+# settings.tcl  Settings that break the routing, outline and zone targets
 # ============================================================================
 
 set flow(signal_layers)        M2-M8
-set flow(utilization)          0.55
+set flow(die_area_max)         26606
+set flow(zone_density)         0.70
