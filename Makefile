@@ -218,9 +218,9 @@ SIGNOFF_SCRIPTS ?= check-scan check-scan-bad check-reset-x check-reset-x-bad che
                    check-lef-pins check-lef-pins-bad check-pin-offsets check-pin-offsets-bad \
                    handoff-sdc-check handoff-sdc-check-bad \
                    handoff-compare handoff-compare-bad handoff-compare-derate-bad port-report \
-                   decap-capacitance decap-capacitance-bad check-gds-repeat check-gds-repeat-bad \
+                   decap-capacitance decap-capacitance-bad decap-total decap-total-bad check-gds-repeat check-gds-repeat-bad \
                    check-ir-rails check-ir-rails-bad check-source check-source-bad check-macro-clocks check-macro-clocks-bad \
-                   power-groups power-groups-bad
+                   power-groups power-groups-bad power-groups-queue power-groups-queue-bad
 
 signoff:
 	$(MAKE) clean-flow
