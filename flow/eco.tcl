@@ -23,7 +23,7 @@ report_timing_summary "routed, before the ECO"
 set setup_misses [llength [find_timing_paths -path_delay max -scenes slow -slack_max $flow(eco_slack) -group_path_count 1000 -endpoint_path_count 1]]
 set hold_misses {}
 foreach scene {fast shift_fast} {
-  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $flow(eco_slack) -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $flow(eco_hold_slack) -group_path_count 1000 -endpoint_path_count 1] {
     lappend hold_misses [get_full_name [$path endpoint]]
   }
 }
@@ -56,13 +56,13 @@ if {$setup_misses > 0} {
   repair_timing -setup -setup_margin [expr {max($flow(route_setup_margin), $flow(eco_slack))}] -skip_cell_moves
 }
 if {[llength $hold_misses]} {
-  repair_timing -hold -hold_margin [expr {max($flow(route_hold_margin), $flow(eco_slack))}]
+  repair_timing -hold -hold_margin [expr {max($flow(route_hold_margin), $flow(eco_hold_slack))}]
 }
 
 # Ends that repair left behind get a delay cell right in front of them
 set inserted 0
 foreach scene {fast shift_fast} {
-  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $flow(eco_slack) -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $flow(eco_hold_slack) -group_path_count 1000 -endpoint_path_count 1] {
     set pin [$path endpoint]
     insert_buffer -buffer_cell [lindex $flow(hold_cells) end] -load_pins [list $pin] \
       -buffer_name eco_hold_$inserted -net_name eco_hold_$inserted

@@ -227,8 +227,11 @@ set flow(route_start_slack)    -20
 # Half width of the M5 blockage along the 128x64 files' pin edge, um
 set flow(pin_edge_block)       0.2
 
-# An end with less slack than this, in ps, is mended by the ECO stage
+# An end with less slack than this, in ps, is mended by the ECO stage. Hold
+# ends are taken up below 12 ps, since the block must keep 10 ps and the
+# flow's extraction read hold at the ack inputs 3.6 ps below sign-off's.
 set flow(eco_slack)            0
+set flow(eco_hold_slack)       12
 
 # ---------------------------------------------------------------- reports
 
