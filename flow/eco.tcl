@@ -70,6 +70,10 @@ foreach scene {fast shift_fast} {
   }
 }
 
+# Hold buffers on a long net can leave a slow edge behind them, so slew and
+# capacitance are repaired with a margin before the new cells are placed
+repair_design -slew_margin $flow(eco_slew_margin) -cap_margin $flow(eco_slew_margin)
+
 # Only new and resized cells move; the rest are held while they are placed
 set changed {}
 set held    {}

@@ -233,6 +233,9 @@ set flow(pin_edge_block)       0.2
 set flow(eco_slack)            0
 set flow(eco_hold_slack)       12
 
+# Slew and capacitance margin of the ECO's repair, in percent of the limits
+set flow(eco_slew_margin)      10
+
 # ---------------------------------------------------------------- reports
 
 set flow(report_paths)         20
