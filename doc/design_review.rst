@@ -741,3 +741,92 @@ planted fault can cover it, and the layout's clock checks do.
        the gate list of run record 13 with each enable and its activity at
        the workload; the faults ``read_gate_misses_access`` and
        ``write_gate_misses_access``
+
+Review of the compact build (release 4.0)
+=========================================
+
+The plan of the compact build was worked through against the macro extents
+of release 3.0's floorplan, and its area figures recomputed, and the plan
+was fixed as below (C1 to C4). The first placement found one more case
+(C5): the placer does not see the rows of the channels and the edge
+bounds, so its own utilization stood above every figure of C2.
+
+.. list-table:: Findings of release 4.0
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The macro rows cannot narrow: the 12 um channels are the 10 um in
+       front of each pin edge plus the facing halo, and the 4 um gaps two
+       halos. With the macros where they stand the whole 38.88 um falls on
+       the centre west and centre bands, whose free rows fall from about
+       9,090 um2 to 5,300 to 5,770 um2 against about 4,290 um2 of cells,
+       74 to 81%.
+     - serious
+     - The floorplan is laid out again from the macro extents. The ordered
+       queue's pair stands in the middle band between the ingress rows,
+       under the inner ingress pairs, and the scoreboard rows end 7.1 um
+       from the core edge in place of 11.9 um. The zones are set from the
+       macro extents (specification, section 21.3).
+     - the floorplan check's zones at placement, 51.5, 59.6, 63.7 and
+       55.5% (layout compact-2); global routing without overflow; the zone
+       table of run record 14
+   * - C2
+     - Global placement ran at a target density of 0.55 with one site of
+       padding a side. About 8,590 um2 of padded cells over about 14,280
+       um2 of rows is 60%, so the target lies below the mean.
+     - serious
+     - The target is 0.70, between the placer's padded mean and the padded
+       zone bound, derived in the specification, section 21.4 (with C5).
+     - the flow through global placement in CI on the compact outline;
+       the placer's log in run record 14
+   * - C3
+     - The floorplan check held the freeze area over the core to 46% within
+       one point and every zone to 60%. In the compact core the freeze
+       netlist reads 54.4%, so the rule fails, and a centre zone at 60 to
+       65% fails too. Its bad case planted 55%, which a rule re-based to
+       54.4% would pass.
+     - serious
+     - The specification states the compact outline requirement in place
+       of the 46% sizing for this build (section 21.2). The check holds the
+       die to the locked area goal and to the 103.68 um height, reports the
+       starting utilization and holds each zone to 65%. Its bad case widens
+       and raises the die, allows 26,606 um2 and 70% in the settings and
+       moves the east zone's cells into the centre zone. The floorplan
+       stage stops on a die one step wider than the slot.
+     - ``make check-floorplan`` and ``make check-floorplan-bad`` in CI and
+       in ``make signoff``; the bad input ``wide_outline`` of ``make
+       check-flow-bad``
+   * - C4
+     - The integration notes gave the die release 3.0's decap, which fills
+       the row gaps after routing, and 12 M9 straps a net. In the compact
+       outline the gaps shrink, so the decap falls by about 40%, and the
+       M9 straps fall to 10 a net, each carrying about 20% more current.
+     - minor
+     - The run record and the integration notes give the decap and the
+       straps beside release 3.0's: 70.8 pF against 132.5 pF, and 10
+       straps a net against 12 (Gossamer-IVH integration notes,
+       section 15).
+     - ``make decap-total`` on the final DEF with the capacitances of
+       ``make decap-capacitance``; the abstract's supply pins
+   * - C5
+     - The placer counts neither the soft-blocked channels (2,063 um2)
+       nor the edge bounds of the port registers (about 1,260 um2) as
+       room for its cells. At the first placement it saw 7,991 um2 of
+       padded cells on 10,846 um2, 73.7%, raised the target of 0.65 to
+       0.74 on its own, and left the centre west and centre zones at 65.5
+       and 69.6% (layout compact-1).
+     - serious
+     - During global placement each channel's blockage opens to half of
+       its sites, which gives the placer 11,852 um2 and a padded mean of
+       67.4%. The blockages close again before the database is saved, and
+       legalization and repair may still use the channels. Channels opened
+       whole balanced the zones (56 to 59%) but missed setup by 39.2 ps at
+       global route (compact-3).
+     - the placer's utilization in the global placement log and the
+       floorplan check's zones, in CI and in run record 14

@@ -24,8 +24,9 @@ specification, and the design, floorplan and clocking those of the
 Gossamer-IVH specification. Sections 1 to 11 give the 1.0 GHz grade,
 releases 1.0 and 1.1, section 12 what changes for the die with the 1100
 grade, release 2.0, whose fabric clock runs at 1.1 GHz, section 13 what
-the flush ECO of release 2.1 changes, and section 14 what the low-power
-build of release 3.0 changes.
+the flush ECO of release 2.1 changes, section 14 what the low-power
+build of release 3.0 changes, and section 15 what moves with the compact
+build of release 4.0, whose die is 38.88 um narrower.
 
 1. Block
 ========
@@ -1130,7 +1131,89 @@ lengths and polarities happen to match, but the order of flops on every
 chain is new. The 58 spare flops and the four reset synchronizer stages
 are on no chain. A load takes 1,697 shift cycles, 17.0 us at 100 MHz.
 
-15. Known weaknesses
+15. Release 4.0
+===============
+
+Release 4.0 is the compact build: release 3.0's RTL, clocks, grade,
+memories, modes and power laid out again in a die of at most 85% of
+release 3.0's area (Gossamer-IVH specification, section 21). The ports,
+the registers, their programming and every cycle of the Gossamer-IVH
+interface specification are release 3.0's, so software and the die's logic
+around the block need no change. The die slot, the pins' places, the supply
+pins, the decap and every view are new. The figures come from run record
+14.
+
+15.1 What moved
+---------------
+
+The items that the die must take again are listed below against release
+3.0.
+
+.. table:: Changes of release 4.0 for die integration
+
+   ====================  =================================  =================================
+   Item                  Release 3.0                        Release 4.0
+   ====================  =================================  =================================
+   die                   256.608 x 103.680 um, 26,605 um2   217.728 x 103.680 um, 22,574 um2
+   core                  252.288 x 99.360 um                213.408 x 99.360 um
+   west edge pins        unchanged in layer and place       unchanged in layer and place
+   east edge pins        at x = 256.608 um                  at x = 217.728 um, each at the
+                                                            same y and layer
+   register port pins    x 128.316 to 144.924 um            x 108.876 to 125.484 um
+   clock and reset pins  x 149.772 to 152.720 um            x 127.020 to 130.000 um
+                         (``clk`` at 151.740 um)            (``clk`` at 128.988 um)
+   test pins             x 156.060 to 163.280 um            x 132.348 to 139.536 um
+   M9 supply straps      12 a net, VSS from x 3.36 um,      10 a net, VSS from x 3.36 um,
+                         VDD from 5.96 um, 21.6 um pitch    VDD from 5.96 um, 21.6 um pitch
+   decap at TT           44,282 cells, 132.5 pF             27,983 cells, 70.8 pF
+   static IR drop        1.52% VDD, 1.17% VSS               1.58% VDD, 1.53% VSS
+   power, workload, TT   102.7 mW                           103.2 mW
+   ====================  =================================  =================================
+
+The south pins keep their order and layers (M5 and M7), and each group
+stays at the same share of the core width as before. Every pin keeps its
+place in the order of each edge, which sign-off's frozen check holds
+against release 3.0's routed layout, and ``make check-pin-offsets``
+compares each west and east pin's layer and place with release 3.0's
+abstract. The supply straps keep their width, pitch and extent in y, and
+the last VDD strap ends at x = 201.96 um.
+
+The block's current is the same on fewer straps, so each M9 strap carries
+about 20% more, and the die's Pad straps that meet them (section 6.3) must
+allow for it. The decap falls by 45%, since fewer gaps remain between the
+cells, and the die grid should not count on release 3.0's 132.5 pF (design
+review, C4). The GDS, netlist, SPEF, Liberty and SDC views and the bus
+plan are new, as in release 3.0, and the abstract is new too.
+
+15.2 Scan chains
+----------------
+
+The chains are stitched again by location, so the order of flops on every
+chain is new. The lengths and polarities of release 4.0's chains, from
+the scan trace of its hand-off netlist (``tests/scan/scan_chains.py``), are
+given below with release 3.0's. A test program must be built from release
+4.0's own trace.
+
+.. table:: Scan chains of releases 3.0 and 4.0
+
+   =====  ============  ============  =================  =================
+   Chain  Flops, 3.0    Flops, 4.0    In to out, 3.0     In to out, 4.0
+   =====  ============  ============  =================  =================
+   0      1,697         1,697         inverted           inverted
+   1      1,697         1,697         inverted           inverted
+   2      1,697         1,697         inverted           inverted
+   3      1,697         1,697         inverted           inverted
+   4      1,697         1,697         inverted           inverted
+   5      1,697         1,697         inverted           inverted
+   6      1,697         1,697         inverted           inverted
+   7      1,696         1,696         true               true
+   =====  ============  ============  =================  =================
+
+Chain 3 keeps its lockup latch, and the 58 spare flops and the four reset
+synchronizer stages are on no chain. A load takes 1,697 shift cycles,
+17.0 us at 100 MHz.
+
+16. Known weaknesses
 ====================
 
 The points below are open or were found and left as they are.

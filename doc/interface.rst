@@ -29,6 +29,11 @@ at the ports, in the registers or in the timing of the interface, so every
 rule and every cycle count that this document gives for release 2.1 holds
 for release 3.0.
 
+Release 4.0 is release 3.0 laid out again in a smaller die. Its RTL is
+release 3.0's, so it changes nothing at the ports, in the registers or in
+the timing of the interface either. The pins' new places are given in the
+Gossamer-IVH integration notes.
+
 1. Conventions
 ==============
 

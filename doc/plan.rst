@@ -16,8 +16,8 @@ hub is one flat ASAP7 block with 18 SRAM macros and about 50,000 standard
 cells. Its ports, registers and ordering rules are given in the
 Gossamer-IVH interface specification and are not repeated here.
 
-At this revision the hub is release 3.0, the low-power build of the 1100
-speed grade, whose fabric clock runs at 1.1 GHz (sections 17 and 20). Release 1.0 ran the same design at
+At this revision the hub is release 4.0, the compact build of release 3.0,
+the low-power build of the 1100 speed grade, whose fabric clock runs at 1.1 GHz (sections 17 and 20). Release 1.0 ran the same design at
 1.0 GHz, and release 1.1 kept its layout and added the isolation of an
 agent port through a metal-only change on spare cells (section 16). The
 1100 grade has the function of release 1.1 in its RTL and the footprint of
@@ -26,7 +26,9 @@ figures of the 1.0 GHz grade, and section 17 gives what the 1100 grade
 changes. Release 2.1 adds the flush of an agent port as a functional ECO on
 the routed layout of release 2.0.1 (section 19). Release 3.0 has release
 2.1's function and footprint and clocks each register file clock pin only
-in the cycles that access it, to draw less power (section 20).
+in the cycles that access it, to draw less power (section 20). Release 4.0,
+the compact build, is release 3.0 laid out again in a die of 85% of its
+area (section 21).
 
 1. Design
 =========
@@ -558,7 +560,9 @@ test. The floorplan check holds the freeze's 11,531.9 um2 over the core to
 46% within one point and reports the current netlist's starting
 utilization beside it, since every later release keeps this outline: 46.8%
 for releases 2.0 to 2.1 and 47.0% for release 3.0, whose zones stay under
-60% at placement. The one change before release 1.0, the defined zero of the skid read
+60% at placement. Release 4.0 sets its outline by its die slot instead,
+and its floorplan check holds the die to the area goal and its zones to 65%
+(section 21). The one change before release 1.0, the defined zero of the skid read
 (section 7.1), was made so that the equivalence proof need not take an
 unknown read as any value. Release 1.1 changes the register unit after
 release and keeps the released RTL as it is (section 16).
@@ -2112,3 +2116,198 @@ gating rule, a read gate and a write gate whose enable misses an access. Mutatio
 locked testbench alone at the release bars, and since the bar counts every
 survivor, the gates take no logic of their own that a mutant could hold
 open without changing a macro's enable.
+
+21. Release 4.0 (compact build)
+===============================
+
+21.1 Change
+-----------
+
+Release 4.0 is release 3.0 laid out again for a die slot of at most 85% of
+release 3.0's area. Release 3.0 sits in release 1.0's footprint, a die of
+256.608 x 103.680 um (26,605 um2) sized at RTL freeze for 46% starting
+utilization, where its placed zones read 41 to 51% of their free area. The
+level is ``ivh_hub_compact``, with the sign-off configuration
+``signoff/ivh_hub_compact.toml`` and the locked limits
+``signoff/ivh_hub_compact.limits.toml``. These are release 3.0's limits
+with ``die_area_um2`` at most 22,615 in place of 26,606.
+
+The function, RTL, clocks, grade, memories, modes, ports and power goal
+are release 3.0's. ``rtl/``, ``tb/`` and ``model/`` equal release 3.0's
+commit 144e40a byte for byte, which ``make check-source`` checks, and no
+RTL change was needed. The outline, the floorplan, the placer's target and
+every view handed to die integration are new. Release 3.0's routed DEF and
+abstract are rebuilt from a clean clone of its commit by ``make
+release30-layout``, for sign-off's frozen pin order and the pin comparison.
+
+21.2 Outline
+------------
+
+For this build the outline requirement takes the place of the 46% starting
+utilization of section 9: the die takes at most 85% of release 3.0's
+area, keeps its height of 103.68 um, and is as wide as the area allows in
+the flow's steps. The slot is smaller, and the east edge is bound by its
+pins. Its 1,176 pins sit at a mean pitch of 78 nm on M4 and M6 over 103.68
+um (section 10.3). At 2.5:1 the same area would give an edge 95.1 um high,
+a pitch of 71 nm, and 8 um less of the middle band through which about
+1,080 signals cross to the east zone between the scoreboard rows. The area
+therefore comes out of the width alone.
+
+.. table:: Outline of release 4.0
+
+   ============================  ===================  ===================
+   Figure                        Release 3.0          Release 4.0
+   ============================  ===================  ===================
+   core (um)                     252.288 x 99.360     213.408 x 99.360
+   die (um)                      256.608 x 103.680    217.728 x 103.680
+   die area (um2)                26,605               22,574
+   aspect                        2.47:1               2.10:1
+   starting utilization          47.0%                55.6%
+   freeze netlist over the core  46.0%                54.4%
+   ============================  ===================  ===================
+
+The core is 494 steps of eight sites (0.432 um). One step more gives a die of
+22,619 um2, over the goal, and the floorplan stage stops on it. Every west
+and east pin keeps its layer and its place along its edge, so die
+integration moves the east connections by 38.88 um and the west ones not
+at all. The south groups keep their order and layers and stay at the same
+shares of the core width (50, 58.5 and 61%), so the register port moves
+19.44 um west, the clock and reset pins 22.75 um and the test pins 23.71
+um.
+``make check-pin-offsets`` compares every pin with release 3.0's abstract.
+
+21.3 Floorplan
+--------------
+
+The macro rows cannot narrow. A channel is the 10 um in front of a pin edge
+plus the facing halo, and a gap between pairs is two halos. The ingress
+rows with their halos end at 77.4 um and the scoreboard rows need 65.4 um,
+so with the macros of release 3.0 in place the whole cut falls on the
+centre bands (Gossamer-IVH design review, C1). The floorplan is therefore
+laid out again from the macro extents, as listed below.
+
+- The ingress rows stand as before, from the west edge band to 75.4 um.
+- The ordered queue's pair (32.7 x 37.6 um with halos) stands in the 39.3
+  um middle band between the ingress rows, under the inner ingress pairs
+  (46.7 to 75.4 um), where the arbiter feeds it. It clears the ingress
+  halos by 0.85 um above and below.
+- The scoreboard rows run from 146.9 to 208.4 um, 7.1 um short of the core
+  edge in place of 11.9 um. The east port registers' bounds stand between
+  the rows at the east edge, as before.
+- The zones follow the macro extents: the west zone ends at the ingress
+  halo (35.5% of the width), the east zone starts at the scoreboard halo
+  (66.5%), and the centre west and centre share the band between them.
+
+The data-flow order of the zones, the orientation rules, the 2 um halos,
+the 10 um in front of each pin edge, the soft blockages over the channels
+and the ports' edge bounds stay. The table below gives the zones of the
+stitched placement against release 3.0's, with each cell counted in the
+zone that holds its centre. Each zone must stay at 65% or less.
+
+.. table:: Zones at placement
+
+   ============  ================================  ================================
+   Zone          Release 3.0 (free, cells, share)  Release 4.0 (free, cells, share)
+   ============  ================================  ================================
+   west          4,519 um2, 1,860 um2, 41.2%       3,562 um2, 1,835 um2, 51.5%
+   centre west   4,077 um2, 1,870 um2, 45.9%       3,287 um2, 1,960 um2, 59.6%
+   centre        5,013 um2, 2,547 um2, 50.8%       3,287 um2, 2,092 um2, 63.7%
+   east          4,519 um2, 1,935 um2, 42.8%       4,102 um2, 2,278 um2, 55.5%
+   total         18,128 um2, 8,211 um2, 45.3%      14,238 um2, 8,165 um2, 57.3%
+   ============  ================================  ================================
+
+Release 3.0's zones are its own (30, 50 and 70% of the width). Global
+routing has no overflow: 2,589 gcell edges exceed the adjusted capacity by
+3,296 tracks, all with free tracks, against 562 edges and 593 tracks in
+release 3.0.
+
+21.4 Placer target density
+--------------------------
+
+Global placement pads each cell by one site a side, which brings the
+39,400 movable cells from 7,536 um2 to 8,685 um2, a factor of 1.152. The
+placer sees only the rows outside the soft blockages and the edge bounds,
+whose cells it places apart. At the first placement the 9 channels (2,063
+um2), the bounds (about 1,260 um2) and the taps left 10,846 um2 for 7,991
+um2 of padded cells, 73.7%. A target of 0.65 lay below that, so the placer
+raised it to 0.74 by itself and the centre zones reached 65.5% and 69.6%
+(design review, C2 and C5; run compact-1).
+
+During global placement each channel's blockage therefore opens to half of
+its sites (``flow(channel_density)``), and closes again before the database
+is saved, since DEF has no soft blockage with a density. The placer then
+has 11,852 um2 and a padded mean of 67.4%. The padded zone bound is 65%
+times 1.152, 0.75. The target of 0.70 lies between them, 2.6 points above
+the mean, and leaves 5 points to the bound for the cells that the clock
+tree and repair add. Legalization and repair may use the whole channels.
+
+21.5 Grid, decap and spare cells
+--------------------------------
+
+The grid keeps its layers, widths, pitches and offsets. On the narrower die
+the M9 supply pins fall from 12 to 10 straps a net, so each carries about
+20% more current. Fewer gaps remain after routing, and the decap placed
+in them falls from 44,282 cells and 132.5 pF to 27,983 cells and 70.8 pF at
+TT (``make decap-total``). Static IR drop is listed in section 21.6.
+
+The spare clusters follow the same tile rule and stay at 29 clusters of
+377 cells. Every register lies within 35.1 um of a cluster (34.1 um in
+release 3.0), and 90% of each unit's registers within 14.8 to 21.1 um
+(run record 14).
+
+21.6 Synthesis, layout and sign-off
+-----------------------------------
+
+The figures of release 4.0 are listed below beside release 3.0's. They come
+from layout compact-2-eco2, the placement of compact-2 with the ECO stage's
+hold repair, and sign-off's run on it (run record 14).
+
+.. table:: Results of release 4.0
+
+   ==============================  ====================  ==================  ==================
+   Figure                          Target                Release 3.0         Release 4.0
+   ==============================  ====================  ==================  ==================
+   die area                        at most 22,615 um2    26,605 um2          22,574 um2
+   synthesized cells               at most 100,000       38,236              38,236
+   cells after routing                                   55,525              55,106
+   worst setup at SS, ``func``     0 ps or more          +76.0 ps            +21.0 ps
+   worst hold, every corner        10 ps or more         +12.9 ps at FF      +16.7 ps at FF
+   static IR drop, VDD and VSS     2.55%                 1.52%, 1.17%        1.58%, 1.53%
+   power at the workload, TT       at most 140 mW        102.7 mW            103.2 mW
+   SLVT share of cells             at most 25%           2.1%                2.5%
+   routed wire                                           565,839 um          563,660 um
+   decap at TT                                           132.5 pF            70.8 pF
+   M9 supply straps a net                                12                  10
+   slew at the 36 macro pins       60 ps at TT           22.6 ps TT          26.2 ps TT,
+                                                                             36.3 ps SS
+   macro pin latency at SS         registers' mean       -20.5 to +16.5 ps   -27.5 to +4.2 ps
+                                   less 10 ps
+   mutants caught                  at least 26 of 30     27 of 30, 20 of 20  27 of 30, 20 of 20
+   ==============================  ====================  ==================  ==================
+
+The worst setup path at SS runs from ``ing2_valid`` to the enable of the
+ingress input clock gate, at +21.0 ps within the ingress port's budget, and
+the east outputs follow at +51.5 ps. Setup falls by 55 ps against release
+3.0, most of it at global route, where the denser centre zones cost
+detours (section 21.3). The ECO stage takes up hold ends below 12 ps in the
+flow's own extraction, which read 9.9 ps at the ack inputs where sign-off
+read +13.5 ps, and repairs slew behind its hold buffers with a 10% margin. Latency is
+6 and 7 cycles and throughput 15 messages in 16 cycles on the RTL and on
+the final netlist. Power rises by 0.5 mW, in the clock tree and the
+combinational logic.
+
+The power at the workload counts no access to the ordered queue, so it is a
+lower bound for traffic in which agents return credits late. In the random
+test with seed 91 of the locked testbench, the busiest of seeds 1 to 100 in
+the four-state run, both queue files are written and read in 16.5% of
+cycles. That run draws 64.8 mW in release 4.0 and 64.6 mW in release 3.0
+(``make power-groups-queue``), less than the workload because the rest of
+the block is idle for most of it. The queue's two files then draw 2.2 mW
+against 0.26 mW with their gates shut. This figure is reported and is not a
+goal.
+
+``make signoff`` rebuilds release 3.0's layout from its release commit,
+builds release 4.0 from a clean checkout to GDS and its views, and runs
+sign-off on level ``ivh_hub_compact`` and the project's scripts, ``make
+check-source``, ``make check-pin-offsets`` and ``make decap-total`` among
+them. The faults, the mutants and the testbench are release 3.0's.

@@ -39,3 +39,9 @@ lp-1,2026-12-25 11:22,2fc2849 (gated stages from the RTL; taps within 80 um),fin
 lp-2,2026-12-25 11:27,e15e14d (taps within 130 um),final,69.4,0.0,14.3,none; 562 edges over adjusted capacity with free tracks,0,n/a,every macro pin within -15.0 to +17.2 ps of the registers' mean after the tree
 rel21-rebuild,2026-12-25 12:00,clean clone of c40ae6c (release 2.1) with make final eco-flush flush-handoff THREADS=4,eco-flush (routed),n/a,n/a,n/a,n/a,n/a,n/a,final.def sha256 c8c5d14740ec061c as eco-flush-4; power by group 169.84 mW (make power-groups)
 release-3.0,2026-12-25 13:30,clean clone of 144e40a (release 3.0) in make signoff THREADS=8,final,76.0,0.0,12.9,none; 562 edges over adjusted capacity with free tracks,0,8848.7,every hand-off view byte for byte layout lp-2's; SIGNOFF PASS in make signoff and --release
+rel30-rebuild,2026-12-25 17:25,clean clone of 144e40a (release 3.0) with make release30-layout THREADS=8,final,69.4,0.0,14.3,none; 562 edges over adjusted capacity with free tracks,0,n/a,final.gds final.v and abstract with run record 13's sha256
+compact-1,2026-12-25 17:55,compact outline; queue between the ingress rows; target density 0.65 with the channels blocked,detail_place,38.7,0.0,n/a,n/a,n/a,n/a,stopped at placement: the placer raised the target to 0.74 (73.7% padded utilization) and the centre west and centre zones read 65.5% and 69.6% against 65%
+compact-2,2026-12-25 18:10,channels half open in global placement; target density 0.70,final,15.0,0.0,13.9,none; 2589 edges over adjusted capacity with free tracks,0,n/a,zones 51.5 59.6 63.7 55.5%; whole sign-off PASS but for the record row; setup +23.9 ps and hold +13.5 ps at sign-off; ECO found nothing under 0 ps
+compact-3,2026-12-25 18:13,channels open whole in global placement; target density 0.66,route (stopped at global route),-63.9,-805.4,8.6,none; 2025 edges over adjusted capacity with free tracks,n/a,n/a,zones 56.4 55.7 58.9 58.2%; setup -39.2 ps after repair at global route beyond the -20 ps the stage allows
+compact-2-eco1,2026-12-25 18:38,compact-2 with ECO hold ends taken up below 12 ps,final,12.5,0.0,17.7,none; 2589 edges over adjusted capacity with free tracks,0,n/a,4 hold ends under 12 ps in the ECO's view; 1926 cells new or resized; sign-off electrical FAIL: 4 pins at 331 ps slew at SS over 320 ps behind an ECO hold buffer
+compact-2-eco2,2026-12-25 19:05,compact-2-eco1 with repair_design at a 10% margin in the ECO,final,12.5,0.0,17.4,none; 2589 edges over adjusted capacity with free tracks,0,8834.4,release layout; whole sign-off PASS (setup +21.0 ps and hold +16.7 ps at sign-off; 103.2 mW)

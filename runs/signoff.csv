@@ -31,6 +31,22 @@ ivh_hub_1100,setup_slack_ns,0.04607
 ivh_hub_1100,synth_cells,38090
 ivh_hub_1100,timed_endpoints,73533
 ivh_hub_1100,wire_length_um,556613
+ivh_hub_compact,bench_ingress_latency_cycles,6
+ivh_hub_compact,bench_messages_per_16_cycles,15
+ivh_hub_compact,bench_sync_latency_cycles,7
+ivh_hub_compact,cell_area_um2,8834.36
+ivh_hub_compact,core_area_um2,21204.2
+ivh_hub_compact,die_area_um2,22574
+ivh_hub_compact,excepted_endpoints,152
+ivh_hub_compact,exceptions,12
+ivh_hub_compact,hold_slack_ns,0.016742
+ivh_hub_compact,max_delays_ns,0.909
+ivh_hub_compact,period_ns,0.909
+ivh_hub_compact,power_mw,103.222
+ivh_hub_compact,setup_slack_ns,0.021011
+ivh_hub_compact,synth_cells,38236
+ivh_hub_compact,timed_endpoints,73681
+ivh_hub_compact,wire_length_um,563661
 ivh_hub_flush,bench_ingress_latency_cycles,6
 ivh_hub_flush,bench_messages_per_16_cycles,15
 ivh_hub_flush,bench_sync_latency_cycles,7
