@@ -212,15 +212,54 @@ plan's 90%.
 slew is 26.2 ps at TT, 36.3 ps at SS and 21.2 ps at FF, at port 7's
 scoreboard. At SS the pins lie from 27.5 ps before to 4.2 ps after the
 mean of their launch registers (release 3.0: 20.5 ps before to 16.5 ps
-after). The earliest are the scoreboards of ports 3 and 7, whose launch
-registers stand nearest the east edge.
+after). The earliest are the scoreboards of ports 3 and 7.
 
-.. code-block:: text
+The table below sets each pin's slew at SS and its skew at SS and FF, the
+pin's latency less the mean of its launch registers, in ps, beside release
+3.0's. It is taken from the two runs' tables of ``checks/macro_clocks.py``.
 
-   g_port[3].u_scoreboard.u_counts.u_macro  rclk  BUFx12f_ASAP7_75t_R  SS slew 31.2  latency 236.7  launch 264.2  skew -27.5
-   u_order_queue.u_buffer_low.u_macro       wclk  BUFx12f_ASAP7_75t_R  SS slew 33.2  latency 237.1  launch 239.7  skew  -2.6
-   macro-clocks: PASS typical slew 26.2 ps at most, limit 60 ps
-   macro-clocks: PASS slew 36.3 ps at most over every corner, limit 227 ps
+.. table:: Register file clock pins of releases 3.0 and 4.0
+
+   =============================================  ====  =========  =========  =========  =========  =========  =========
+   Register file                                  Pin   Slew 3.0   Slew 4.0   SS 3.0     SS 4.0     FF 3.0     FF 4.0
+   =============================================  ====  =========  =========  =========  =========  =========  =========
+   g_ingress[0].u_ingress.u_buffer_high.u_macro   rclk  31.1       31.2       6.2        2.4        -1.2       -3.9
+   g_ingress[0].u_ingress.u_buffer_high.u_macro   wclk  31.1       32.9       4.3        2.7        -2.0       -3.7
+   g_ingress[0].u_ingress.u_buffer_low.u_macro    rclk  31.1       31.3       5.4        4.2        -1.8       -3.6
+   g_ingress[0].u_ingress.u_buffer_low.u_macro    wclk  31.6       33.5       7.1        3.6        -1.1       -3.5
+   g_ingress[1].u_ingress.u_buffer_high.u_macro   rclk  31.1       31.3       15.1       -4.6       8.9        -11.1
+   g_ingress[1].u_ingress.u_buffer_high.u_macro   wclk  31.5       32.6       15.0       -4.8       8.9        -11.0
+   g_ingress[1].u_ingress.u_buffer_low.u_macro    rclk  31.6       31.1       16.5       -5.3       9.6        -11.5
+   g_ingress[1].u_ingress.u_buffer_low.u_macro    wclk  31.1       31.9       15.1       -4.1       8.9        -10.9
+   g_ingress[2].u_ingress.u_buffer_high.u_macro   rclk  31.1       32.2       12.0       -9.1       6.8        -11.1
+   g_ingress[2].u_ingress.u_buffer_high.u_macro   wclk  31.2       31.4       12.2       -11.7      6.8        -12.3
+   g_ingress[2].u_ingress.u_buffer_low.u_macro    rclk  31.1       33.4       12.0       -2.2       6.8        -8.1
+   g_ingress[2].u_ingress.u_buffer_low.u_macro    wclk  31.1       32.5       12.0       -5.8       6.8        -9.6
+   g_ingress[3].u_ingress.u_buffer_high.u_macro   rclk  31.1       33.8       1.5        -6.4       -4.8       -9.6
+   g_ingress[3].u_ingress.u_buffer_high.u_macro   wclk  31.2       33.8       1.6        -6.7       -4.7       -9.7
+   g_ingress[3].u_ingress.u_buffer_low.u_macro    rclk  31.5       34.6       3.3        -5.3       -3.8       -9.2
+   g_ingress[3].u_ingress.u_buffer_low.u_macro    wclk  31.6       34.2       3.4        -0.4       -3.7       -7.2
+   g_port[0].u_scoreboard.u_counts.u_macro        rclk  31.6       31.5       -10.4      -19.2      -11.4      -10.2
+   g_port[0].u_scoreboard.u_counts.u_macro        wclk  32.0       32.7       -11.0      -18.9      -11.7      -10.0
+   g_port[1].u_scoreboard.u_counts.u_macro        rclk  31.1       31.1       -13.0      -8.7       -11.9      -10.2
+   g_port[1].u_scoreboard.u_counts.u_macro        wclk  31.1       32.5       -12.2      -6.8       -11.6      -9.3
+   g_port[2].u_scoreboard.u_counts.u_macro        rclk  31.6       32.3       1.0        -5.4       -2.3       -6.0
+   g_port[2].u_scoreboard.u_counts.u_macro        wclk  31.5       32.9       1.3        -5.7       -2.2       -6.1
+   g_port[3].u_scoreboard.u_counts.u_macro        rclk  31.6       31.2       -1.0       -27.5      -6.0       -18.6
+   g_port[3].u_scoreboard.u_counts.u_macro        wclk  31.1       32.7       -2.8       -26.5      -6.8       -18.0
+   g_port[4].u_scoreboard.u_counts.u_macro        rclk  31.8       33.9       -7.7       -0.2       -9.1       -4.8
+   g_port[4].u_scoreboard.u_counts.u_macro        wclk  32.7       34.3       -11.3      1.2        -10.4      -4.2
+   g_port[5].u_scoreboard.u_counts.u_macro        rclk  31.6       33.9       -11.2      -10.6      -12.1      -10.9
+   g_port[5].u_scoreboard.u_counts.u_macro        wclk  31.2       34.8       -12.8      -9.2       -12.7      -10.3
+   g_port[6].u_scoreboard.u_counts.u_macro        rclk  32.2       34.3       -4.3       -14.7      -8.6       -13.9
+   g_port[6].u_scoreboard.u_counts.u_macro        wclk  31.6       35.0       -6.2       -18.2      -9.4       -15.2
+   g_port[7].u_scoreboard.u_counts.u_macro        rclk  31.6       36.3       -5.1       -21.8      -10.2      -16.7
+   g_port[7].u_scoreboard.u_counts.u_macro        wclk  31.9       34.5       -4.5       -10.4      -9.9       -12.5
+   u_order_queue.u_buffer_high.u_macro            rclk  31.1       32.0       -20.2      -6.5       -25.7      -7.1
+   u_order_queue.u_buffer_high.u_macro            wclk  31.1       33.1       -20.2      -3.6       -25.7      -5.7
+   u_order_queue.u_buffer_low.u_macro             rclk  31.5       33.1       -18.9      -5.1       -25.4      -6.1
+   u_order_queue.u_buffer_low.u_macro             wclk  31.1       33.2       -20.5      -2.6       -26.1      -5.1
+   =============================================  ====  =========  =========  =========  =========  =========  =========
 
 8. Spare cells
 ==============
