@@ -131,7 +131,7 @@ POWER_QUEUE_BAD := tests/cases/power_queue_bad
 
 .PHONY: power-groups-queue-bad
 power-groups-queue-bad:
-	@if ( $(call queue_counts,$(POWER_QUEUE_BAD)/sim.log,power-groups-queue-bad) ) > $(BUILD)/power_queue_bad.log 2>&1; then \
+	@if ( $(call queue_counts,$(POWER_QUEUE_BAD)/monitor.txt,power-groups-queue-bad) ) > $(BUILD)/power_queue_bad.log 2>&1; then \
 	  echo "power-groups-queue-bad: the count check passed a run without queue accesses"; exit 1; \
 	fi
 	@grep -q -F "never written or read" $(BUILD)/power_queue_bad.log || \
