@@ -356,7 +356,51 @@ workload and in the queue run.
 10.2 Runs on the release commit
 -------------------------------
 
-The runs of the release commit are recorded in the commit that follows it.
+Three clean clones ran ``make signoff THREADS=8`` with a home folder of
+their own. The first, of ffa117a at 19:51 UTC on 25 December 2026, built
+release 3.0 and release 4.0 with all eleven views of section 12 byte for
+byte, but its faults check passed 4 of 16 items and failed the rest for want
+of disk, since each fault copies the project, and the run was stopped. Older build
+folders were removed. The second, of ffa117a at 20:28 UTC, ended in
+SIGNOFF PASS with faults 18 of 18, and every own check passed but
+``power-groups-queue-bad``, whose input matched the ignore rule for logs
+and was never committed, so the target ended with exit 2 after 3,215 s,
+and its release run was stopped.
+Commit 8349bde adds it as ``monitor.txt``, and release 4.0 is commit
+8349bde.
+
+A clean clone of 8349bde, started 21:23 UTC on 25 December 2026, ran ``make signoff
+THREADS=8`` and then ``signoff run signoff/ivh_hub_compact.toml --release
+-j 8`` in the same folder. ``make signoff`` rebuilt release 3.0's layout
+and abstract from 144e40a, then release 4.0 to GDS and its views, whose
+eleven files equal those of section 12 byte for byte. Sign-off ended in SIGNOFF PASS, with faults 18 of 18 and
+record 18 of 18, and every own check passed, each bad case failing as it
+must. The release run ended in SIGNOFF PASS at the release bars.
+No item is pending: ``signoff/pending`` does not exist.
+
+.. table:: Runs on the release commit
+
+   ======================================  ========  =============================================
+   Run                                     Time      Verdict
+   ======================================  ========  =============================================
+   ``make signoff``                        2,862 s   SIGNOFF PASS, faults 18 of 18, record 18 of
+                                                     18, every own check passing, exit 0
+   ``signoff run ... --release -j 8``      1,903 s   SIGNOFF PASS, mutants 27 of 30 and 20 of 20,
+                                                     faults 18 of 18, exit 0
+   ======================================  ========  =============================================
+
+.. code-block:: text
+
+   PASS  frozen       1 of 1 items passed, 109 s
+   PASS  slack        45 of 45 items passed, 145 s
+   PASS  power        4 of 4 items passed, 806 s
+   PASS  drc          3 of 3 items passed, 883 s
+   PASS  ir           2 of 2 items passed, 900 s
+   PASS  mutants      2 of 2 items passed, 975 s
+   PASS  faults       18 of 18 items passed, 639 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ivh_hub_compact: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   SIGNOFF PASS ivh_hub_compact: 30 passed; not applicable: lock, antenna, rebuilt, levels   (--release)
 
 11. Scan chains
 ===============

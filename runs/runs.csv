@@ -45,3 +45,4 @@ compact-2,2026-12-25 18:10,channels half open in global placement; target densit
 compact-3,2026-12-25 18:13,channels open whole in global placement; target density 0.66,route (stopped at global route),-63.9,-805.4,8.6,none; 2025 edges over adjusted capacity with free tracks,n/a,n/a,zones 56.4 55.7 58.9 58.2%; setup -39.2 ps after repair at global route beyond the -20 ps the stage allows
 compact-2-eco1,2026-12-25 18:38,compact-2 with ECO hold ends taken up below 12 ps,final,12.5,0.0,17.7,none; 2589 edges over adjusted capacity with free tracks,0,n/a,4 hold ends under 12 ps in the ECO's view; 1926 cells new or resized; sign-off electrical FAIL: 4 pins at 331 ps slew at SS over 320 ps behind an ECO hold buffer
 compact-2-eco2,2026-12-25 19:05,compact-2-eco1 with repair_design at a 10% margin in the ECO,final,12.5,0.0,17.4,none; 2589 edges over adjusted capacity with free tracks,0,8834.4,release layout; whole sign-off PASS (setup +21.0 ps and hold +16.7 ps at sign-off; 103.2 mW)
+release-4.0,2026-12-25 21:23,clean clone of 8349bde (release 4.0) in make signoff THREADS=8,final,21.0,0.0,16.7,none; 2589 edges over adjusted capacity with free tracks,0,8834.4,every hand-off view byte for byte layout compact-2-eco2's; make signoff SIGNOFF PASS exit 0 in 2862 s
