@@ -210,7 +210,7 @@ port-report: $(FINAL) $(HANDOFF_TIMING) flow/port_report.tcl
 # the target fails if any failed. The command's cores are held to THREADS:
 # the testbench compiles to one coroutine of 420,000 lines, and its planted
 # faults built at once on every core ran this machine's 47 GB out of memory.
-SIGNOFF_CONFIG  ?= signoff/$(DESIGN_TOP)_compact.toml
+SIGNOFF_CONFIG  ?= signoff/$(DESIGN_TOP)_deep.toml
 SIGNOFF_ARGS    ?=
 SIGNOFF_SCRIPTS ?= check-scan check-scan-bad check-reset-x check-reset-x-bad check-slvt check-slvt-bad \
                    check-floorplan check-floorplan-bad check-bus-plan check-bus-plan-bad \

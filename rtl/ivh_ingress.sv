@@ -114,9 +114,9 @@ module ivh_ingress
   end
 
   // ---------------------------------------------------------------- buffer memories
-  // With all 64 words in use, the write and the read of one edge meet on one
+  // With all 128 words in use, the write and the read of one edge meet on one
   // address, and the read returns the old word as it must.
-  ivh_sram_64x64 u_buffer_low (
+  ivh_sram_128x64 u_buffer_low (
     .clk           (clk),
     .scan_en       (scan_en),
     .write_enable  (buffer_write),
@@ -127,7 +127,7 @@ module ivh_ingress
     .read_data     (read_message[63:0])
   );
 
-  ivh_sram_64x64 u_buffer_high (
+  ivh_sram_128x64 u_buffer_high (
     .clk           (clk),
     .scan_en       (scan_en),
     .write_enable  (buffer_write),

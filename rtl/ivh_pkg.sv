@@ -72,9 +72,9 @@ package ivh_pkg;
 
   // ---------------------------------------------------------------- buffers
   // Capacities count the SRAM words and the two head entries
-  localparam int INGRESS_ENTRIES    = 64;
-  localparam int INGRESS_CAPACITY   = 66;
-  localparam int INGRESS_LEVEL_BITS = 7;
+  localparam int INGRESS_ENTRIES    = 128;
+  localparam int INGRESS_CAPACITY   = INGRESS_ENTRIES + 2;
+  localparam int INGRESS_LEVEL_BITS = $clog2(INGRESS_CAPACITY + 1);
   localparam int QUEUE_ENTRIES      = 128;
   localparam int QUEUE_CAPACITY     = 130;
   localparam int QUEUE_LEVEL_BITS   = 8;

@@ -1,8 +1,8 @@
 # ============================================================================
-# ivh_hub_compact.toml  Sign-off of the compact build (release 4.0)
+# ivh_hub_deep.toml  Sign-off of the deep-ingress build (release 5.0)
 # ============================================================================
 
-include = "signoff/ivh_hub_compact.limits.toml"
+include = "signoff/ivh_hub_deep.limits.toml"
 design  = "design.json"
 
 # The layout's folder; -D layout=... judges another build of the same RTL
@@ -16,13 +16,13 @@ gds   = "$layout/final.gds"
 
 # ---------------------------------------------------------------- pin order
 # Release 3.0's layout, rebuilt from its release commit by
-# 'make release30-layout'. The compact build's outline and pin shapes are
-# new; every pin keeps its edge and its place in the order.
+# 'make release30-layout'. The deep-ingress build's outline and pin shapes
+# are new; every pin keeps its edge and its place in the order.
 
 [frozen]
 start  = "build/release30/layout/ivh_hub/final.def"
 keep   = ["pin_order"]
-reason = "the die keeps release 3.0's pin order on each edge; the compact outline moves the east edge and the south pins"
+reason = "the die keeps release 3.0's pin order on each edge; the wider outline moves the east edge and the south pins"
 
 # ---------------------------------------------------------------- modes
 
