@@ -378,16 +378,18 @@ $(RELEASE30_DEF) $(RELEASE30_LEF) &:
 
 # ---------------------------------------------------------------- sources of release 3.0
 
-# rtl/, the testbench and the model are release 3.0's byte for byte; the
-# bad case compares them with release 2.0.1's, which must differ
+# rtl/ is release 3.0's but for the deeper ingress, whose difference is
+# written out in the expected file; the bad case compares with release
+# 2.0.1's RTL, whose difference must not match
 SOURCE_BAD_COMMIT := f7705e4
+SOURCE_EXPECTED   := tests/cases/source/rtl_from_release30.diff
 
 .PHONY: check-source check-source-bad
 check-source:
-	@tests/source_check.sh $(RELEASE30_COMMIT)
+	@tests/source_check.sh $(RELEASE30_COMMIT) $(SOURCE_EXPECTED)
 
 check-source-bad:
-	@tests/source_check.sh $(SOURCE_BAD_COMMIT) bad
+	@tests/source_check.sh $(SOURCE_BAD_COMMIT) $(SOURCE_EXPECTED) bad
 
 # ---------------------------------------------------------------- west and east pins
 

@@ -59,13 +59,14 @@ foreach inst [$block getInsts] {
 set start  [expr {$netlist_area / $core_area}]
 set placed [expr {$placed_area / $core_area}]
 
-# The compact build's outline is set by its die slot, not by a starting
-# utilization: the die keeps the earlier height, which its east edge's pins
-# need, and stays within the area goal of the locked limits. The starting
-# utilization of the current netlist and of the netlist at RTL freeze are
-# reported; the zones' bound below holds the density.
+# The outline was sized at RTL freeze from the frozen scan netlist's area,
+# at release 3.0's height, and stays fixed since, so that figure is held to
+# 46%. The die must also keep the height of 103.680 um, which the east
+# edge's pins need, and stay within the area goal of the locked limits. The
+# current netlist's starting utilization is reported beside it; the zones'
+# bound below holds its density.
 proc area_goal {} {
-  set handle [open signoff/ivh_hub_compact.limits.toml]
+  set handle [open signoff/ivh_hub_deep.limits.toml]
   set text [read $handle]
   close $handle
   if {![regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $text -> goal]} {
@@ -81,6 +82,12 @@ set die_area   [expr {$die_width * $die_height}]
 set freeze     [expr {$flow(freeze_area) / $core_area}]
 
 set faults {}
+if {abs($flow(utilization) - 0.46) > $flow(utilization_margin)} {
+  lappend faults "the settings give [format %.3f $flow(utilization)], not 0.46"
+}
+if {abs($freeze - 0.46) > $flow(utilization_margin)} {
+  lappend faults [format "utilization at RTL freeze %.1f%%, not 46%% within %.1f points" [expr {100 * $freeze}] [expr {100 * $flow(utilization_margin)}]]
+}
 if {$flow(die_area_max) > $goal} {
   lappend faults "the settings allow [format %.0f $flow(die_area_max)] um2, over the goal of [format %.0f $goal] um2"
 }
@@ -90,7 +97,8 @@ if {$die_area > $goal} {
 if {abs($die_height - $flow(die_height)) > 1e-6 || abs($flow(die_height) - 103.68) > 1e-6} {
   lappend faults [format "die height %.3f um, not 103.680 um" $die_height]
 }
-verdict outline $faults [format "die %.3f x %.3f um, %.1f um2 within %.0f um2" $die_width $die_height $die_area $goal]
+verdict outline $faults [format "die %.3f x %.3f um, %.1f um2 within %.0f um2, %.1f%% at RTL freeze" \
+  $die_width $die_height $die_area $goal [expr {100 * $freeze}]]
 puts [format "utilization: starting %.1f%% (%.1f%% at RTL freeze), placed %.1f%% of a %.3f x %.3f um core" \
   [expr {100 * $start}] [expr {100 * $freeze}] [expr {100 * $placed}] $core_width [expr {[$core dy] / double($dbu)}]]
 
@@ -136,15 +144,15 @@ foreach inst [$block getInsts] {
 
 set faults {}
 set figures {}
-if {$flow(zone_density) > 0.65} {
-  lappend faults "the settings bound the zones at [format %.0f [expr {100 * $flow(zone_density)}]]%, over 65%"
+if {$flow(zone_density) > 0.60} {
+  lappend faults "the settings bound the zones at [format %.0f [expr {100 * $flow(zone_density)}]]%, over 60%"
 }
 foreach name $zone_names {
   set density [expr {$free($name) > 0 ? $used($name) / $free($name) : 1.0}]
   lappend figures [format "%s %.1f%%" $name [expr {100 * $density}]]
   puts [format "zone: %-11s %6.1f to %6.1f um, free %7.1f um2, cells %7.1f um2, %5.1f%%" $name \
     [expr {$zone_lo($name) / double($dbu)}] [expr {$zone_hi($name) / double($dbu)}] $free($name) $used($name) [expr {100 * $density}]]
-  if {$density >= $flow(zone_density)} {
+  if {$density > $flow(zone_density)} {
     lappend faults [format "%s zone at %.1f%% of its free area" $name [expr {100 * $density}]]
   }
 }

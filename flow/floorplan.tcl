@@ -48,11 +48,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The compact build's outline is set by its die slot: the earlier height,
-# which the east edge's pins need, and the width that keeps the die within
-# the area goal, in steps of eight sites. The stage stops on an outline
-# that breaks either rule.
+# The die keeps release 3.0's height, which the east edge's pins need, and
+# the core's width is sized for 46% starting utilization in steps of eight
+# sites. The width frozen at RTL freeze is used; the derivation from the
+# current netlist is printed beside it. The stage stops on an outline that
+# breaks the height or the area goal.
+set site_step [expr {8 * 0.054}]
 lassign $flow(core_outline) core_width core_height
+set sized_width [expr {$site_step * round(($cell_area + $macro_area) / $flow(utilization) / $core_height / $site_step)}]
 set die_width  [expr {$core_width + 2 * $flow(core_margin)}]
 set die_height [expr {$core_height + 2 * $flow(core_margin)}]
 if {abs($die_height - $flow(die_height)) > 1e-6} {
@@ -61,9 +64,11 @@ if {abs($die_height - $flow(die_height)) > 1e-6} {
 if {$die_width * $die_height > $flow(die_area_max)} {
   error [format "die area %.1f um2 over the goal of %.0f um2" [expr {$die_width * $die_height}] $flow(die_area_max)]
 }
-if {abs($core_width / (8 * 0.054) - round($core_width / (8 * 0.054))) > 1e-6} {
+if {abs($core_width / $site_step - round($core_width / $site_step)) > 1e-6} {
   error [format "core width %.3f um is not a whole number of eight-site steps" $core_width]
 }
+puts [format "floorplan: 46%% of the current netlist needs a core %.3f um wide, the frozen core is %.3f um" \
+  $sized_width $core_width]
 
 set margin $flow(core_margin)
 set core_lx $margin
@@ -134,19 +139,19 @@ proc place_pair {west east x y} {
   return [expr {$x_east + $width}]
 }
 
-set ingress    [find_macros $flow(small_macro) {^g_ingress\[[0-3]\]\..*u_buffer_(low|high)\.u_macro$} 8]
+set ingress    [find_macros $flow(large_macro) {^g_ingress\[[0-3]\]\..*u_buffer_(low|high)\.u_macro$} 8]
 set queue      [find_macros $flow(large_macro) {^u_order_queue\..*u_buffer_(low|high)\.u_macro$} 2]
 set scoreboard [find_macros $flow(small_macro) {^g_port\[[0-7]\]\..*u_counts\.u_macro$} 8]
 
-set small_height [expr {[[[lindex $ingress 0] getMaster] getHeight] / 1000.0}]
-set large_height [expr {[[[lindex $queue 0] getMaster] getHeight] / 1000.0}]
+set small_height [expr {[[[lindex $scoreboard 0] getMaster] getHeight] / 1000.0}]
+set large_height [expr {[[[lindex $ingress 0] getMaster] getHeight] / 1000.0}]
 set x_grid 0.432
 set y_grid 0.048
-set north_y [snap [expr {$core_uy - $small_height}] $y_grid]
 set south_y $core_ly
 
 # Ingress: ports 0 and 1 along the north edge, 3 and 2 along the south
 # edge, the outer pair of each edge nearest the west pins.
+set north_y [snap [expr {$core_uy - $large_height}] $y_grid]
 set x_start [snap [expr {$core_lx + $flow(edge_band) + $flow(macro_halo)}] $x_grid]
 foreach {outer inner y} [list 0 1 $north_y 3 2 $south_y] {
   set x $x_start
@@ -159,21 +164,13 @@ foreach {outer inner y} [list 0 1 $north_y 3 2 $south_y] {
   set ingress_end $x_end
 }
 
-# Ordered queue: one facing pair in the middle band between the ingress
-# rows, under the inner ingress pairs, where the arbiter feeds it and the
-# centre zone keeps its rows for the skids
+# Ordered queue: one facing pair in the middle band of the centre west
+# zone. The band between the taller ingress rows is too low for it.
 set pair_width  [expr {2 * [[[lindex $queue 0] getMaster] getWidth] / 1000.0 + $flow(macro_channel)}]
-set queue_x [snap_up [expr {$ingress_end - $pair_width}] $x_grid]
+set zone_middle [expr {$core_lx + $core_width * ($flow(zone_west) + $flow(zone_centre_west)) / 2.0}]
+set queue_x [snap [expr {$zone_middle - $pair_width / 2.0}] $x_grid]
 set queue_y [snap [expr {$core_ly + ($core_height - $large_height) / 2.0}] $y_grid]
 place_pair [macro_named $queue {u_buffer_low\.}] [macro_named $queue {u_buffer_high\.}] $queue_x $queue_y
-
-# The queue must clear the ingress rows' halos above and below it
-set band_low  [expr {$south_y + $small_height + 2 * $flow(macro_halo)}]
-set band_high [expr {$north_y - 2 * $flow(macro_halo)}]
-if {$queue_y < $band_low || $queue_y + $large_height > $band_high} {
-  error [format "queue macros at y %.3f to %.3f um leave the middle band of %.3f to %.3f um" \
-    $queue_y [expr {$queue_y + $large_height}] $band_low $band_high]
-}
 
 # Scoreboards: ports 0 to 3 along the north edge and 4 to 7 along the
 # south edge, in port order, the rows ending the east gap short of the core
@@ -181,6 +178,7 @@ if {$queue_y < $band_low || $queue_y + $large_height > $band_high} {
 set small_width [expr {[[[lindex $scoreboard 0] getMaster] getWidth] / 1000.0}]
 set rows_width  [expr {4 * $small_width + 2 * $flow(macro_channel) + $flow(macro_gap)}]
 set east_start  [snap [expr {$core_ux - $flow(east_gap) - $rows_width}] $x_grid]
+set north_y [snap [expr {$core_uy - $small_height}] $y_grid]
 foreach {first y} [list 0 $north_y 4 $south_y] {
   set x $east_start
   foreach pair {0 2} {
@@ -195,10 +193,14 @@ foreach {first y} [list 0 $north_y 4 $south_y] {
 # Each macro group must stay inside its zone, and the scoreboards clear
 # the east gap
 set west_end   [expr {$core_lx + $core_width * $flow(zone_west)}]
+set middle     [expr {$core_lx + $core_width * $flow(zone_centre_west)}]
 set east_begin [expr {$core_lx + $core_width * $flow(zone_centre)}]
-if {$ingress_end + $flow(macro_halo) > $west_end || $queue_x + $pair_width + $flow(macro_halo) > $west_end} {
-  error [format "ingress or queue macros reach %.1f um, beyond the west zone's %.1f um" \
-    [expr {max($ingress_end, $queue_x + $pair_width)}] $west_end]
+if {$ingress_end + $flow(macro_halo) > $west_end} {
+  error [format "ingress macros reach %.1f um, beyond the west zone's %.1f um" $ingress_end $west_end]
+}
+if {$queue_x - $flow(macro_halo) < $west_end || $queue_x + $pair_width + $flow(macro_halo) > $middle} {
+  error [format "queue macros at %.1f to %.1f um leave the centre west zone of %.1f to %.1f um" \
+    $queue_x [expr {$queue_x + $pair_width}] $west_end $middle]
 }
 if {$east_start - $flow(macro_halo) < $east_begin} {
   error [format "scoreboard macros start at %.1f um, ahead of the east zone's %.1f um" $east_start $east_begin]

@@ -176,9 +176,8 @@ if {$flow(west_bounds)} {
 
 # ---------------------------------------------------------------- placement
 
-# The compact rows need part of each macro channel for the placer to stay
-# under its target density, so the channels' blockages open to a share of
-# their sites during global placement. DEF has no soft blockage with a
+# The channels' blockages open to a share of their sites during global
+# placement where the rows need it. DEF has no soft blockage with a
 # density, so they close again before the database is saved.
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {

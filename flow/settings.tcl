@@ -31,32 +31,33 @@ set flow(route_adjustment)     0.25
 
 # ---------------------------------------------------------------- floorplan
 
-# The die slot of the compact build: at most 85% of release 3.0's die of
-# 256.608 x 103.680 um, at the same height, since the east edge is bound by
-# its pins. The core is the widest in steps of eight sites that keeps the
-# die within the goal: 213.408 um gives a die of 217.728 x 103.680 um, and
-# one step more would give 22,619 um2.
-set flow(core_outline)         {213.408 99.360}
+# Core height in um: the die keeps release 3.0's height of 103.680 um,
+# since the east edge is bound by its pins. The width is sized at RTL
+# freeze for 46% starting utilization of the scan netlist's cells and
+# macros, in steps of eight sites, and frozen here.
+set flow(core_outline)         {265.680 99.360}
 set flow(core_margin)          2.16
 set flow(die_height)           103.680
-set flow(die_area_max)         22615
+set flow(die_area_max)         28755
+set flow(utilization)          0.46
+set flow(utilization_margin)   0.01
 
-# Cells and macros of the scan netlist at RTL freeze, in um2, reported
-# beside the current netlist's starting utilization
-set flow(freeze_area)          11531.9
+# Cells and macros of the scan netlist at RTL freeze, in um2
+set flow(freeze_area)          12137.8
 
 # Zones from the west edge, as shares of the core width, set from the
 # macro extents: the west zone ends at the ingress rows' halo, the east
 # zone starts at the scoreboard rows' halo, and the centre west and centre
 # halve the band between. Each zone's cells stay under its density bound.
-set flow(zone_west)            0.355
-set flow(zone_centre_west)     0.51
-set flow(zone_centre)          0.665
-set flow(zone_density)         0.65
+set flow(zone_west)            0.285
+set flow(zone_centre_west)     0.50
+set flow(zone_centre)          0.715
+set flow(zone_density)         0.60
 set flow(edge_band)            10.0
 
-# From the east end of the scoreboard rows to the core edge, in um
-set flow(east_gap)             7.0
+# From the east end of the scoreboard rows to the core edge, in um; the
+# rows snap to a gap of 12.0 um, about release 3.0's 11.9 um
+set flow(east_gap)             11.8
 
 # Macro keep-outs in um
 set flow(macro_halo)           2.0
@@ -64,8 +65,10 @@ set flow(pin_clearance)        10.0
 set flow(macro_channel)        12.0
 set flow(macro_gap)            4.0
 
-# Share of each macro channel open to global placement, in percent
-set flow(channel_density)      50
+# Share of each macro channel open to global placement, in percent. The
+# rows outside the channels hold the cells at the target density, so the
+# channels stay closed as in release 3.0.
+set flow(channel_density)      0
 
 # ---------------------------------------------------------------- pins
 
@@ -115,7 +118,7 @@ set flow(resistance_M9)        8.9e-3
 
 # ---------------------------------------------------------------- placement
 
-set flow(place_density)        0.70
+set flow(place_density)        0.55
 set flow(place_padding)        1
 
 # East port registers in one bound a slice, within this reach of the edge

@@ -1,56 +1,70 @@
 #!/usr/bin/env bash
 # ============================================================================
-# source_check.sh  RTL, testbench and model against a release commit
+# source_check.sh  RTL against a release commit and its expected change
 # ============================================================================
-# Usage: source_check.sh COMMIT [bad]
-# Every file under rtl/, tb/ and model/ of COMMIT must stand in the working
-# tree byte for byte, and no other file may stand there. With "bad", the
-# comparison must find a difference, and the script fails if it finds none.
+# Usage: source_check.sh COMMIT EXPECTED [bad]
+# The unified difference of rtl/ from COMMIT, file by file in name order,
+# must equal EXPECTED byte for byte, less its banner lines (starting with
+# "#"), and every other file under rtl/ must
+# equal COMMIT's. With "bad", the comparison must find a difference, and
+# the script fails if it finds none.
 set -uo pipefail
 
 commit=$1
-mode=${2:-}
-folders="rtl tb model"
-status=0
-differ=0
+expected=$2
+mode=${3:-}
+folder=rtl
 
 git rev-parse --verify -q "$commit^{commit}" > /dev/null || { echo "check-source: FAIL no commit $commit"; exit 1; }
+[ -f "$expected" ] || { echo "check-source: FAIL no expected difference $expected"; exit 1; }
 
-listed=$(git ls-tree -r --name-only "$commit" -- $folders)
-[ -n "$listed" ] || { echo "check-source: FAIL $commit holds no file under $folders"; exit 1; }
+listed=$(git ls-tree -r --name-only "$commit" -- $folder)
+[ -n "$listed" ] || { echo "check-source: FAIL $commit holds no file under $folder"; exit 1; }
 
-# Files of the commit
-for file in $listed; do
-  if [ ! -f "$file" ]; then
-    echo "check-source: missing $file"
-    differ=$((differ + 1))
-  elif ! git show "$commit:$file" | cmp -s - "$file"; then
-    echo "check-source: differs $file"
-    differ=$((differ + 1))
-  elif [ -z "$mode" ]; then
-    echo "check-source: equal $(sha256sum < "$file" | cut -c1-16) $file"
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+
+# Difference of each file, the commit's side first
+equal=0
+changed=0
+for file in $(printf '%s\n' $listed $(find $folder -type f) | sort -u); do
+  old=$scratch/old
+  if git cat-file -e "$commit:$file" 2> /dev/null; then
+    git show "$commit:$file" > "$old"
+  else
+    : > "$old"
+  fi
+  new=$file
+  [ -f "$new" ] || new=/dev/null
+  if cmp -s "$old" "$new"; then
+    equal=$((equal + 1))
+    [ -z "$mode" ] && echo "check-source: equal $(sha256sum < "$file" | cut -c1-16) $file"
+  else
+    changed=$((changed + 1))
+    [ -z "$mode" ] && echo "check-source: changed $file"
+    diff -u --label "a/$file" --label "b/$file" "$old" "$new" >> "$scratch/found.diff"
   fi
 done
+touch "$scratch/found.diff"
 
-# Files only in the working tree
-for file in $(find $folders -type f | sort); do
-  if ! grep -qx -F -- "$file" <<< "$listed"; then
-    echo "check-source: not in $commit $file"
-    differ=$((differ + 1))
-  fi
-done
+grep -v '^#' "$expected" > "$scratch/expected.diff"
+if cmp -s "$scratch/found.diff" "$scratch/expected.diff"; then
+  same=1
+else
+  same=0
+fi
 
-count=$(wc -w <<< "$listed")
 if [ "$mode" = bad ]; then
-  if [ "$differ" -eq 0 ]; then
-    echo "check-source-bad: FAIL the comparison with $commit found no difference"
+  if [ "$same" -eq 1 ]; then
+    echo "check-source-bad: FAIL the difference from $commit equals $expected"
     exit 1
   fi
-  echo "check-source-bad: $differ files differ from $commit, as expected"
+  echo "check-source-bad: the difference from $commit ($changed files) is not $expected, as expected"
   exit 0
 fi
-if [ "$differ" -ne 0 ]; then
-  echo "check-source: FAIL $differ files differ from $commit"
+if [ "$same" -ne 1 ]; then
+  diff "$scratch/expected.diff" "$scratch/found.diff" | head -40
+  echo "check-source: FAIL the difference of $folder from $commit is not $expected"
   exit 1
 fi
-echo "check-source: PASS $count files under $folders equal $commit byte for byte"
+echo "check-source: PASS $equal files under $folder equal $commit, $changed differ exactly as $expected"

@@ -4,12 +4,12 @@
 
 set block [ord::get_db_block]
 
-# The die widened to release 3.0's width and raised by two rows of pins
-$block setDieArea [odb::new_Rect 0 0 256608 105840]
+# The die widened past the area goal and raised by two rows of pins
+$block setDieArea [odb::new_Rect 0 0 280000 105840]
 
 # The east zone's cells moved into the centre zone
 set core [$block getCoreArea]
-set east_from [expr {[$core xMin] + round(0.665 * [$core dx])}]
+set east_from [expr {[$core xMin] + round(0.715 * [$core dx])}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
     continue

@@ -3,5 +3,6 @@
 # ============================================================================
 
 set flow(signal_layers)        M2-M8
-set flow(die_area_max)         26606
-set flow(zone_density)         0.70
+set flow(die_area_max)         30000
+set flow(utilization)          0.50
+set flow(zone_density)         0.65

@@ -1,5 +1,5 @@
 # ============================================================================
-# wide_outline.tcl  Core one step wider than the die slot allows
+# wide_outline.tcl  Core wider than the locked die area allows
 # ============================================================================
 
-set flow(core_outline)         {213.840 99.360}
+set flow(core_outline)         {273.456 99.360}
