@@ -22,6 +22,9 @@ class ivh_ref_model;
   localparam int SKID_QUIET    = 8;
   localparam int ISSUE_TO_SEND = 2;
 
+  // 128 entries and the two head registers
+  localparam int INGRESS_CAPACITY = 130;
+
   localparam logic [15:0] CTRL          = 16'h0000;
   localparam logic [15:0] STATUS        = 16'h0004;
   localparam logic [15:0] WRITE_ERROR   = 16'h0008;
@@ -254,6 +257,18 @@ class ivh_ref_model;
     return 1'b1;
   endfunction
 
+  // A full window whose newest epoch is closed lets no message be ordered,
+  // so each ingress port then holds exactly the messages that it accepted
+  // and that no agent port has shown yet.
+  function bit ordering_stopped();
+    if (epoch_open || next_epoch - first_undone != WINDOW || unseen) return 1'b0;
+    if ((port_enable & ~leaving_ports()) == '0) return 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_enable[p] && position[p] != order_message.size()) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function bit all_complete();
     return first_undone == next_epoch && !epoch_open;
   endfunction
@@ -343,6 +358,9 @@ class ivh_ref_model;
   // --------------------------------------------------------------------------
 
   function void accept(int port, logic [127:0] message);
+    if (ordering_stopped() && ingress_message[port].size() >= INGRESS_CAPACITY) begin
+      fail($sformatf("ingress %0d accepted a message while holding %0d", port, ingress_message[port].size()));
+    end
     ingress_message[port].push_back(message);
     ingress_accepted[port].push_back(cycle);
     accepted++;
@@ -997,7 +1015,11 @@ class ivh_ref_model;
         mask[22:0] = '0;
       end
     end else if (address == QUEUE_LEVEL || address == INGRESS_LEVEL) begin
-      if (!settled) begin
+      bit stopped;
+      stopped = ordering_stopped() && activity < start - SETTLE;
+      if (address == INGRESS_LEVEL && stopped) begin
+        for (int i = 0; i < INGRESS; i++) value[8 * i +: 8] = 8'(ingress_message[i].size());
+      end else if (!settled && !stopped) begin
         mask = address == QUEUE_LEVEL ? 32'hFFFF_FF00 : 32'h0000_0000;
       end
     end else if (address >= CREDIT_LIMIT && address < CREDIT_OUT && address[1:0] == 2'b00) begin

@@ -11,7 +11,10 @@ module ivh_tb;
   localparam int INGRESS = 4;
   localparam int PORTS   = 8;
   localparam int AGENTS  = 16;
-  localparam int BUFFER  = 64;
+  localparam int BUFFER  = 128;
+
+  // entries and the two head registers
+  localparam int CAPACITY = BUFFER + 2;
 
   localparam real MGMT_PERIOD_NS = 4.0;
 
@@ -382,11 +385,15 @@ module ivh_tb;
     int                      absolute;
     bit                      is_sync;
     bit                      closes;
+    bit                      stopped;
+    int                      held [INGRESS];
     check_outputs_known();
     model.flush_settle();
 
     // ingress transfers
+    stopped = model.ordering_stopped();
     for (int i = 0; i < INGRESS; i++) begin
+      held[i] = model.ingress_message[i].size();
       if (ing_ready[i] !== ready_last[i]) begin
         ready_last[i]   = ing_ready[i];
         ready_change[i] = now;
@@ -401,11 +408,14 @@ module ivh_tb;
         fail($sformatf("ing%0d_ready high while the port is disabled", i));
       end
 
-      // Messages accepted and not yet delivered bound what the buffer holds.
-      // A port holding a few fewer than its 64 entries must take one more.
+      // Messages accepted and not yet delivered bound what the buffer holds,
+      // and equal it while ordering is stopped. Ready is low only at CAPACITY.
       if (ing_ready[i] === 1'b0 && model.ingress_enable[i] && !ingress_settling[i]
-          && now > model.ingress_change + 3 && model.ingress_message[i].size() < BUFFER - 4) begin
-        fail($sformatf("ing%0d_ready low with %0d messages held", i, model.ingress_message[i].size()));
+          && now > model.ingress_change + 3 && held[i] < CAPACITY) begin
+        fail($sformatf("ing%0d_ready low with %0d messages held", i, held[i]));
+      end
+      if (ing_ready[i] === 1'b1 && stopped && held[i] >= CAPACITY) begin
+        fail($sformatf("ing%0d_ready high with %0d messages held and ordering stopped", i, held[i]));
       end
     end
 
@@ -1324,6 +1334,9 @@ module ivh_tb;
     wait_done(6000, "after both resets");
     check_registers();
 
+    // every ingress buffer full at the reset
+    reset_full_buffers();
+
     // register access at the end of the holdoff
     for (int arrival = 16; arrival <= 18; arrival++) holdoff_boundary(arrival);
     check_registers();
@@ -2019,6 +2032,10 @@ module ivh_tb;
     wait_done(3000, "credits, held port");
     check_registers();
 
+    // a burst that fills most of one ingress buffer, the head running and stalled
+    ingress_burst(0, -1);
+    ingress_burst(2, 5);
+
     // every port in turn: a full skid, then its credit loop
     full_skid_sweep();
     credit_pace_rounds();
@@ -2152,6 +2169,10 @@ module ivh_tb;
       if (stop_slot > 62) stop_slot = 62;
       retire_past_wrap(stop_slot, group % 4);
     end
+
+    // every ingress port filled to its capacity behind the full window
+    ingress_fill_sweep();
+
     set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 6, 20, 1, 2);
     push_random(200, 10, 4'hF);
     final_sync(0, 8'hEE);
@@ -3142,6 +3163,300 @@ module ivh_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Ingress depth
+  // --------------------------------------------------------------------------
+
+  // syncs that carry their ingress port in the reserved field
+  function automatic void push_tagged_syncs(int port, int count);
+    for (int n = 0; n < count; n++) begin
+      logic [127:0] message;
+      message          = make_message(1'b1, 8'(random32()));
+      message[113:112] = 2'(port);
+      send_queue[port].push_back(message);
+    end
+  endfunction
+
+  // Sixty-four epochs of one invalidation and a sync, with their acks held,
+  // fill the window. No further message is ordered, so every ingress port
+  // keeps all that it takes.
+  task automatic hold_window(output int base);
+    wait_done(4000, "ingress depth, before the window");
+    set_agents(ivh_agent_model::ACK_MANUAL, 0, 0, 0, 1, 2);
+    base = model.next_epoch;
+    for (int n = 0; n < ivh_ref_model::WINDOW; n++) begin
+      push_invalidations(0, 1);
+      push_sync(0, 8'(8'hA0 + n));
+    end
+    wait_delivered(1000, "ingress depth, full window");
+    cycles(20);
+    if (!model.ordering_stopped()) fail("ingress depth: the window is not full");
+  endtask
+
+  // Each port is offered CAPACITY + extra syncs and must take exactly
+  // CAPACITY of them. sample_fabric judges ready in every cycle of the fill.
+  task automatic fill_ingress(int extra);
+    bit full;
+    for (int i = 0; i < INGRESS; i++) push_tagged_syncs(i, CAPACITY + extra);
+    full = 1'b0;
+    for (int waited = 0; waited < 1000 && !full; waited++) begin
+      cycles(1);
+      full = 1'b1;
+      for (int i = 0; i < INGRESS; i++) begin
+        if (send_queue[i].size() > extra) full = 1'b0;
+      end
+    end
+    cycles(60);
+    for (int i = 0; i < INGRESS; i++) begin
+      if (model.ingress_message[i].size() != CAPACITY || send_queue[i].size() != extra || ing_ready[i] !== 1'b0) begin
+        fail($sformatf("ingress fill: port %0d took %0d of %0d messages and holds %0d, ing%0d_ready %b", i,
+                       CAPACITY + extra - send_queue[i].size(), CAPACITY + extra, model.ingress_message[i].size(),
+                       i, ing_ready[i]));
+      end
+    end
+  endtask
+
+  task automatic expect_levels_full();
+    logic [31:0] levels;
+    read_register(INGRESS_LEVEL, levels);
+    $display("ingress fill: INGRESS_LEVEL read %08h", levels);
+    for (int i = 0; i < INGRESS; i++) begin
+      if (levels[8 * i +: 8] != 8'(CAPACITY)) begin
+        fail($sformatf("INGRESS_LEVEL read %08h, ingress %0d expected at %0d", levels, i, CAPACITY));
+      end
+    end
+    check_register(QUEUE_LEVEL);
+  endtask
+
+  // The oldest epoch acknowledged releases one slot, so exactly one sync is
+  // ordered. The ready of its port rises and takes the next waiting sync,
+  // and every other port keeps ready low.
+  task automatic release_one_slot(int epoch, output int popped);
+    bit rose [INGRESS];
+    int waiting [INGRESS];
+    int ordered;
+    int seen;
+    for (int i = 0; i < INGRESS; i++) begin
+      rose[i]    = 1'b0;
+      waiting[i] = send_queue[i].size();
+    end
+    ordered = model.order_message.size();
+    seen    = -1;
+    ack_epoch_everywhere(epoch, now);
+    for (int waited = 0; waited < 300 && (seen < 0 || waited < seen + 60); waited++) begin
+      cycles(1);
+      for (int i = 0; i < INGRESS; i++) begin
+        if (ing_ready[i] === 1'b1) rose[i] = 1'b1;
+      end
+      if (seen < 0 && model.order_message.size() != ordered) seen = waited;
+    end
+    popped = -1;
+    if (model.order_message.size() != ordered + 1) begin
+      fail($sformatf("ingress fill: %0d messages ordered after one slot was released, expected 1",
+                     model.order_message.size() - ordered));
+      return;
+    end
+    popped = int'(model.order_message[ordered][113:112]);
+    $display("ingress fill: slot of epoch %0d released, ingress %0d read and refilled", epoch, popped);
+    for (int i = 0; i < INGRESS; i++) begin
+      if (rose[i] != (i == popped)) begin
+        fail($sformatf("ingress fill: ing%0d_ready %s high after ingress %0d was read", i, rose[i] ? "went" : "never went",
+                       popped));
+      end
+      if (send_queue[i].size() != waiting[i] - int'(i == popped)) begin
+        fail($sformatf("ingress fill: port %0d took %0d messages after ingress %0d was read", i,
+                       waiting[i] - send_queue[i].size(), popped));
+      end
+      if (model.ingress_message[i].size() != CAPACITY || ing_ready[i] !== 1'b0) begin
+        fail($sformatf("ingress fill: port %0d holds %0d with ing%0d_ready %b after the slot was taken", i,
+                       model.ingress_message[i].size(), i, ing_ready[i]));
+      end
+    end
+  endtask
+
+  // Every port filled to CAPACITY behind a held window, then four slots
+  // released one at a time. Round robin reads each port once.
+  task automatic ingress_fill_sweep();
+    int         base;
+    int         popped;
+    logic [3:0] read_ports;
+    hold_window(base);
+    fill_ingress(4);
+    expect_levels_full();
+    read_ports = '0;
+    for (int n = 0; n < INGRESS; n++) begin
+      release_one_slot(base + n, popped);
+      if (popped >= 0) read_ports[popped] = 1'b1;
+    end
+    if (read_ports != '1) fail($sformatf("ingress fill: four released slots read ports %b", read_ports));
+    expect_levels_full();
+
+    // the rest of the window, then every waiting sync
+    for (int n = INGRESS; n < ivh_ref_model::WINDOW; n++) ack_epoch_everywhere(base + n, now);
+    wait_done(4000, "ingress fill, drain");
+  endtask
+
+  // Every port full at CAPACITY, then a fabric reset of minimum length with
+  // more syncs offered on each port. They are offered in the first cycle
+  // after the release, as a read of INGRESS_LEVEL is presented, and wait for
+  // the ingress enable. The model then sees them as the first messages.
+  task automatic reset_full_buffers();
+    int          base;
+    int          number;
+    int          extra;
+    logic [31:0] levels;
+    extra = 4;
+    hold_window(base);
+    fill_ingress(extra);
+    expect_levels_full();
+    fabric_reset(4.0 * period_ns);
+    number = reg_queue(1'b0, INGRESS_LEVEL, '0);
+    @(negedge clk);
+    for (int i = 0; i < INGRESS; i++) begin
+      if (ing_valid[i] !== 1'b1 || ing_ready[i] !== 1'b0) begin
+        fail($sformatf("reset with full buffers: ing%0d_valid %b and ing%0d_ready %b in the first cycle after the release",
+                       i, ing_valid[i], i, ing_ready[i]));
+      end
+    end
+    read_result(INGRESS_LEVEL, number, levels);
+    if (levels != '0) fail($sformatf("INGRESS_LEVEL read %08h after the fabric reset", levels));
+    set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 4, 0, 1, 3);
+    configure(4'hF, 8'hFF, 16);
+    wait_done(3000, "reset with full buffers");
+    if (model.accepted != extra * INGRESS) begin
+      fail($sformatf("reset with full buffers: %0d messages taken after the release, %0d were waiting", model.accepted,
+                     extra * INGRESS));
+    end
+    check_registers();
+  endtask
+
+  // A burst of BUFFER invalidations on an idle port while the other three
+  // offer one every cycle. The port starts empty and holds up to CAPACITY,
+  // so it takes the burst in BUFFER consecutive cycles whatever its share of
+  // grants. With held_port at 0 or more, that agent port returns no credit
+  // during the burst, so the head stalls and the port keeps most of it.
+  task automatic ingress_burst(int port, int held_port);
+    int first;
+    int last;
+    set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 3, 0, 1, 2);
+    gap_rate = 0;
+    for (int i = 0; i < INGRESS; i++) begin
+      if (i != port) push_invalidations(i, 300);
+    end
+    cycles(80);
+    if (model.ingress_message[port].size() != 0 || send_queue[port].size() != 0) fail("bench: burst port not idle");
+    if (held_port >= 0) agent[held_port].credit_hold = 1'b1;
+    push_invalidations(port, BUFFER);
+    first = -1;
+    last  = -1;
+    for (int waited = 0; waited < 8 * BUFFER && last < 0; waited++) begin
+      cycles(1);
+      if (first < 0 && send_queue[port].size() < BUFFER) first = int'(now);
+      if (send_queue[port].size() == 0) last = int'(now);
+    end
+    $display("burst of %0d on ingress %0d taken in cycles %0d to %0d", BUFFER, port, first, last);
+    if (first < 0 || last < 0 || last - first + 1 != BUFFER) begin
+      fail($sformatf("burst of %0d on ingress %0d taken from cycle %0d to %0d", BUFFER, port, first, last));
+    end
+    cycles(40);
+    if (held_port >= 0) agent[held_port].credit_hold = 1'b0;
+    final_sync(port, 8'(8'hB0 + port));
+    wait_done(4000, "credits, ingress burst");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: backlog behind late credits
+  // --------------------------------------------------------------------------
+
+  localparam int BACKLOG_LOAD_CYCLES = 2000;
+  localparam int QUEUE_CAPACITY      = 130;
+  localparam int QUEUE_NEARLY_FULL   = 120;
+
+  // Every ingress port offers a message in every cycle while the agents
+  // return credits 40 to 56 cycles late, so the multicast ports set the rate.
+  // Occupancy is taken from QUEUE_LEVEL and INGRESS_LEVEL, read back to back
+  // from the first message until the hub has drained, about one pair of
+  // reads in 80 cycles.
+  task automatic test_backlog();
+    int          phase;
+    int          samples;
+    int          queue_full;
+    longint      queue_total;
+    longint      ingress_total [INGRESS];
+    int          ingress_max [INGRESS];
+    longint      start;
+    real         share;
+    logic [31:0] data;
+    power_up(1'b0);
+    wait_fabric_ready();
+    set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 4, 0, 40, 56);
+    configure(4'hF, 8'hFF, 24);
+    gap_rate    = 0;
+    samples     = 0;
+    queue_full  = 0;
+    queue_total = 0;
+    for (int i = 0; i < INGRESS; i++) begin
+      ingress_total[i] = 0;
+      ingress_max[i]   = 0;
+      for (int n = 0; n < 600; n++) send_queue[i].push_back(make_message(chance(1), 8'(random32())));
+    end
+    start = now;
+
+    // Load, then the offered messages cut back to the one on each port and
+    // credits returned at once, then a closing sync once all is delivered
+    phase = 0;
+    while (!(phase == 2 && traffic_done())) begin
+      if (phase == 0 && now - start >= BACKLOG_LOAD_CYCLES) begin
+        for (int i = 0; i < INGRESS; i++) begin
+          while (send_queue[i].size() > 1) void'(send_queue[i].pop_back());
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          agent[p].credit_delay_min = 1;
+          agent[p].credit_delay_max = 2;
+        end
+        phase = 1;
+      end
+      if (phase == 1 && queues_empty() && model.drained()) begin
+        push_sync(0, 8'h5B);
+        phase = 2;
+      end
+      if (now - start > 20000) begin
+        fail("backlog: traffic not finished");
+        report_state("backlog");
+        break;
+      end
+
+      read_register(QUEUE_LEVEL, data);
+      if (int'(data[7:0]) > QUEUE_CAPACITY) fail($sformatf("QUEUE_LEVEL read %08h", data));
+      queue_total += data[7:0];
+      if (int'(data[7:0]) >= QUEUE_NEARLY_FULL) queue_full++;
+      read_register(INGRESS_LEVEL, data);
+      for (int i = 0; i < INGRESS; i++) begin
+        int level;
+        level = int'(data[8 * i +: 8]);
+        if (level > CAPACITY) fail($sformatf("INGRESS_LEVEL read %08h, ingress %0d over %0d", data, i, CAPACITY));
+        ingress_total[i] += level;
+        if (level > ingress_max[i]) ingress_max[i] = level;
+      end
+      samples++;
+    end
+    check_registers();
+
+    share = 100.0 * queue_full / samples;
+    $display("FIGURE backlog_level_samples %0d", samples);
+    $display("FIGURE backlog_queue_occupancy_mean %0.1f", real'(queue_total) / samples);
+    $display("FIGURE backlog_queue_full_share_pct %0.1f", share);
+    for (int i = 0; i < INGRESS; i++) begin
+      $display("FIGURE backlog_ingress%0d_occupancy_mean %0.1f", i, real'(ingress_total[i]) / samples);
+      $display("FIGURE backlog_ingress%0d_max %0d", i, ingress_max[i]);
+      if (ingress_max[i] != CAPACITY) fail($sformatf("backlog: ingress %0d read at most %0d, never %0d", i,
+                                                     ingress_max[i], CAPACITY));
+    end
+    $display("FIGURE backlog_cycles %0d", now);
+    if (share <= 50.0) fail($sformatf("backlog: QUEUE_LEVEL at %0d or more in only %0.1f%% of reads", QUEUE_NEARLY_FULL,
+                                      share));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -3226,6 +3541,7 @@ module ivh_tb;
       "races":        test_races();
       "enables":      test_enables();
       "random":       test_random();
+      "backlog":      test_backlog();
 `ifdef IVH_ISOLATION
       "isolation":    test_isolation();
 `endif
