@@ -220,7 +220,8 @@ SIGNOFF_SCRIPTS ?= check-scan check-scan-bad check-reset-x check-reset-x-bad che
                    handoff-compare handoff-compare-bad handoff-compare-derate-bad port-report \
                    decap-capacitance decap-capacitance-bad decap-total decap-total-bad check-gds-repeat check-gds-repeat-bad \
                    check-ir-rails check-ir-rails-bad check-source check-source-bad check-macro-clocks check-macro-clocks-bad \
-                   power-groups power-groups-bad power-groups-queue power-groups-queue-bad
+                   power-groups power-groups-bad power-groups-backlog power-groups-backlog-bad \
+                   power-groups-release30 gate-slack gate-slack-release30
 
 signoff:
 	$(MAKE) clean-flow
@@ -353,7 +354,7 @@ clean-flow:
 
 # ---------------------------------------------------------------- release 3.0's layout
 
-# The compact build keeps release 3.0's pin order and every west and east
+# The deep-ingress build keeps release 3.0's pin order and every west and east
 # pin's layer and place along its edge. That layout and its abstract are
 # rebuilt from a clean clone of release 3.0's commit, in an environment of
 # its own, so that sign-off's frozen check and the pin comparison read them.
@@ -375,6 +376,46 @@ $(RELEASE30_DEF) $(RELEASE30_LEF) &:
 	  make final $(abspath $(RELEASE30_LEF)) THREADS=$(THREADS) BUILD_ROOT=$(abspath $(RELEASE30))/layout \
 	  > $(abspath $(RELEASE30))/build.log 2>&1 || { tail -20 $(RELEASE30)/build.log; exit 1; }
 	@echo "release30-layout: release 3.0 ($(RELEASE30_COMMIT)) rebuilt to $(RELEASE30_DEF)"
+
+# ---------------------------------------------------------------- gate enables
+
+# Worst setup slack at SS at the enables of the register files' read and
+# write clock gates, by group, for this layout and for release 3.0's
+.PHONY: gate-slack gate-slack-release30
+gate_slack_run = THREADS=$(THREADS) BUILD_DIR=$(1) GATE_SLACK_DIR=$(BUILD)/gate_slack/$(2) \
+  GATE_SLACK_REPORT=$(BUILD)/reports/$(2).txt $(LAYOUT_RUN) -log $(BUILD)/logs/$(2).log flow/gate_slack.tcl > /dev/null 2>&1 || \
+  { tail -5 $(BUILD)/logs/$(2).log; exit 1; }
+
+gate-slack: $(FINAL) flow/gate_slack.tcl
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@$(call gate_slack_run,$(BUILD),gate_slack)
+	@cat $(BUILD)/reports/gate_slack.txt
+
+gate-slack-release30: $(RELEASE30_DEF) flow/gate_slack.tcl
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@$(call gate_slack_run,$(RELEASE30)/layout/ivh_hub,gate_slack_release30)
+	@cat $(BUILD)/reports/gate_slack_release30.txt
+
+# ---------------------------------------------------------------- release 3.0's power
+
+# Both runs on release 3.0's routed layout, rebuilt from its commit, with
+# its typical parasitics written by its own flow and its ingress capacity
+# of 66 messages
+RELEASE30_POWER_SPEF := $(RELEASE30)/layout/ivh_hub/handoff/ivh_hub_typical.spef
+
+$(RELEASE30_POWER_SPEF): $(RELEASE30_DEF)
+	cd $(RELEASE30)/source && env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp \
+	  FLOW_HOME=$(FLOW_HOME) PDK_ROOT="$${PDK_ROOT:-/opt/pdk}" \
+	  make $(abspath $@) THREADS=$(THREADS) BUILD_ROOT=$(abspath $(RELEASE30))/layout \
+	  > $(abspath $(RELEASE30))/power_spef.log 2>&1 || { tail -20 $(RELEASE30)/power_spef.log; exit 1; }
+
+.PHONY: power-groups-release30
+power-groups-release30: $(RELEASE30_POWER_SPEF)
+	$(MAKE) power-groups power-groups-backlog POWER_LAYOUT=$(abspath $(RELEASE30))/layout/ivh_hub \
+	  POWER_SPEF=$(abspath $(RELEASE30_POWER_SPEF)) POWER_EXTRA=+ingress_capacity=66 \
+	  POWER_DIR=$(BUILD)/power_release30 POWER_BACKLOG_DIR=$(BUILD)/power_backlog_release30 \
+	  POWER_REPORT=$(BUILD)/reports/power_groups_release30.txt \
+	  POWER_BACKLOG_REPORT=$(BUILD)/reports/power_groups_backlog_release30.txt
 
 # ---------------------------------------------------------------- sources of release 3.0
 

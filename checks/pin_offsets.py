@@ -2,7 +2,7 @@
 # ============================================================================
 # pin_offsets.py  West and east pins against release 3.0's abstract
 # ============================================================================
-# The compact build narrows the die and keeps its height. Every west and
+# A derivative build changes the die's width and keeps its height. Every west and
 # east pin keeps its layer, its shape and its place along its edge, so that
 # die integration moves those connections by the change of width alone;
 # the south pins keep their layers and their order from west to east.

@@ -131,8 +131,8 @@ reason = "one tester clock source for both clocks and reset bypass in test mode;
 
 # ---------------------------------------------------------------- faults
 # Each patch undoes the RTL fix of one serious design review case, or one
-# rule of agent port isolation, of the agent port flush or of register file
-# clock gating
+# rule of agent port isolation, of the agent port flush, of register file
+# clock gating or of the ingress depth
 
 [[fault]]
 patch = "tests/faults/retire_ignores_epoch_state.patch"
@@ -205,3 +205,7 @@ fails = "bench:run/test=random,seed=10"
 [[fault]]
 patch = "tests/faults/write_gate_misses_access.patch"
 fails = "bench:run/test=random,seed=11"
+
+[[fault]]
+patch = "tests/faults/ingress_ready_at_66.patch"
+fails = "bench:run/test=window,seed=7"

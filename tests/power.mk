@@ -26,15 +26,18 @@ POWER_MACRO_MW := $(shell $(PYTHON) -c 'import tomllib; \
   limits = tomllib.load(open("$(POWER_LIMITS)", "rb")); \
   print(" ".join(f"{name} {value}" for name, value in limits["power"]["macro_mw"].items()))')
 
-# ---------------------------------------------------------------- queue run settings
+# ---------------------------------------------------------------- backlog run settings
 
-POWER_QUEUE_DIR     = $(BUILD)/power_queue
-POWER_QUEUE_VCD    ?= $(POWER_QUEUE_DIR)/queue.vcd
-POWER_QUEUE_REPORT ?= $(BUILD)/reports/power_groups_queue.txt
-POWER_QUEUE_TOP    := tests/power/queue_activity.sv
+POWER_BACKLOG_DIR     = $(BUILD)/power_backlog
+POWER_BACKLOG_VCD    ?= $(POWER_BACKLOG_DIR)/backlog.vcd
+POWER_BACKLOG_REPORT ?= $(BUILD)/reports/power_groups_backlog.txt
+POWER_MONITOR        := tests/power/memory_activity.sv
 
-# Of random seeds 1 to 100 in the four-state run, the most queue writes a cycle
-POWER_QUEUE_PLUSARGS ?= +test=random +seed=91 $(filter +period_ns=%,$(POWER_PLUSARGS))
+# Agents return credits late, so the ordered queue stays nearly full and
+# every ingress buffer reaches its capacity. POWER_EXTRA gives both runs a
+# build's own ingress capacity, where it is not this build's.
+POWER_EXTRA            ?=
+POWER_BACKLOG_PLUSARGS ?= +test=backlog $(filter +period_ns=%,$(POWER_PLUSARGS)) $(POWER_EXTRA)
 
 -include tools/power_sim.mk
 
@@ -42,7 +45,7 @@ POWER_QUEUE_PLUSARGS ?= +test=random +seed=91 $(filter +period_ns=%,$(POWER_PLUS
 # its files are named by absolute path, which no rule of the flow makes,
 # so make only requires that they exist.
 
-.PHONY: power-activity power-activity-queue power-groups power-groups-queue power-groups-bad
+.PHONY: power-activity power-activity-backlog power-groups power-groups-backlog power-groups-bad
 
 # ---------------------------------------------------------------- dumps
 
@@ -61,7 +64,7 @@ define power_dump
 	  if [ $$status != 0 ]; then \
 	    tail -20 $(1)/sim.log; echo "$(4): FAIL simulation exit $$status (124 is the time-out)"; exit 1; \
 	  fi
-	@grep -h -E '^(POWER|FIGURE|ERROR|QUEUE)' $(1)/sim.log | head -20
+	@grep -h -E '^(POWER|FIGURE|ERROR)' $(1)/sim.log | head -24
 	@test "$$(grep '^BENCH ' $(1)/sim.log | tail -1)" = "BENCH PASS" || \
 	  { echo "$(4): FAIL no passing verdict in $(1)/sim.log"; exit 1; }
 	@grep -q '^POWER dump closed' $(1)/sim.log || \
@@ -76,14 +79,14 @@ POWER_DUMP_INPUTS := $(POWER_NETLIST) $(POWER_DUMP_TOP) $(CHECK_MACROS) $(BENCH_
 power-activity: $(POWER_VCD)
 
 $(POWER_DIR)/workload.vcd: $(POWER_DUMP_INPUTS)
-	$(call power_dump,$(POWER_DIR),$(POWER_PLUSARGS),,power-activity)
+	$(call power_dump,$(POWER_DIR),$(POWER_PLUSARGS) $(POWER_EXTRA),,power-activity)
 
-# The queue run also counts the enables and clock edges of the queue's
-# register files, so its log holds the access rates beside the dump
-power-activity-queue: $(POWER_QUEUE_VCD)
+# The backlog run also counts the enables and clock edges of every
+# register file, so its log holds the access rates beside the dump
+power-activity-backlog: $(POWER_BACKLOG_VCD)
 
-$(POWER_QUEUE_DIR)/queue.vcd: $(POWER_DUMP_INPUTS) $(POWER_QUEUE_TOP)
-	$(call power_dump,$(POWER_QUEUE_DIR),$(POWER_QUEUE_PLUSARGS),$(POWER_QUEUE_TOP),power-activity-queue)
+$(POWER_BACKLOG_DIR)/backlog.vcd: $(POWER_DUMP_INPUTS) $(POWER_MONITOR)
+	$(call power_dump,$(POWER_BACKLOG_DIR),$(POWER_BACKLOG_PLUSARGS),$(POWER_MONITOR),power-activity-backlog)
 
 # ---------------------------------------------------------------- groups
 
@@ -108,35 +111,39 @@ endef
 power-groups: $(POWER_VCD) $(POWER_LAYOUT)/final.odb $(POWER_SPEF) flow/power_groups.tcl $(FLOW_COMMON)
 	$(call power_groups,$(POWER_VCD),$(POWER_REPORT),$(BUILD)/logs/power_groups.log,power-groups)
 
-# The queue's two register files must both have been written and read in
-# the run, or the figure says nothing about a queue that holds messages
-power-groups-queue: $(POWER_QUEUE_VCD) $(POWER_LAYOUT)/final.odb $(POWER_SPEF) flow/power_groups.tcl $(FLOW_COMMON)
-	$(call power_groups,$(POWER_QUEUE_VCD),$(POWER_QUEUE_REPORT),$(BUILD)/logs/power_groups_queue.log,power-groups-queue)
+# The ten 128x64 files, the ingress buffers and the ordered queue, must
+# each have been written and read in the run, or the figure says nothing
+# about a backlog
+power-groups-backlog: $(POWER_BACKLOG_VCD) $(POWER_LAYOUT)/final.odb $(POWER_SPEF) flow/power_groups.tcl $(FLOW_COMMON)
+	$(call power_groups,$(POWER_BACKLOG_VCD),$(POWER_BACKLOG_REPORT),$(BUILD)/logs/power_groups_backlog.log,power-groups-backlog)
 	@echo ""
-	@echo "Ordered queue in $(POWER_QUEUE_PLUSARGS), from the dump (rising edges a fabric cycle)"
-	@grep -E '^u_order_queue\.' $(POWER_QUEUE_REPORT)
+	@echo "Occupancy in $(POWER_BACKLOG_PLUSARGS), from the netlist run's register reads"
+	@grep '^FIGURE backlog_' $(POWER_BACKLOG_DIR)/sim.log
 	@echo ""
-	@echo "Ordered queue in $(POWER_QUEUE_PLUSARGS), from the netlist run's counts"
-	@grep '^QUEUE ' $(POWER_QUEUE_DIR)/sim.log | sed -E 's/^QUEUE (ivh_tb\.dut\.)?//'
-	@$(call queue_counts,$(POWER_QUEUE_DIR)/sim.log,power-groups-queue)
+	@echo "Register files in $(POWER_BACKLOG_PLUSARGS), from the netlist run's counts"
+	@grep '^ACCESS ' $(POWER_BACKLOG_DIR)/sim.log | sed -E 's/^ACCESS (ivh_tb\.dut\.)?//; s/\.u_memory_activity:/:/'
+	@$(call backlog_counts,$(POWER_BACKLOG_DIR)/sim.log,power-groups-backlog)
 
-# $(call queue_counts,LOG,NAME) fails unless both register files were written and read
-queue_counts = test "$$(grep -c '^QUEUE ' $(1))" = 2 || \
-	  { echo "$(2): FAIL no access counts of two register files in $(1)"; exit 1; }; \
-	! grep -E '^QUEUE .*(write|read) 0 ' $(1) > /dev/null || \
-	  { echo "$(2): FAIL a queue register file is never written or read in $(1)"; exit 1; }
+# $(call backlog_counts,LOG,NAME) fails unless the log counts 18 files and
+# each ingress and queue file was written and read
+backlog_counts = test "$$(grep -c '^ACCESS ' $(1))" = 18 || \
+	  { echo "$(2): FAIL no access counts of 18 register files in $(1)"; exit 1; }; \
+	test "$$(grep -E '^ACCESS \S*(g_ingress|u_order_queue)' $(1) | grep -c -v -E '(write|read) 0 ')" = 10 || \
+	  { echo "$(2): FAIL an ingress or queue register file is never written or read in $(1)"; exit 1; }
 
-# The bad case is the log of a workload run, which never writes the queue
-POWER_QUEUE_BAD := tests/cases/power_queue_bad
+# The bad case is the monitor lines of a workload run, which never writes
+# the queue
+POWER_BACKLOG_BAD := tests/cases/power_backlog_bad
 
-.PHONY: power-groups-queue-bad
-power-groups-queue-bad:
-	@if ( $(call queue_counts,$(POWER_QUEUE_BAD)/monitor.txt,power-groups-queue-bad) ) > $(BUILD)/power_queue_bad.log 2>&1; then \
-	  echo "power-groups-queue-bad: the count check passed a run without queue accesses"; exit 1; \
+.PHONY: power-groups-backlog-bad
+power-groups-backlog-bad:
+	@mkdir -p $(BUILD)
+	@if ( $(call backlog_counts,$(POWER_BACKLOG_BAD)/monitor.txt,power-groups-backlog-bad) ) > $(BUILD)/power_backlog_bad.log 2>&1; then \
+	  echo "power-groups-backlog-bad: the count check passed a run without queue accesses"; exit 1; \
 	fi
-	@grep -q -F "never written or read" $(BUILD)/power_queue_bad.log || \
-	  { cat $(BUILD)/power_queue_bad.log; echo "power-groups-queue-bad: no fault"; exit 1; }
-	@echo "power-groups-queue-bad: failed as expected"
+	@grep -q -F "never written or read" $(BUILD)/power_backlog_bad.log || \
+	  { cat $(BUILD)/power_backlog_bad.log; echo "power-groups-backlog-bad: no fault"; exit 1; }
+	@echo "power-groups-backlog-bad: failed as expected"
 
 # A dump cut short after its first few nets must fail the share of
 # annotated pins
@@ -152,3 +159,4 @@ power-groups-bad: $(POWER_LAYOUT)/final.odb $(POWER_SPEF) flow/power_groups.tcl 
 	done
 	@grep -h -E '^power:|^Error' $(POWER_DIR)/bad/power_groups.log | tail -3
 	@echo "power-groups-bad: failed as expected"
+

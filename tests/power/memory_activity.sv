@@ -1,12 +1,12 @@
 // ============================================================================
-// queue_activity.sv  Access counts of the ordered queue's register files
+// memory_activity.sv  Access counts of every register file in a run
 // ============================================================================
 
-// Bound into every 128x64 register file, which the ordered queue alone
-// uses, so the same file serves the RTL and the flat netlist. Enables are
-// sampled at the fabric clock and clock pins counted by their own edges from
-// 0 to 1, so the first edge out of X is left out.
-module queue_activity (
+// Bound into both register file types, so the same file serves the RTL
+// and the flat netlist. Enables are sampled at the fabric clock and clock
+// pins counted by their own edges from 0 to 1, so the first edge out of X
+// is left out.
+module memory_activity (
   input logic wclk,
   input logic wen_in,
   input logic rclk,
@@ -52,14 +52,21 @@ module queue_activity (
   endfunction
 
   final begin
-    $display("QUEUE %m: %0d cycles, write %0d (%0.2f%%), read %0d (%0.2f%%), wclk %0d (%0.2f%%), rclk %0d (%0.2f%%)",
+    $display("ACCESS %m: %0d cycles, write %0d (%0.2f%%), read %0d (%0.2f%%), wclk %0d (%0.2f%%), rclk %0d (%0.2f%%)",
              cycles, writes, percent(writes), reads, percent(reads),
              write_edges, percent(write_edges), read_edges, percent(read_edges));
   end
 
 endmodule
 
-bind fakeregfile_128x64 queue_activity u_queue_activity (
+bind fakeregfile_128x64 memory_activity u_memory_activity (
+  .wclk   (wclk),
+  .wen_in (wen_in),
+  .rclk   (rclk),
+  .ren_in (ren_in)
+);
+
+bind fakeregfile_64x64 memory_activity u_memory_activity (
   .wclk   (wclk),
   .wen_in (wen_in),
   .rclk   (rclk),
