@@ -22,9 +22,6 @@ class ivh_ref_model;
   localparam int SKID_QUIET    = 8;
   localparam int ISSUE_TO_SEND = 2;
 
-  // 128 entries and the two head registers
-  localparam int INGRESS_CAPACITY = 130;
-
   localparam logic [15:0] CTRL          = 16'h0000;
   localparam logic [15:0] STATUS        = 16'h0004;
   localparam logic [15:0] WRITE_ERROR   = 16'h0008;
@@ -60,6 +57,9 @@ class ivh_ref_model;
   int           credits_dropped;
   int           writes_refused;
   longint       activity;
+
+  // buffer entries and the two head registers of a port
+  int           ingress_capacity;
 
   // configuration mirror
   logic [3:0]   ingress_enable;
@@ -147,7 +147,8 @@ class ivh_ref_model;
   // Construction and reset
   // --------------------------------------------------------------------------
 
-  function new();
+  function new(int capacity);
+    ingress_capacity    = capacity;
     cycle               = 0;
     errors              = 0;
     ingress_latency_max = 0;
@@ -358,7 +359,7 @@ class ivh_ref_model;
   // --------------------------------------------------------------------------
 
   function void accept(int port, logic [127:0] message);
-    if (ordering_stopped() && ingress_message[port].size() >= INGRESS_CAPACITY) begin
+    if (ordering_stopped() && ingress_message[port].size() >= ingress_capacity) begin
       fail($sformatf("ingress %0d accepted a message while holding %0d", port, ingress_message[port].size()));
     end
     ingress_message[port].push_back(message);

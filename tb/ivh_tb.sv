@@ -11,10 +11,9 @@ module ivh_tb;
   localparam int INGRESS = 4;
   localparam int PORTS   = 8;
   localparam int AGENTS  = 16;
-  localparam int BUFFER  = 128;
 
-  // entries and the two head registers
-  localparam int CAPACITY = BUFFER + 2;
+  // a port's entries and the two head registers
+  localparam int DEFAULT_INGRESS_CAPACITY = 130;
 
   localparam real MGMT_PERIOD_NS = 4.0;
 
@@ -171,6 +170,8 @@ module ivh_tb;
 
   string          test_name;
   int             seed;
+  int             ingress_capacity;
+  int             buffer_entries;
   ivh_ref_model   model;
   ivh_agent_model agent [PORTS];
   bit [31:0]      random_state;
@@ -409,12 +410,12 @@ module ivh_tb;
       end
 
       // Messages accepted and not yet delivered bound what the buffer holds,
-      // and equal it while ordering is stopped. Ready is low only at CAPACITY.
+      // and equal it while ordering is stopped. Ready is low only at capacity.
       if (ing_ready[i] === 1'b0 && model.ingress_enable[i] && !ingress_settling[i]
-          && now > model.ingress_change + 3 && held[i] < CAPACITY) begin
+          && now > model.ingress_change + 3 && held[i] < ingress_capacity) begin
         fail($sformatf("ing%0d_ready low with %0d messages held", i, held[i]));
       end
-      if (ing_ready[i] === 1'b1 && stopped && held[i] >= CAPACITY) begin
+      if (ing_ready[i] === 1'b1 && stopped && held[i] >= ingress_capacity) begin
         fail($sformatf("ing%0d_ready high with %0d messages held and ordering stopped", i, held[i]));
       end
     end
@@ -1060,7 +1061,7 @@ module ivh_tb;
       end
       requesting = 1'b1;
       for (int i = 0; i < INGRESS; i++) begin
-        if (per_port - granted[i] <= BUFFER + 4) requesting = 1'b0;
+        if (per_port - granted[i] <= buffer_entries + 4) requesting = 1'b0;
       end
       if (requesting) begin
         windows++;
@@ -3192,11 +3193,11 @@ module ivh_tb;
     if (!model.ordering_stopped()) fail("ingress depth: the window is not full");
   endtask
 
-  // Each port is offered CAPACITY + extra syncs and must take exactly
-  // CAPACITY of them. sample_fabric judges ready in every cycle of the fill.
+  // Each port is offered its capacity plus extra syncs and must take exactly
+  // its capacity. sample_fabric judges ready in every cycle of the fill.
   task automatic fill_ingress(int extra);
     bit full;
-    for (int i = 0; i < INGRESS; i++) push_tagged_syncs(i, CAPACITY + extra);
+    for (int i = 0; i < INGRESS; i++) push_tagged_syncs(i, ingress_capacity + extra);
     full = 1'b0;
     for (int waited = 0; waited < 1000 && !full; waited++) begin
       cycles(1);
@@ -3207,10 +3208,11 @@ module ivh_tb;
     end
     cycles(60);
     for (int i = 0; i < INGRESS; i++) begin
-      if (model.ingress_message[i].size() != CAPACITY || send_queue[i].size() != extra || ing_ready[i] !== 1'b0) begin
+      if (model.ingress_message[i].size() != ingress_capacity || send_queue[i].size() != extra
+          || ing_ready[i] !== 1'b0) begin
         fail($sformatf("ingress fill: port %0d took %0d of %0d messages and holds %0d, ing%0d_ready %b", i,
-                       CAPACITY + extra - send_queue[i].size(), CAPACITY + extra, model.ingress_message[i].size(),
-                       i, ing_ready[i]));
+                       ingress_capacity + extra - send_queue[i].size(), ingress_capacity + extra,
+                       model.ingress_message[i].size(), i, ing_ready[i]));
       end
     end
   endtask
@@ -3220,8 +3222,8 @@ module ivh_tb;
     read_register(INGRESS_LEVEL, levels);
     $display("ingress fill: INGRESS_LEVEL read %08h", levels);
     for (int i = 0; i < INGRESS; i++) begin
-      if (levels[8 * i +: 8] != 8'(CAPACITY)) begin
-        fail($sformatf("INGRESS_LEVEL read %08h, ingress %0d expected at %0d", levels, i, CAPACITY));
+      if (levels[8 * i +: 8] != 8'(ingress_capacity)) begin
+        fail($sformatf("INGRESS_LEVEL read %08h, ingress %0d expected at %0d", levels, i, ingress_capacity));
       end
     end
     check_register(QUEUE_LEVEL);
@@ -3266,14 +3268,14 @@ module ivh_tb;
         fail($sformatf("ingress fill: port %0d took %0d messages after ingress %0d was read", i,
                        waiting[i] - send_queue[i].size(), popped));
       end
-      if (model.ingress_message[i].size() != CAPACITY || ing_ready[i] !== 1'b0) begin
+      if (model.ingress_message[i].size() != ingress_capacity || ing_ready[i] !== 1'b0) begin
         fail($sformatf("ingress fill: port %0d holds %0d with ing%0d_ready %b after the slot was taken", i,
                        model.ingress_message[i].size(), i, ing_ready[i]));
       end
     end
   endtask
 
-  // Every port filled to CAPACITY behind a held window, then four slots
+  // Every port filled to capacity behind a held window, then four slots
   // released one at a time. Round robin reads each port once.
   task automatic ingress_fill_sweep();
     int         base;
@@ -3295,7 +3297,7 @@ module ivh_tb;
     wait_done(4000, "ingress fill, drain");
   endtask
 
-  // Every port full at CAPACITY, then a fabric reset of minimum length with
+  // Every port full at capacity, then a fabric reset of minimum length with
   // more syncs offered on each port. They are offered in the first cycle
   // after the release, as a read of INGRESS_LEVEL is presented, and wait for
   // the ingress enable. The model then sees them as the first messages.
@@ -3329,9 +3331,9 @@ module ivh_tb;
     check_registers();
   endtask
 
-  // A burst of BUFFER invalidations on an idle port while the other three
-  // offer one every cycle. The port starts empty and holds up to CAPACITY,
-  // so it takes the burst in BUFFER consecutive cycles whatever its share of
+  // A burst of one buffer's worth of invalidations on an idle port while the
+  // other three offer one every cycle. The port starts empty and holds two
+  // more, so it takes the burst in consecutive cycles whatever its share of
   // grants. With held_port at 0 or more, that agent port returns no credit
   // during the burst, so the head stalls and the port keeps most of it.
   task automatic ingress_burst(int port, int held_port);
@@ -3345,17 +3347,17 @@ module ivh_tb;
     cycles(80);
     if (model.ingress_message[port].size() != 0 || send_queue[port].size() != 0) fail("bench: burst port not idle");
     if (held_port >= 0) agent[held_port].credit_hold = 1'b1;
-    push_invalidations(port, BUFFER);
+    push_invalidations(port, buffer_entries);
     first = -1;
     last  = -1;
-    for (int waited = 0; waited < 8 * BUFFER && last < 0; waited++) begin
+    for (int waited = 0; waited < 8 * buffer_entries && last < 0; waited++) begin
       cycles(1);
-      if (first < 0 && send_queue[port].size() < BUFFER) first = int'(now);
+      if (first < 0 && send_queue[port].size() < buffer_entries) first = int'(now);
       if (send_queue[port].size() == 0) last = int'(now);
     end
-    $display("burst of %0d on ingress %0d taken in cycles %0d to %0d", BUFFER, port, first, last);
-    if (first < 0 || last < 0 || last - first + 1 != BUFFER) begin
-      fail($sformatf("burst of %0d on ingress %0d taken from cycle %0d to %0d", BUFFER, port, first, last));
+    $display("burst of %0d on ingress %0d taken in cycles %0d to %0d", buffer_entries, port, first, last);
+    if (first < 0 || last < 0 || last - first + 1 != buffer_entries) begin
+      fail($sformatf("burst of %0d on ingress %0d taken from cycle %0d to %0d", buffer_entries, port, first, last));
     end
     cycles(40);
     if (held_port >= 0) agent[held_port].credit_hold = 1'b0;
@@ -3433,7 +3435,9 @@ module ivh_tb;
       for (int i = 0; i < INGRESS; i++) begin
         int level;
         level = int'(data[8 * i +: 8]);
-        if (level > CAPACITY) fail($sformatf("INGRESS_LEVEL read %08h, ingress %0d over %0d", data, i, CAPACITY));
+        if (level > ingress_capacity) begin
+          fail($sformatf("INGRESS_LEVEL read %08h, ingress %0d over %0d", data, i, ingress_capacity));
+        end
         ingress_total[i] += level;
         if (level > ingress_max[i]) ingress_max[i] = level;
       end
@@ -3442,14 +3446,16 @@ module ivh_tb;
     check_registers();
 
     share = 100.0 * queue_full / samples;
+    $display("FIGURE backlog_ingress_capacity %0d", ingress_capacity);
     $display("FIGURE backlog_level_samples %0d", samples);
     $display("FIGURE backlog_queue_occupancy_mean %0.1f", real'(queue_total) / samples);
     $display("FIGURE backlog_queue_full_share_pct %0.1f", share);
     for (int i = 0; i < INGRESS; i++) begin
       $display("FIGURE backlog_ingress%0d_occupancy_mean %0.1f", i, real'(ingress_total[i]) / samples);
       $display("FIGURE backlog_ingress%0d_max %0d", i, ingress_max[i]);
-      if (ingress_max[i] != CAPACITY) fail($sformatf("backlog: ingress %0d read at most %0d, never %0d", i,
-                                                     ingress_max[i], CAPACITY));
+      if (ingress_max[i] != ingress_capacity) begin
+        fail($sformatf("backlog: ingress %0d read at most %0d, never %0d", i, ingress_max[i], ingress_capacity));
+      end
     end
     $display("FIGURE backlog_cycles %0d", now);
     if (share <= 50.0) fail($sformatf("backlog: QUEUE_LEVEL at %0d or more in only %0.1f%% of reads", QUEUE_NEARLY_FULL,
@@ -3466,13 +3472,15 @@ module ivh_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 40;
+    if (!$value$plusargs("ingress_capacity=%d", ingress_capacity)) ingress_capacity = DEFAULT_INGRESS_CAPACITY;
+    buffer_entries = ingress_capacity - 2;
     random_state  = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) random_state = 32'h1;
     mgmt_phase_ns = 1.37 + 0.11 * (seed % 7);
     mgmt_stretch_ns = 0.0;
     clk_rise_last   = 0.0;
     clk_rise_before = 0.0;
-    model         = new();
+    model         = new(ingress_capacity);
     model.access_lead = int'($floor(3.0 * MGMT_PERIOD_NS / period_ns));
     for (int p = 0; p < PORTS; p++) begin
       agent[p]           = new(p, seed);
@@ -3517,6 +3525,13 @@ module ivh_tb;
     end
     running             = 1'b1;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    if (ingress_capacity != DEFAULT_INGRESS_CAPACITY) $display("ingress capacity %0d messages", ingress_capacity);
+
+    // INGRESS_LEVEL has a byte for each port
+    if (ingress_capacity < 3 || ingress_capacity > 255) begin
+      fail($sformatf("ingress capacity %0d outside 3 to 255", ingress_capacity));
+      stop_run();
+    end
     run_clocks();
 
     // watchdog
