@@ -34,6 +34,12 @@ release 3.0's, so it changes nothing at the ports, in the registers or in
 the timing of the interface either. The pins' new places are given in the
 Gossamer-IVH integration notes.
 
+Release 5.0, the deep-ingress build, is release 3.0 with the buffer of
+each ingress port deepened from 64 to 128 messages. The depth is seen in
+the cycle in which ``ingN_ready`` falls (section 4.1) and in the range of
+``INGRESS_LEVEL`` (section 6.2). Every other port, register, rule and cycle
+count is that of release 3.0.
+
 1. Conventions
 ==============
 
@@ -110,6 +116,15 @@ unchanged to every agent port.
 
 4.1 Global order
 ----------------
+
+Each ingress port holds the messages that it has accepted and the arbiter
+has not yet granted, up to 130 in release 5.0: 128 in its buffer and two in
+its head registers. A message is held from the cycle after its transfer
+until the end of the cycle in which it is granted. ``ingN_ready`` is high in
+each cycle in which the port is enabled, is out of reset and holds fewer
+than 130 messages. It falls only in the cycle after the transfer of the
+130th message, and rises in the cycle after a grant. Before release 5.0 the
+buffer holds 64 messages and the port 66.
 
 Messages are ordered when the arbiter grants them. Messages from one
 ingress port keep their arrival order. Between ports the order is the
@@ -272,7 +287,7 @@ The registers are listed below. Bits not listed read 0 and ignore writes.
    0x0014   ``EPOCH``             RO      7:0 next epoch to open, 15:8 oldest outstanding epoch,
                                           22:16 outstanding epochs (0 to 64)
    0x0018   ``QUEUE_LEVEL``       RO      7:0 ordered queue occupancy (0 to 130)
-   0x001C   ``INGRESS_LEVEL``     RO      7:0, 15:8, 23:16, 31:24 ingress 0 to 3 occupancy (0 to 66)
+   0x001C   ``INGRESS_LEVEL``     RO      7:0, 15:8, 23:16, 31:24 ingress 0 to 3 occupancy (0 to 130)
    0x0020   ``CREDIT_LIMIT_P``    RW      7:0 credit limit of port P, at 0x0020 + 4P
    0x0040   ``CREDIT_OUT_P``      RO      7:0 outstanding credits of port P, at 0x0040 + 4P
    0x0060   ``PORT_FLUSH``        WO      7:0 flush of agent port P, one bit a port (release 2.1);
@@ -283,6 +298,10 @@ Before release 2.1, 0x0060 is unlisted: a read returns 0 and a write is
 ignored. In release 2.1 a read still returns 0, and a write follows the
 rules of section 6.5, so a write of any value with a bit set for an enabled
 port is refused and sets ``WRITE_ERROR``.
+
+Each field of ``INGRESS_LEVEL`` gives the messages that its port holds
+(section 4.1). Before release 5.0 a field reads 0 to 66, so its bit 7
+reads 0.
 
 6.3 Write rules
 ---------------
@@ -611,6 +630,8 @@ statement that the order is free.
    ===================================================  ==========================================================
    Two or more ingress ports valid in one cycle          one grant a cycle, round robin; order between ports free,
                                                          identical at every agent port
+   Transfer and grant on one ingress port in one cycle   the port holds as many messages as before, and
+                                                         ``ingN_ready`` stays as it was
    Ack and an issue to one epoch in one cycle            the ack is counted; completion waits for the new
                                                          invalidation's acks
    Acks to one epoch in consecutive cycles               both counted
