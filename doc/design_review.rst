@@ -10,19 +10,21 @@ The table below keeps the faults shown in the plan by concrete cases before
 design work began (R1 to R13), two later cases (S1 and S2), the findings of
 the closure of the frozen design (C1 to C7) and the faults of the agent
 port isolation of release 1.1, found by reading its rules against the RTL
-(I1 to I11). A second table keeps the faults of the 1100 speed grade (G1
-to G6), a third the gaps in the testbench that release 2.0.1 closed (T1
-to T7), a fourth the faults of the agent port flush of release 2.1 (P1
-to P6), and a fifth the faults of the low-power build of release 3.0 (L1
-to L3). Each has its failing case, its severity, the fix now in the
-Gossamer-IVH specification or the Gossamer-IVH interface specification, or
-the reason for none, and the test or run that covers it. A serious case
-fixed in the RTL names the planted fault that undoes its fix, a patch in
-``tests/faults`` that sign-off's faults check plants and the named run
-must catch. The I cases were first covered in the sign-off configuration
-of release 1.1. At this revision the isolation change is in the RTL, and
-the 1100 grade's configuration runs ``+test=isolation`` and plants every
-fault into the RTL itself.
+(I1 to I11). A second table keeps the faults of the 1100 speed grade (G1 to
+G6), a third the gaps in the testbench that release 2.0.1 closed (T1 to
+T7), a fourth the faults of the agent port flush of release 2.1 (P1 to P6),
+a fifth the faults of the low-power build of release 3.0 (L1 to L3), a
+sixth those of the compact build of release 4.0 (C1 to C5) and a seventh
+those of the deep-ingress build of release 5.0 (D1 to D4). Each has its
+failing case, its severity, the fix now in the Gossamer-IVH specification
+or the Gossamer-IVH interface specification, or the reason for none, and
+the test or run that covers it. A serious case fixed in the RTL names the
+planted fault that undoes its fix, a patch in ``tests/faults`` that
+sign-off's faults check plants and the named run must catch. The I cases were
+first covered in the sign-off configuration of release 1.1. At this
+revision the isolation change is in the RTL, and the 1100 grade's
+configuration runs ``+test=isolation`` and plants every fault into the RTL
+itself.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -830,3 +832,77 @@ bounds, so its own utilization stood above every figure of C2.
        global route (compact-3).
      - the placer's utilization in the global placement log and the
        floorplan check's zones, in CI and in run record 14
+
+Review of the deep-ingress build (release 5.0)
+==============================================
+
+The plan of the deep-ingress build was worked through against the kit's
+LEF and Liberty of both register files and the specification's sections on
+release 3.0 and the compact build, and the plan was fixed as below (D1 to
+D4). The pointers, wrap, the read of a word being written in a full
+buffer, the head registers, the arbiter, the gate enables, reset and scan
+at 128 entries, the 28.2 um band between the ingress rows and the zones'
+densities were recomputed and agreed with the plan.
+
+.. list-table:: Findings of release 5.0
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The plan sized the die from 11,531 um2 at 46.0%, which is release
+       1.0's freeze netlist. Release 3.0's scan netlist reads 47.04% of its
+       core, about 11,792 um2, and with the taller files about 12,197 um2,
+       which needs 618 steps of core. The plan's 605-step core would read
+       46.96%, and its first ceiling of 28,130 um2 lay 2 um2 above the 46%
+       outline, so a netlist 6.3 um2 larger would have stopped the
+       floorplan stage on the lock.
+     - serious
+     - The outline is sized from the deep RTL's own scan netlist at its
+       freeze, 12,137.8 um2: 615 steps, a core of 265.680 x 99.360 um and
+       a die of 270.000 x 103.680 um (27,994 um2), with the east edge
+       13.392 um east (specification, section 22.2). The lock holds the
+       die to 28,755 um2, the same height at 45%.
+     - the floorplan check's outline line (46.0% at RTL freeze, within one
+       point) and its bad case; the bad inputs ``wide_outline`` and
+       ``tall_outline`` of ``make check-flow-bad``; sign-off's area goal
+   * - D2
+     - The plan stated IR drop at most 2.55% a rail, but VSS is held to
+       2.30%, since the die grid takes 0.70% of VSS at 1.1 GHz. A block at
+       2.40% on VSS would have met the plan's words and read 3.10% at the
+       die.
+     - minor
+     - The specification states 2.55% on VDD and 2.30% on VSS for this
+       build (section 22.8).
+     - ``make check-ir-rails`` in ``make signoff`` on the deep-ingress
+       layout, and its bad case
+   * - D3
+     - ``INGRESS_CAPACITY`` (66) and ``INGRESS_LEVEL_BITS`` (7) stood
+       beside ``INGRESS_ENTRIES`` and were not derived from it. With only
+       the depth set to 128, ready would still fall at 66 and the level
+       stay 7 bits, so a port filled to 130 fails, and the bus plan's row
+       for the ingress levels (4 x 7) fails its width check.
+     - minor
+     - The capacity (``INGRESS_ENTRIES + 2``, 130) and the level width
+       (``$clog2(INGRESS_CAPACITY + 1)``, 8) are derived in the package;
+       the bus plan's row is 4 x 8.
+     - the fill case of the testbench and the planted fault
+       ``ingress_ready_at_66``; ``make check-bus-plan``, which failed on
+       the 4 x 7 row with the deep RTL (layout deep-1)
+   * - D4
+     - The plan argued the longer buses from release 3.0's worst path,
+       +76 ps, a scoreboard loop beside its macro that does not lengthen.
+       What the taller files move is the gate stage: the north row's
+       clock pins sit 31.7 um up a 33.6 um file, so the gates and their
+       enables move about 6 um from the middle band (release 3.0: +114.5
+       and +124.5 ps).
+     - minor
+     - The specification argues the margin from the bus plan's segments
+       and the gate slacks, measured on both releases by the same scripts
+       (section 22.5).
+     - ``make gate-slack`` and ``make gate-slack-release30``; the bus plan
+       of layout deep-1; run record 15

@@ -1213,7 +1213,97 @@ Chain 3 keeps its lockup latch, and the 58 spare flops and the four reset
 synchronizer stages are on no chain. A load takes 1,697 shift cycles,
 17.0 us at 100 MHz.
 
-16. Known weaknesses
+16. Release 5.0
+===============
+
+Release 5.0 is the deep-ingress build: release 3.0 with each ingress port
+buffering 128 messages in two 128x64 register files in place of 64 in two
+64x64 files (Gossamer-IVH specification, section 22). The clocks, grade,
+modes, power goal and every other port, register and cycle of the
+Gossamer-IVH interface specification are release 3.0's. The die is sized
+again for 46% starting utilization at release 3.0's height, so the outline,
+the pins' places along the south edge, the supply pins, the decap and every
+view are new. The figures come from run record 15.
+
+16.1 What changes at the ports and registers
+--------------------------------------------
+
+A port's ``ingN_ready`` falls only once the port holds 130 messages, the
+128 of its buffer and the two of its head registers, where release 3.0's
+fell at 66. Each 8-bit field of ``INGRESS_LEVEL`` reads 0 to 130, so its
+bit 7 is now used. Software that reads the level to pace a source, or
+waits for it to reach 0 before a fabric reset, needs no other change. A
+source may post up to 130 messages on one port before it sees ready low.
+
+16.2 What moved
+---------------
+
+The items that the die must take again are listed below against release
+3.0.
+
+.. table:: Changes of release 5.0 for die integration
+
+   ====================  =================================  =================================
+   Item                  Release 3.0                        Release 5.0
+   ====================  =================================  =================================
+   die                   256.608 x 103.680 um, 26,605 um2   270.000 x 103.680 um, 27,994 um2
+   core                  252.288 x 99.360 um                265.680 x 99.360 um
+   west edge pins        unchanged in layer and place       unchanged in layer and place
+   east edge pins        at x = 256.608 um                  at x = 270.000 um, each at the
+                                                            same y and layer
+   register port pins    x 128.316 to 144.924 um            x 134.988 to 151.596 um
+   clock and reset pins  x 149.772 to 152.720 um            x 157.596 to 160.592 um
+                         (``clk`` at 151.740 um)            (``clk`` at 159.564 um)
+   test pins             x 156.060 to 163.280 um            x 164.220 to 171.408 um
+   M9 supply straps      12 a net, VSS from x 3.36 um,      13 a net, VSS from x 3.36 um,
+                         VDD from 5.96 um, 21.6 um pitch    VDD from 5.96 um, 21.6 um pitch
+   decap at TT           44,282 cells, 132.5 pF             48,393 cells, 145.0 pF
+   static IR drop        1.52% VDD, 1.17% VSS               1.29% VDD, 1.08% VSS
+   power, workload, TT   102.7 mW                           103.2 mW
+   ====================  =================================  =================================
+
+The south pins keep their order and layers (M5 and M7), and each group
+stays at the same share of the core width as before. Every pin keeps its
+place in the order of each edge, which sign-off's frozen check holds
+against release 3.0's routed layout, and ``make check-pin-offsets``
+compares each west and east pin's layer and place with release 3.0's
+abstract. The supply straps keep their width, pitch and extent in y, and
+the last VDD strap ends at x = 266.76 um. The die's straps that meet them
+(section 6.3) gain one strap a net, and the decap grows by about 9%. The
+GDS, netlist, SPEF, Liberty and SDC views, the abstract and the bus plan
+are new.
+
+16.3 Scan chains
+----------------
+
+Each ingress port has three flops more (the wider read and write pointers
+and the level), so the chains grow by 12 flops in all and are stitched
+again by location. The lengths and polarities of release 5.0's chains,
+from the scan trace of its hand-off netlist (``tests/scan/scan_chains.py``),
+are given below with release 3.0's. Chains 3 to 6 change their length from
+odd to even and so pass their data true where release 3.0's inverted it. A
+test program must be built from release 5.0's own trace.
+
+.. table:: Scan chains of releases 3.0 and 5.0
+
+   =====  ============  ============  =================  =================
+   Chain  Flops, 3.0    Flops, 5.0    In to out, 3.0     In to out, 5.0
+   =====  ============  ============  =================  =================
+   0      1,697         1,699         inverted           inverted
+   1      1,697         1,699         inverted           inverted
+   2      1,697         1,699         inverted           inverted
+   3      1,697         1,698         inverted           true
+   4      1,697         1,698         inverted           true
+   5      1,697         1,698         inverted           true
+   6      1,697         1,698         inverted           true
+   7      1,696         1,698         true               true
+   =====  ============  ============  =================  =================
+
+Chain 3 keeps its lockup latch, and the spare flops and the four reset
+synchronizer stages are on no chain. A load takes 1,699 shift cycles,
+17.0 us at 100 MHz.
+
+17. Known weaknesses
 ====================
 
 The points below are open or were found and left as they are.

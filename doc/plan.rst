@@ -16,8 +16,9 @@ hub is one flat ASAP7 block with 18 SRAM macros and about 50,000 standard
 cells. Its ports, registers and ordering rules are given in the
 Gossamer-IVH interface specification and are not repeated here.
 
-At this revision the hub is release 4.0, the compact build of release 3.0,
-the low-power build of the 1100 speed grade, whose fabric clock runs at 1.1 GHz (sections 17 and 20). Release 1.0 ran the same design at
+At this revision the hub is release 5.0, the deep-ingress build of release
+3.0, the low-power build of the 1100 speed grade, whose fabric clock runs
+at 1.1 GHz (sections 17, 20 and 22). Release 1.0 ran the same design at
 1.0 GHz, and release 1.1 kept its layout and added the isolation of an
 agent port through a metal-only change on spare cells (section 16). The
 1100 grade has the function of release 1.1 in its RTL and the footprint of
@@ -28,7 +29,8 @@ the routed layout of release 2.0.1 (section 19). Release 3.0 has release
 2.1's function and footprint and clocks each register file clock pin only
 in the cycles that access it, to draw less power (section 20). Release 4.0,
 the compact build, is release 3.0 laid out again in a die of 85% of its
-area (section 21).
+area (section 21). Release 5.0 deepens each ingress buffer of release 3.0
+to 128 messages, in a die sized again for it (section 22).
 
 1. Design
 =========
@@ -2311,3 +2313,358 @@ builds release 4.0 from a clean checkout to GDS and its views, and runs
 sign-off on level ``ivh_hub_compact`` and the project's scripts, ``make
 check-source``, ``make check-pin-offsets`` and ``make decap-total`` among
 them. The faults, the mutants and the testbench are release 3.0's.
+
+22. Release 5.0 (deep-ingress build)
+====================================
+
+22.1 Change
+-----------
+
+Release 5.0 is a derivative for a chip whose ingress sources post bursts of
+more than 64 messages on one port while agents return credits late. Each
+ingress port buffers 128 messages in two ``fakeregfile_128x64`` register
+files (8.36 x 33.6 um) in place of two ``fakeregfile_64x64`` (8.36 x 28.0
+um). For this build the 128-entry buffer takes the place of requirement 1's
+64-entry buffer, for that reason. Everything else is release 3.0's: the
+function, the 1100 grade at 0.909 ns, the management and shift clocks, the
+modes, the ports and registers, the 36 gated register file clock pins, the
+ordered queue's and the scoreboards' files and the power goal. The level is
+``ivh_hub_deep``, with the sign-off configuration
+``signoff/ivh_hub_deep.toml`` and the locked limits
+``signoff/ivh_hub_deep.limits.toml``. These are release 3.0's limits with
+``die_area_um2`` at most 28,755.
+
+.. table:: Register files of release 5.0
+
+   ====================  ======================  =====  ============  ==============
+   Use                   Macro                   Count  Size (um)     Words x bits
+   ====================  ======================  =====  ============  ==============
+   ingress buffers       ``fakeregfile_128x64``  8      8.36 x 33.6   128 x 64
+   ordered queue         ``fakeregfile_128x64``  2      8.36 x 33.6   128 x 64
+   scoreboards           ``fakeregfile_64x64``   8      8.36 x 28.0   64 x 64
+   ====================  ======================  =====  ============  ==============
+
+The kit's two Liberty models differ only in address width and area, with the
+same timing, pin capacitance and power tables, so the read path, the gates
+and the clock pin loads are those of release 3.0. The RTL is release 3.0's
+(commit 144e40a) but for two files. In the package ``INGRESS_ENTRIES`` is
+128, and the capacity (``INGRESS_CAPACITY``, 130: the 128 words and the two
+head registers) and the level width (``INGRESS_LEVEL_BITS``, 8 bits) are
+derived from it rather than written beside it (design review, D3). The
+ingress unit takes the 128x64 wrapper that the ordered queue already uses,
+whose pointers carry 7 address bits and a wrap bit. The input clock gate and
+the read gate keep release 3.0's exact enables. ``make check-source``
+compares ``rtl/`` with release 3.0's and passes only if the difference is
+exactly the committed one (``tests/cases/source/rtl_from_release30.diff``).
+
+At the ports the depth is seen in two places only: ``ingN_ready`` falls
+only when the port holds 130 messages, and ``INGRESS_LEVEL`` reads 0 to 130
+(Gossamer-IVH interface specification, sections 4.1 and 6.2). The
+testbench and the reference model follow the new depth and are no longer
+locked (section 22.6).
+
+22.2 Outline
+------------
+
+Requirement 8 holds as written: the die is sized at this build's RTL freeze
+for 46% starting utilization of the scan netlist's cells and macros over
+the core (section 9). The east edge is bound by its 1,176 pins (section
+10.3), so the die keeps release 3.0's height of 103.68 um and the width
+takes the change. The freeze netlist of this build holds 7,456.2 um2 of
+cells, with each flop at its scan twin's size, and 4,681.6 um2 of macros
+by their LEF outlines, 12,137.8 um2 in all. At 46% and a core height of
+99.36 um this needs a core 265.56 um wide, and the nearest whole number of
+eight-site steps (0.432 um) is 615 steps, 265.680 um.
+
+.. table:: Outline of release 5.0
+
+   ============================  ===================  ===================
+   Figure                        Release 3.0          Release 5.0
+   ============================  ===================  ===================
+   cells of the freeze netlist   7,485.1 um2          7,456.2 um2
+   macros                        4,307.1 um2          4,681.6 um2
+   core (um)                     252.288 x 99.360     265.680 x 99.360
+   die (um)                      256.608 x 103.680    270.000 x 103.680
+   die area (um2)                26,605               27,994
+   aspect                        2.47:1               2.60:1
+   freeze netlist over the core  47.0%                46.0%
+   ============================  ===================  ===================
+
+The plan's estimate of 618 steps (271.3 um, 28,128 um2) started from
+release 3.0's cells and about 30 um2 more for the deeper pointers (design
+review, D1). Synthesis of the deep RTL gave 29 um2 fewer cells than release
+3.0's, so the outline comes out three steps narrower. The locked bound of
+28,755 um2 is the same height at 45%, and the floorplan stage stops on a
+die over it. The floorplan check holds the freeze netlist to 46% within one
+point, the die to 103.68 um and to the locked area (section 22.4).
+
+Every west and east pin keeps its layer and its place along its edge, so
+the east edge moves 13.392 um east and the west edge not at all. The south
+groups keep their order and layers and their shares of the core width (50,
+58.5 and 61%). ``make check-pin-offsets`` compares every west and east pin
+with release 3.0's abstract, and sign-off's frozen check holds the pin
+order against release 3.0's routed DEF, rebuilt from its commit by ``make
+release30-layout``.
+
+22.3 Floorplan
+--------------
+
+Release 3.0's arrangement stays, with the taller ingress files. The
+placement of the macros is listed below.
+
+- The ingress pairs stand flush with the north core edge (ports 0 and 1)
+  and the south core edge (ports 3 and 2), each pair facing across its 12
+  um channel, from the west edge band to 75.4 um. Each row is 5.6 um
+  taller, so the band between them narrows from 39.3 um to 28.2 um.
+- The ordered queue's pair (32.7 x 37.6 um with halos) no longer fits that
+  band and stands, as in release 3.0, in the middle of the centre west
+  zone, from 92.0 to 120.7 um.
+- The scoreboard rows run from 194.4 to 256.0 um and end 12.0 um from the
+  core edge (release 3.0: 11.9 um). The east port registers' bounds stand
+  between the rows at the east edge.
+- The zones follow the macro extents: the west zone ends at the ingress
+  rows' halo (28.5% of the width), the east zone starts at the scoreboard
+  rows' halo (71.5%), and the centre west and centre share the band
+  between them at 50%.
+
+The orientation rules, the 2 um halos, the 10 um in front of each pin edge,
+the soft blockages over the 9 channels, the ports' edge bounds, the grid
+and the spare cluster rule are release 3.0's. The gated clock stages stand
+in front of each file's pin edge and are tapped from the register tree by
+release 3.0's rule (section 20.4). The table below gives the zones of the
+stitched placement against release 3.0's, each cell counted in the zone
+that holds its centre. Each zone must stay at 60% or less.
+
+.. table:: Zones at placement
+
+   ============  ================================  ================================
+   Zone          Release 3.0 (free, cells, share)  Release 5.0 (free, cells, share)
+   ============  ================================  ================================
+   west          4,519 um2, 1,860 um2, 41.2%       3,986 um2, 1,461 um2, 36.7%
+   centre west   4,077 um2, 1,870 um2, 45.9%       4,739 um2, 2,106 um2, 44.4%
+   centre        5,013 um2, 2,547 um2, 50.8%       5,676 um2, 2,752 um2, 48.5%
+   east          4,519 um2, 1,935 um2, 42.8%       4,522 um2, 1,872 um2, 41.4%
+   total         18,128 um2, 8,211 um2, 45.3%      18,922 um2, 8,191 um2, 43.3%
+   ============  ================================  ================================
+
+Release 3.0's zones are its own (30, 50 and 70% of the width). The west
+zone is narrower, and the queue's 700 flops now count in the centre west.
+Global routing has no overflow: 471 gcell edges exceed the adjusted
+capacity by 491 tracks, all with free tracks, against 562 edges and 593
+tracks in release 3.0.
+
+22.4 Placer target density
+--------------------------
+
+Global placement pads each cell by one site a side. At the first placement
+the placer counted 7,951 um2 of padded movable cells at 51.8% of the rows
+that it sees, which leave out the soft-blocked channels and the edge
+bounds. The padded zone bound is about 0.69, 60% times the padding
+factor of about 1.15 (section 21.4). Release 3.0's target of 0.55 lies between the two, 3.2 points above
+the padded mean, and leaves 14 points to the bound for the cells that the
+clock tree and repair add, so it stays. The channels stay closed during
+global placement (``flow(channel_density)`` 0), as in release 3.0.
+
+22.5 Timing argument
+--------------------
+
+The west-east buses lengthen by the 13.4 um of extra width, 5.3% of the
+core. The register file read path, the gates and the clock pin loads are
+those of release 3.0 (section 22.1). The argument therefore rests on the
+bus plan's segments and on the gates' enables, not on the worst path of
+release 3.0 (+76.0 ps), which is a scoreboard loop beside its macro and
+does not lengthen (design review, D4). The north row's clock pins of an
+ingress file sit 31.7 um up the 33.6 um file, next to the core edge, so its
+read and write gates and their enables move about 6 um further from the
+middle band. The tables below give both for release 3.0's layout and for
+layout deep-1, each measured by the same script (``make gate-slack``,
+``make gate-slack-release30`` and ``make bus-plan-table``).
+
+.. table:: Worst setup slack at SS at the clock gates' enables
+
+   ============  ======  =====  ===========  ===========
+   Files         Gate    Gates  Release 3.0  Release 5.0
+   ============  ======  =====  ===========  ===========
+   ingress       read    8      +114.5 ps    +210.3 ps
+   ingress       write   8      +124.5 ps    +160.4 ps
+   ordered queue read    2      +105.6 ps    +165.3 ps
+   ordered queue write   2      +155.9 ps    +218.3 ps
+   scoreboards   read    8      +464.9 ps    +440.2 ps
+   scoreboards   write   8      +103.4 ps    +102.4 ps
+   ============  ======  =====  ===========  ===========
+
+.. table:: Bus plan segments at SS
+
+   ====================================  ===================  ===================
+   Bus                                   Release 3.0          Release 5.0
+                                         (reach, slack)       (reach, slack)
+   ====================================  ===================  ===================
+   ingress heads to queue input          62.5 um, +104.5 ps   74.1 um, +200.8 ps
+   grant to ingress heads                122.2 um, +83.1 ps   108.2 um, +80.1 ps
+   queue input to sync table             61.3 um, +243.2 ps   101.4 um, +237.2 ps
+   queue head to skids                   197.6 um, +244.9 ps  208.6 um, +205.9 ps
+   queue head to issue station           55.2 um, +520.7 ps   68.3 um, +496.2 ps
+   skids to multicast registers          166.4 um, +308.3 ps  171.1 um, +323.8 ps
+   issue to epoch table and scoreboards  195.2 um, +105.1 ps  139.6 um, +99.7 ps
+   credit returns to counters            55.4 um, +234.4 ps   143.7 um, +138.2 ps
+   retire pointer to west-bound station  63.0 um, +519.3 ps   46.5 um, +518.5 ps
+   release pointer to queue              32.7 um, +318.1 ps   52.9 um, +317.6 ps
+   port enables                          108.2 um, +103.5 ps  101.0 um, +71.7 ps
+   credit limits                         13.6 um, +248.3 ps   16.8 um, +262.3 ps
+   ingress enables                       20.7 um, +427.6 ps   119.4 um, +400.1 ps
+   ack errors to registers               173.5 um, +429.0 ps  105.8 um, +458.2 ps
+   ingress levels to registers           189.4 um, +225.2 ps  202.2 um, +196.1 ps
+   port flushes                          186.4 um, +187.4 ps  172.2 um, +199.1 ps
+   ====================================  ===================  ===================
+
+Each segment and each gate keeps at least 70 ps. The ingress and queue
+gates' enables read more slack than in release 3.0 in spite of the 6 um,
+and the scoreboards' the same. The queue head to the skids loses 39 ps over
+11 um more reach, and the port enables 32 ps. The ingress levels bus is 4 x
+8 bits (design review, D3).
+
+22.6 Testbench and model
+------------------------
+
+The testbench and the reference model follow the new depth. The bench
+holds the capacity (130 by default, or ``+ingress_capacity``, which only
+the backlog run on release 3.0's netlist gives) and passes it to the
+model. Release 3.0's twelve runs stay, each with its name and stimulus,
+and the checks that the depth changes are listed below.
+
+.. table:: Checks of release 3.0 changed for the depth
+
+   ==========================  ====================================  ====================================
+   Check                       Release 3.0                           Release 5.0
+   ==========================  ====================================  ====================================
+   ready in every cycle        low only with 60 or more held         low only with 130 held, while the
+                                                                     port is enabled and out of reset
+   ready with ordering         none                                  high at 130 held while the window
+   stopped                                                           is full fails
+   round robin window          ports with more than 68 left          ports with more than 132 left
+   ``INGRESS_LEVEL``           read only when the hub has drained    read exactly while ordering is
+                                                                     stopped, and a 131st accept fails
+   ==========================  ====================================  ====================================
+
+The ordering is stopped when 64 epochs are outstanding and the newest is
+closed, so no message can be granted and the model knows each port's count
+exactly. Three cases are added to existing runs, and a backlog run stands
+outside the twelve.
+
+.. table:: Cases of release 5.0
+
+   =============================  ==========================================================  ==========================
+   Case                           Stimulus and check                                          Run
+   =============================  ==========================================================  ==========================
+   fill                           each port filled to exactly 130 with ready low only then,   ``test=window,seed=7``
+                                  ``INGRESS_LEVEL`` read at 130 on every port, then four
+                                  slots released one at a time: the port read rises,
+                                  takes one message and falls, the others stay low
+   burst                          128 messages on ingress 0 while ingresses 1 to 3 offer      ``test=credits,seed=6``
+                                  one a cycle, then 128 on ingress 2 with agent port 5
+                                  holding its credits; each burst taken in 128 cycles
+   reset with full buffers        a fabric reset of the minimum length with every port at     ``test=fabric_reset,seed=3``
+                                  130; in the first cycle after it every port offers a
+                                  message and an ``INGRESS_LEVEL`` read is presented (reads
+                                  0); the waiting messages are the first that agents see
+                                  once the ports are enabled
+   backlog                        600 messages a port at full rate, credit limit 24,          ``test=backlog``, not in
+                                  credits returned 40 to 56 cycles late; occupancy read       the twelve
+                                  from ``QUEUE_LEVEL`` and ``INGRESS_LEVEL``; fails unless
+                                  every port reaches its capacity and the queue holds 120
+                                  or more in over half the reads
+   =============================  ==========================================================  ==========================
+
+A message offered in the first cycle after a fabric reset cannot be
+accepted then, since every ingress port is disabled until software enables
+it (Gossamer-IVH interface specification, section 7). The reset case
+offers it from that cycle and checks that it is taken once the port is
+enabled. The planted fault ``ingress_ready_at_66`` writes the capacity as
+66, so ready falls at 66 held messages as in design review D3. The fill
+case catches it (``ing0_ready low with 66 messages held`` on every port,
+``INGRESS_LEVEL`` reading 0x42424242), as do ten of the twelve runs.
+
+22.7 Power
+----------
+
+In the workload each ingress file is accessed as in release 3.0, at 16.1%
+of cycles, so power stays near release 3.0's. The backlog run holds the
+ordered queue nearly full and every ingress buffer at its capacity, and its
+figure is reported, not judged. Both runs were simulated on each release's
+routed netlist and analysed with its typical parasitics (``make
+power-groups``, ``make power-groups-backlog`` and ``make
+power-groups-release30``). The occupancy comes from the run's register
+reads and the access rates from counts at the register file pins.
+
+.. table:: Power by group at TT
+
+   ================================  ============  ============  ============  ============
+   Figure                            Workload,     Workload,     Backlog,      Backlog,
+                                     release 3.0   release 5.0   release 3.0   release 5.0
+   ================================  ============  ============  ============  ============
+   sequential (mW)                   9.66          9.66          6.84          7.21
+   combinational (mW)                6.77          6.94          3.75          4.22
+   clock network (mW)                4.38          4.66          3.45          3.86
+   register files, Liberty (mW)      42.58         42.61         27.02         30.07
+   fixed 2.2 mW a file (mW)          39.60         39.60         39.60         39.60
+   total (mW)                        102.99        103.46        80.66         84.95
+   cycles                            7,460         7,460         3,944         4,221
+   queue occupancy, mean             0             0             113.2         113.5
+   queue at 120 or more              0%            0%            83.8%         82.9%
+   ingress occupancy, mean and max   not read      not read      54.8, 66      101.4, 130
+   queue files accessed              0%            0%            31.4%         35.4%
+   ingress files accessed            16.1%         16.1%         8.0%          9.0%
+   ================================  ============  ============  ============  ============
+
+Sign-off's own figure at the workload is 103.2 mW against 102.7 mW for
+release 3.0. The backlog run draws less than the workload because its
+credits come late, so fewer messages pass in each cycle. Release 5.0 draws
+4.3 mW more than release 3.0 in it, with its queue files accessed in 35.4%
+of cycles against 31.4% and its ingress files in 9.0% against 8.0%. All
+figures rest on the register
+files' typical-only Liberty and sign-off's fixed 2.2 mW a file and are
+estimates.
+
+22.8 Synthesis, layout and sign-off
+-----------------------------------
+
+The figures of release 5.0 are listed below beside release 3.0's. They come
+from layout deep-1, the first and only layout of this build, and
+sign-off's run on it (run record 15). The ECO stage found no end to mend.
+
+.. table:: Results of release 5.0
+
+   ==============================  ====================  ==================  ==================
+   Figure                          Target                Release 3.0         Release 5.0
+   ==============================  ====================  ==================  ==================
+   die area                        at most 28,755 um2    26,605 um2          27,994 um2
+   freeze netlist over the core    46% within 1 point    47.0%               46.0%
+   synthesized cells               at most 100,000       38,236              37,898
+   cells after routing                                   55,525              54,586
+   worst setup at SS, ``func``     0 ps or more          +76.0 ps            +49.5 ps
+   worst hold, every corner        10 ps or more         +12.9 ps at FF      +13.8 ps at FF
+   static IR drop, VDD             2.55%                 1.52%               1.29%
+   static IR drop, VSS             2.30%                 1.17%               1.08%
+   power at the workload, TT       at most 140 mW        102.7 mW            103.2 mW
+   SLVT share of cells             at most 25%           2.1%                2.5%
+   routed wire                                           565,839 um          583,954 um
+   decap at TT                                           132.5 pF            145.0 pF
+   M9 supply straps a net                                12                  13
+   slew at the 36 macro pins       60 ps at TT           22.6 ps TT          21.7 ps TT,
+                                                                             31.8 ps SS
+   macro pin latency at SS         registers' mean       -20.5 to +16.5 ps   -15.2 to +7.1 ps
+   ==============================  ====================  ==================  ==================
+
+The worst setup path at SS runs from ``ing1_valid`` to the enable of the
+ingress input clock gate, at +49.5 ps within the ingress port's budget, and
+the worst hold path at FF is a scan link between two skid entries of agent
+port 0, at +13.8 ps. Latency is 6 and 7 cycles and throughput 15 messages in
+16 cycles on the RTL and on the final netlist. The macro pins lie within
+release 2.0.1's early bound of 17.0 ps and up to 3.0 ps beyond its late
+bound of 4.1 ps, at the scoreboard of port 2, with timing met.
+
+``make signoff`` rebuilds release 3.0's layout from its release commit,
+builds release 5.0 from a clean checkout to GDS and its views, and runs
+sign-off on level ``ivh_hub_deep`` and the project's scripts, ``make
+check-source``, ``make check-pin-offsets``, ``make gate-slack``, ``make
+power-groups-backlog`` and ``make power-groups-release30`` among them.
