@@ -2018,6 +2018,7 @@ module ivh_tb;
     agent[2].credit_hold = 1'b0;
     wait_done(3000, "credits, held port");
     check_registers();
+    ingress_level_full(3);
 
     // every port in turn: a full skid, then its credit loop
     full_skid_sweep();
@@ -2152,6 +2153,12 @@ module ivh_tb;
       if (stop_slot > 62) stop_slot = 62;
       retire_past_wrap(stop_slot, group % 4);
     end
+    retire_stop_sweep();
+    full_window_at_slot(0, 2);
+    reopen_after_window(1);
+    completion_past_wrap(50, 2);
+    completion_past_wrap(26, 0);
+    completion_past_wrap(6, 3);
     set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 6, 20, 1, 2);
     push_random(200, 10, 4'hF);
     final_sync(0, 8'hEE);
@@ -2272,6 +2279,9 @@ module ivh_tb;
       end
     end
     wait_done(1200, "races, back-to-back");
+
+    for (int d = 0; d < 12; d++) race_closing_everywhere(d);
+    acks_between_issues(0);
 
     // random partial acks out of epoch order
     set_agents(ivh_agent_model::ACK_PARTIAL, 0, 3, 60, 1, 4);
@@ -3139,6 +3149,161 @@ module ivh_tb;
       wait_done(8000, "random");
       check_registers();
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scoreboard slot reuse and the completion search
+  // --------------------------------------------------------------------------
+
+  // one ack of count 1 from every agent of every enabled port
+  function automatic void ack_one_everywhere(int absolute);
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.port_enable[p]) begin
+        for (int a = 0; a < AGENTS; a++) agent[p].queue_ack(a, absolute, 1, now);
+      end
+    end
+  endfunction
+
+  task automatic syncs_to_slot(int slot, int port);
+    for (int n = (slot - model.next_epoch % 64 + 64) % 64; n > 0; n--) push_sync(port, 8'h5A);
+    wait_done(400, "syncs alone up to a slot");
+  endtask
+
+  // In every slot the agents ack the first invalidation of an epoch before
+  // its second one is issued, so each slot takes an ack while still open
+  // and counts on from that word after the next issue.
+  task automatic acks_between_issues(int port);
+    set_agents(ivh_agent_model::ACK_MANUAL, 0, 0, 0, 1, 2);
+    syncs_to_slot(0, port);
+    for (int slot = 0; slot < 64; slot++) begin
+      int open_epoch;
+      open_epoch = model.next_epoch;
+      push_invalidations(port, 1);
+      wait_delivered(200, "acks between issues, first invalidation");
+      ack_one_everywhere(open_epoch);
+      wait_acks_sent(200);
+      cycles(8);
+      push_invalidations(port, 1);
+      push_sync(port, 8'(slot));
+      wait_delivered(200, "acks between issues, second invalidation");
+      ack_one_everywhere(open_epoch);
+      wait_done(400, "acks between issues");
+    end
+  endtask
+
+  // Every slot is reopened a window after its last ack, with syncs alone in
+  // between, so no port takes an ack from the last write of a slot to its
+  // next open. Acks leave in epoch order.
+  task automatic reopen_after_window(int port);
+    set_agents(ivh_agent_model::ACK_AT_CLOSE, 0, 0, 0, 1, 2);
+    syncs_to_slot(0, port);
+    for (int slot = 0; slot < 64; slot++) begin
+      push_invalidations(port, 1);
+      push_sync(port, 8'(slot));
+      for (int n = 0; n < 63; n++) push_sync(port, 8'(n));
+      push_invalidations(port, 1);
+      push_sync(port, 8'(slot));
+    end
+    wait_done(20000, "reopen after a window");
+  endtask
+
+  // With every port's credits held, the ordered queue fills and then one
+  // ingress buffer to its 130 messages, a level that sets the top bit of its
+  // byte in INGRESS_LEVEL.
+  task automatic ingress_level_full(int port);
+    logic [31:0] levels;
+    for (int p = 0; p < PORTS; p++) agent[p].credit_hold = 1'b1;
+    push_invalidations(port, 300);
+    cycles(600);
+    read_register(INGRESS_LEVEL, levels);
+    if (send_queue[port].size() == 0 || int'(levels[8 * port +: 8]) != 130) begin
+      fail($sformatf("INGRESS_LEVEL %08h with ingress %0d full and %0d messages waiting", levels, port,
+                     send_queue[port].size()));
+    end
+    for (int p = 0; p < PORTS; p++) agent[p].credit_hold = 1'b0;
+    final_sync(port, 8'h3C);
+    wait_done(3000, "ingress level at capacity");
+    check_registers();
+  endtask
+
+  // The stops of retire_past_wrap that its sweep over the groups of four
+  // leaves out, so that the pointer is stopped once in every slot
+  task automatic retire_stop_sweep();
+    for (int stop_slot = 1; stop_slot < 63; stop_slot++) begin
+      if (stop_slot % 4 != (stop_slot / 4) % 4 && stop_slot != 62) begin
+        retire_past_wrap(stop_slot, stop_slot % 4);
+      end
+    end
+  endtask
+
+  // A full window from slot 0, acked newest first and the oldest last, so
+  // that all 64 slots turn ready at once and the pointer moves on by
+  // exactly a window.
+  task automatic full_window_at_slot(int slot, int port);
+    int base;
+    set_agents(ivh_agent_model::ACK_MANUAL, 0, 0, 0, 1, 2);
+    syncs_to_slot(slot, port);
+    base = model.next_epoch;
+    for (int n = 0; n < 64; n++) begin
+      push_invalidations(port, 1);
+      push_sync(port, 8'(8'hA0 + n));
+    end
+    wait_delivered(1000, "full window at a slot");
+    for (int n = 63; n >= 1; n--) ack_epoch_everywhere(base + n, now);
+    wait_acks_sent(2000);
+    cycles(40);
+    ack_epoch_everywhere(base, now);
+    wait_done(800, "full window at a slot");
+    check_register(EPOCH);
+  endtask
+
+  // race_closing with the last agent of every enabled port late
+  task automatic race_closing_everywhere(int delay);
+    int epoch_race;
+    epoch_race = model.next_epoch;
+    push_invalidations(0, 14);
+    wait_delivered(200, "races everywhere, 14 invalidations");
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.port_enable[p]) begin
+        for (int a = 0; a < AGENTS - 1; a++) agent[p].queue_ack(a, epoch_race, 14, now);
+      end
+    end
+    wait_acks_sent(100);
+    cycles(4);
+    push_invalidations(0, 1);
+    push_sync(0, 8'(8'h90 + delay));
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.port_enable[p]) agent[p].queue_ack(AGENTS - 1, epoch_race, 14, now + delay);
+    end
+    wait_delivered(100, "races everywhere, 15th invalidation");
+    wait_acks_sent(100);
+    cycles(30);
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.port_enable[p]) begin
+        for (int a = 0; a < AGENTS; a++) agent[p].queue_ack(a, epoch_race, 1, now);
+      end
+    end
+    wait_done(300, "races everywhere, closing invalidation");
+  endtask
+
+  // A sync in slot 63 waits for its acks while epochs closed by count wrap
+  // the slot numbers up to a second sync alone in stop_slot. When the first
+  // completes, the second is found only by the search over the whole table.
+  task automatic completion_past_wrap(int stop_slot, int port);
+    int head;
+    set_agents(ivh_agent_model::ACK_MANUAL, 0, 0, 0, 1, 2);
+    syncs_to_slot(63, port);
+    head = model.next_epoch;
+    push_invalidations(port, 1);
+    push_sync(port, 8'h63);
+    push_invalidations(port, 15 * stop_slot);
+    push_sync(port, 8'(stop_slot));
+    wait_delivered(20 * stop_slot + 200, "completion past the wrap");
+    for (int n = 1; n <= stop_slot; n++) ack_epoch_everywhere(head + n, now);
+    wait_acks_sent(20 * stop_slot + 200);
+    cycles(20);
+    ack_epoch_everywhere(head, now);
+    wait_done(400, "completion past the wrap");
   endtask
 
   // --------------------------------------------------------------------------
