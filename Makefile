@@ -43,6 +43,7 @@ include tools/tools.mk
 -include tests/handoff.mk
 -include tests/power.mk
 -include tests/macro_clocks.mk
+-include formal/formal.mk
 
 # ---------------------------------------------------------------- content stamps
 
