@@ -222,7 +222,7 @@ SIGNOFF_SCRIPTS ?= check-scan check-scan-bad check-reset-x check-reset-x-bad che
                    decap-capacitance decap-capacitance-bad decap-total decap-total-bad check-gds-repeat check-gds-repeat-bad \
                    check-ir-rails check-ir-rails-bad check-source check-source-bad check-macro-clocks check-macro-clocks-bad \
                    power-groups power-groups-bad power-groups-backlog power-groups-backlog-bad \
-                   power-groups-release30 gate-slack gate-slack-release30
+                   power-groups-release30 gate-slack gate-slack-release30 formal
 
 signoff:
 	$(MAKE) clean-flow
