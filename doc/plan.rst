@@ -1078,6 +1078,8 @@ runs of the order queue with its SRAM model, of the whole hub and of the
 register bridge, and a model check of the bridge at the specified clock
 ratio and reset lengths, ended without an answer within 8 to 15 minutes.
 
+Release 5.0 answers these survivors anew (section 22.6.1).
+
 .. table:: Surviving mutants
 
    ===================================  ============================================================
@@ -2482,16 +2484,16 @@ layout deep-1, each measured by the same script (``make gate-slack``,
 
 .. table:: Worst setup slack at SS at the clock gates' enables
 
-   ============  ======  =====  ===========  ===========
-   Files         Gate    Gates  Release 3.0  Release 5.0
-   ============  ======  =====  ===========  ===========
-   ingress       read    8      +114.5 ps    +210.3 ps
-   ingress       write   8      +124.5 ps    +160.4 ps
-   ordered queue read    2      +105.6 ps    +165.3 ps
-   ordered queue write   2      +155.9 ps    +218.3 ps
-   scoreboards   read    8      +464.9 ps    +440.2 ps
-   scoreboards   write   8      +103.4 ps    +102.4 ps
-   ============  ======  =====  ===========  ===========
+   =============  =====  =====  ===========  ===========
+   Files          Gate   Gates  Release 3.0  Release 5.0
+   =============  =====  =====  ===========  ===========
+   ingress        read   8      +114.5 ps    +210.3 ps
+   ingress        write  8      +124.5 ps    +160.4 ps
+   ordered queue  read   2      +105.6 ps    +165.3 ps
+   ordered queue  write  2      +155.9 ps    +218.3 ps
+   scoreboards    read   8      +464.9 ps    +440.2 ps
+   scoreboards    write  8      +103.4 ps    +102.4 ps
+   =============  =====  =====  ===========  ===========
 
 .. table:: Bus plan segments at SS
 
@@ -2584,6 +2586,73 @@ enabled. The planted fault ``ingress_ready_at_66`` writes the capacity as
 case catches it (``ing0_ready low with 66 messages held`` on every port,
 ``INGRESS_LEVEL`` reading 0x42424242), as do ten of the twelve runs.
 
+22.6.1 Mutants
+~~~~~~~~~~~~~~
+
+The mutants check of the twelve runs catches 28 of 30 mutants of the
+release draw and 20 of 20 in control logic (release 3.0: 27 of 30 and 20 of
+20). The queue register file's read enable held on, a survivor of release
+3.0, is no longer drawn. The register file model of the 128x64 files now
+fails a read of a word not written since power-up, which the macro returns
+undefined; the correct design never does so in any run, from zeros, ones or
+random starts, and a copy of the RTL with the queue's read enable tied to 1
+fails ``test=credits,seed=6`` and ``test=isolation,seed=12`` on it. The
+check is judged from the first write on and stops at a clock edge that
+comes without its enable, since that only passes a gate held open for scan
+shift. The 64x64 model has no such check, because the scoreboards read a
+fresh slot's word for every ack and discard it.
+
+The table below gives the survivors of the three draws and how each was
+answered. The new stimulus stands in the runs named, with its checks.
+
+.. table:: Survivors of the mutants check and their answers
+
+   =======  =========  ==================================================  ==================================================
+   Draw     Mutant     Change                                              Answer
+   =======  =========  ==================================================  ==================================================
+   release  15         reset of the acknowledge synchronizer's second      proved equal to the design in both modes by
+                       stage lost                                          ``make formal`` (abc pdr, every flop from 0, the
+                                                                           clock ratio and reset lengths of section 8.3); the
+                                                                           command's own proof stays undecided
+   release  25         reset of port 7's complete bits lost                survives; equal only while no slot closes before
+                                                                           the issue that opens it, which the epoch table's
+                                                                           assertions check in every run
+   seed 1   10         constant of the completion search's index select    caught by ``test=window,seed=7``, a pending sync
+                                                                           found past the wrap
+   seed 1   22, 27     clear and set of one slot's fresh bits              caught by ``test=window,seed=7`` and
+                                                                           ``test=races,seed=8``, every slot run twice
+   seed 1   28         bit 31 of the bridge's read hold                    caught by ``test=credits,seed=6``, ingress 3 read
+                                                                           at 130, which sets the bit
+   seed 1   11         clock of port 4's count file write gate inverted    survives; the write comes half a cycle early and
+                                                                           changes only a read of the same word at the same
+                                                                           edge, which the bypass hides
+   seed 2   6, 31,     one bit of the retire and completion searches and   caught by ``test=window,seed=7``, the retire
+            108        the retire search's found flag                      pointer stopped in every slot and a full window
+                                                                           from slot 0
+   seed 2   94, 101    port 5's and port 3's count of one outstanding      survive; they change only a credit that comes
+                       credit under a flush                                while the port's one message is in its output
+                                                                           register, which the model does not judge
+   seed 2   109        one read of the epoch table                         survives; port 2 is never the last to finish an
+                                                                           epoch in the closing race
+   =======  =========  ==================================================  ==================================================
+
+.. table:: Mutants caught by the testbench of each release
+
+   ============  ======================  ======================
+   Draw          Release 3.0             Release 5.0
+   ============  ======================  ======================
+   release       27 of 30, 20 of 20      28 of 30, 20 of 20
+   ``--seed 1``  27 of 30, 20 of 20      29 of 30, 20 of 20
+   ``--seed 2``  28 of 30, 17 of 20      30 of 30, 17 of 20
+   ============  ======================  ======================
+
+Release 3.0 kept release 2.0.1's testbench, and its figures on the seed
+draws were measured on release 2.0.1's RTL (run record 11). The draws of
+the deep RTL differ in places, and before the new stimulus seed 1 caught
+25 of 30 on it, under the bar. The twelve runs take 31.9 s of simulation together
+on a loaded machine, against 14.6 s for release 3.0's, within the 40 s
+that sign-off allows.
+
 22.7 Power
 ----------
 
@@ -2613,7 +2682,7 @@ reads and the access rates from counts at the register file pins.
    queue at 120 or more              0%            0%            83.8%         82.9%
    ingress occupancy, mean and max   not read      not read      54.8, 66      101.4, 130
    queue files accessed              0%            0%            31.4%         35.4%
-   ingress files accessed            16.1%         16.1%         8.0%          9.0%
+   ingress files accessed            16.0%         16.1%         8.0%          9.0%
    ================================  ============  ============  ============  ============
 
 Sign-off's own figure at the workload is 103.2 mW against 102.7 mW for

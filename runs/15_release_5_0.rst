@@ -291,7 +291,97 @@ on the wider core.
 The ingress unit has 1,588 registers in release 5.0, 12 more. The farthest
 register lies 36.9 um from a cluster, a scoreboard's, against 34.1 um.
 
-MUTANTS_SECTION
+9. Testbench, faults and mutants
+================================
+
+The testbench and model follow the depth (specification, section 22.6).
+Release 3.0's twelve runs keep their names and stimulus. Four checks
+change with the depth, each for the reason below, and nothing else of
+release 3.0's checks or stimulus changed.
+
+- The per-cycle ready check failed on ready low with fewer than 60 held
+  (``BUFFER - 4``). It now fails on ready low with fewer than 130 held while
+  the port is enabled and out of reset, since the interface specification
+  now states that ready is low only at 130.
+- A second check fails on ready high at 130 held while the window is full
+  and its newest epoch closed, when the count is exact.
+- The round robin window judges ports with more than 132 messages left
+  (``BUFFER + 4``, 68 before), since a port now holds 130.
+- The model checks ``INGRESS_LEVEL`` exactly while ordering is stopped, and
+  fails a 131st accept.
+
+The new cases stand in ``test=window,seed=7`` (each port filled to exactly
+130 and four slots released one at a time), ``test=credits,seed=6`` (a
+burst of 128 on one port while the other three run, twice) and
+``test=fabric_reset,seed=3`` (a reset of the minimum length with every
+buffer at 130, with a message and a register read presented in the first
+cycle after it). The backlog run (``+test=backlog``) stands outside the
+twelve. ``+ingress_capacity=66`` sets the bench to release 3.0's depth for
+the power runs on its netlist; without it the backlog run fails on release
+3.0's RTL (``ing1_ready low with 75 messages held``), and with it release
+5.0's RTL fails (``INGRESS_LEVEL read 5f5f5f5f, ingress 0 over 66``).
+
+The planted fault ``ingress_ready_at_66`` writes the capacity as 66. On a
+copy of the RTL with it, ``test=window,seed=7`` fails in the fill with
+``ing0_ready low with 66 messages held`` on all four ports, ``port 0 took
+66 of 134 messages`` and ``INGRESS_LEVEL read 42424242``; ten of the twelve
+runs and the backlog run fail, latency and isolation pass. Sign-off's
+faults check catches it with the 18 faults of release 3.0, 19 of 19.
+
+The mutants check gave the counts below (``signoff run ... --only
+mutants``, and ``--seed 1`` and ``--seed 2`` for the other draws), with the
+merged testbench.
+
+.. table:: Mutants caught
+
+   ============  ======================  ======================  ======================
+   Draw          Release 3.0 testbench   Before new stimulus     Release 5.0
+   ============  ======================  ======================  ======================
+   release       27 of 30, 20 of 20      28 of 30, 20 of 20      28 of 30, 20 of 20
+   ``--seed 1``  27 of 30, 20 of 20      25 of 30, 20 of 20      29 of 30, 20 of 20
+   ``--seed 2``  28 of 30, 17 of 20      28 of 30, 16 of 20      30 of 30, 17 of 20
+   ============  ======================  ======================  ======================
+
+The first column is release 2.0.1's testbench on its own RTL (run record
+11), which release 3.0 kept. The second is the testbench of the deep build
+before the tests for survivors, on the deep RTL. Each new test is named
+below with the mutant it catches; the specification, section 22.6.1, gives
+each change.
+
+.. table:: New tests and what they catch
+
+   ==================================  ==========================  ==============================
+   Test (task)                         Run                         Mutants caught
+   ==================================  ==========================  ==============================
+   ``completion_past_wrap``            ``test=window,seed=7``      seed 1: 10; seed 2: 31
+   ``reopen_after_window``,            ``test=window,seed=7``,     seed 1: 22, 27
+   ``acks_between_issues``             ``test=races,seed=8``
+   ``ingress_level_full``              ``test=credits,seed=6``     seed 1: 28
+   ``retire_stop_sweep``,              ``test=window,seed=7``      seed 2: 6, 108
+   ``full_window_at_slot``
+   unwritten word check of the         every run                   queue read enable held on
+   128x64 model                                                    (planted copy)
+   ``make formal`` (proof)             outside the bench           release: 15, proved equal
+   ==================================  ==========================  ==============================
+
+Survivors remain: release 25 (port 7's complete bits without reset), seed
+1's 11 (a write gate's clock inverted) and seed 2's 94, 101 and 109 in
+control logic. ``make formal`` proves release mutant 15 equal to the design
+in functional and test mode from a start of zeros, and its bad task, with
+the second stage reset to 1, fails at step 47 as it must:
+
+.. code-block:: text
+
+   [ack_sync_bad] summary:   failed assertion ack_sync_miter._witness_.check_assert_ack_sync_miter_sv_145_875 at ack_sync_miter.sv:145.7-145.44 step 47
+   [ack_sync_bad] DONE (FAIL, rc=0)
+   [ack_sync_functional] engine_0: Property proved.  Time =    85.20 sec
+   [ack_sync_test] engine_0: Property proved.  Time =   151.57 sec
+
+Sign-off's own proof of mutant 15 stays undecided, so the check counts it
+as a survivor. Coverage stays 100% of 626 lines and 241 branches. The
+twelve runs take 31.9 s on the RTL on a loaded machine (14.6 s for release
+3.0's bench on the same RTL).
+
 
 10. Worst paths
 ===============
