@@ -415,7 +415,43 @@ agent port 0.
                               0.0083    0.1671   library hold time
                                         0.0138   slack (MET)
 
-VERDICTS_SECTION
+11. Verdicts
+============
+
+11.1 Runs before the release commit
+-----------------------------------
+
+The whole sign-off of layout deep-1 (``signoff run
+signoff/ivh_hub_deep.toml -j 6``, 26 December 2026, 00:28 to 01:12 UTC)
+passed every check but the record, which had no row for the new level,
+with faults 18 of 18 before the depth fault was listed. The own checks of
+``make signoff`` then ran one by one on the same layout and all passed,
+each bad case failing as it must, but for the equivalence bad case: its
+edit inverted the first output buffer of the netlist, now ``mc7_msg[127]``,
+and the prover ended INCONCLUSIVE twice (no trace, 5,030 registers of the
+golden unknown) rather than NOT-EQUIVALENT. With the buffer of
+``cpl_valid`` inverted it fails as it must (exit 1).
+
+The ``--record`` run on deep-1 (02:04 to 02:58 UTC), after the tests for
+the survivors were merged during it, wrote its figures to
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  frozen       1 of 1 items passed, 174 s
+   PASS  slack        45 of 45 items passed, 362 s
+   PASS  gatesim      24 of 24 items passed, 1645 s
+   PASS  mutants      2 of 2 items passed, 1879 s
+   PASS  faults       19 of 19 items passed, 1433 s
+   SIGNOFF PASS ivh_hub_deep: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+11.2 Runs on the release commit
+-------------------------------
+
+The release commit is run from a clean clone with ``make signoff
+THREADS=8`` and then ``signoff run signoff/ivh_hub_deep.toml --release -j
+8``; their verdicts are added here by the commit that records them.
+
 
 12. Scan chains
 ===============
