@@ -25,8 +25,10 @@ Gossamer-IVH specification. Sections 1 to 11 give the 1.0 GHz grade,
 releases 1.0 and 1.1, section 12 what changes for the die with the 1100
 grade, release 2.0, whose fabric clock runs at 1.1 GHz, section 13 what
 the flush ECO of release 2.1 changes, section 14 what the low-power
-build of release 3.0 changes, and section 15 what moves with the compact
-build of release 4.0, whose die is 38.88 um narrower.
+build of release 3.0 changes, section 15 what moves with the compact build
+of release 4.0, whose die is 38.88 um narrower, and section 16 what the
+deep-ingress build of release 5.0 changes, whose ingress ports hold 130
+messages and whose die is 13.392 um wider than release 3.0's.
 
 1. Block
 ========

@@ -448,10 +448,48 @@ the survivors were merged during it, wrote its figures to
 11.2 Runs on the release commit
 -------------------------------
 
-The release commit is run from a clean clone with ``make signoff
-THREADS=8`` and then ``signoff run signoff/ivh_hub_deep.toml --release -j
-8``; their verdicts are added here by the commit that records them.
+Release 5.0 is commit f79d7a4. A clean clone of it in a folder beside the
+locked limits, started 03:12 UTC on 26 December 2026 with a home folder of
+its own, ran ``make signoff THREADS=8`` and then ``signoff run
+signoff/ivh_hub_deep.toml --release -j 8`` in the same folder. ``make
+signoff`` rebuilt release 3.0's layout and abstract from 144e40a, then
+release 5.0 to GDS and its views, whose eleven files equal those of
+section 13 byte for byte. Sign-off ended in SIGNOFF PASS with the lock
+check passed, faults 19 of 19 and record 18 of 18, and every own check
+passed, each bad case failing as it must, with the gate slacks, both power
+runs of both releases and the proof as in the sections above. The release
+run ended in SIGNOFF PASS at the release bars, with the lock check passed. No item is pending: ``signoff/pending`` does
+not exist. An earlier start of the same run in a folder without the locked
+limits beside it was stopped after 10 minutes, since its lock check could
+only be not applicable.
 
+.. table:: Runs on the release commit
+
+   ======================================  ========  =============================================
+   Run                                     Time      Verdict
+   ======================================  ========  =============================================
+   ``make signoff``                        4,144 s   SIGNOFF PASS, lock passed, faults 19 of 19,
+                                                     record 18 of 18, every own check passing,
+                                                     exit 0
+   ``signoff run ... --release -j 8``      2,450 s   SIGNOFF PASS, lock passed, mutants 28 of 30
+                                                     and 20 of 20, faults 19 of 19, exit 0
+   ``.ci/run`` (``make ci``), clean clone  880 s     passed, exit 0, beside ``make signoff``
+   ======================================  ========  =============================================
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       1 of 1 items passed, 221 s
+   PASS  slack        45 of 45 items passed, 252 s
+   PASS  gatesim      24 of 24 items passed, 1253 s
+   PASS  power        4 of 4 items passed, 1301 s
+   PASS  drc          3 of 3 items passed, 1323 s
+   PASS  ir           2 of 2 items passed, 1369 s
+   PASS  mutants      2 of 2 items passed, 1405 s
+   PASS  faults       19 of 19 items passed, 775 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ivh_hub_deep: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS ivh_hub_deep: 31 passed; not applicable: antenna, rebuilt, levels   (--release)
 
 12. Scan chains
 ===============

@@ -47,3 +47,4 @@ compact-2-eco1,2026-12-25 18:38,compact-2 with ECO hold ends taken up below 12 p
 compact-2-eco2,2026-12-25 19:05,compact-2-eco1 with repair_design at a 10% margin in the ECO,final,12.5,0.0,17.4,none; 2589 edges over adjusted capacity with free tracks,0,8834.4,release layout; whole sign-off PASS (setup +21.0 ps and hold +16.7 ps at sign-off; 103.2 mW)
 release-4.0,2026-12-25 21:23,clean clone of 8349bde (release 4.0) in make signoff THREADS=8,final,21.0,0.0,16.7,none; 2589 edges over adjusted capacity with free tracks,0,8834.4,every hand-off view byte for byte layout compact-2-eco2's; make signoff SIGNOFF PASS exit 0 in 2862 s
 deep-1,2026-12-26 00:25,39a708f (release 5.0 floorplan: die 270.000 x 103.680 um at 46% of the freeze netlist),final,42.2,0.0,14.5,none; 471 edges over adjusted capacity with free tracks,0,8780.7,release layout; zones 36.7 44.4 48.5 41.4%; ECO found nothing to mend; whole sign-off all but record PASS (setup +49.5 ps and hold +13.8 ps at sign-off; 103.2 mW)
+release-5.0,2026-12-26 03:12,clean clone of f79d7a4 (release 5.0) in make signoff THREADS=8,final,49.5,0.0,13.8,none; 471 edges over adjusted capacity with free tracks,0,8780.7,every hand-off view byte for byte layout deep-1's; make signoff SIGNOFF PASS exit 0 in 4144 s; --release SIGNOFF PASS in 2450 s
