@@ -420,9 +420,9 @@ power-groups-release30: $(RELEASE30_POWER_SPEF)
 
 # ---------------------------------------------------------------- sources of release 3.0
 
-# rtl/ is release 3.0's but for the deeper ingress, whose difference is
-# written out in the expected file; the bad case compares with release
-# 2.0.1's RTL, whose difference must not match
+# rtl/ is release 3.0's but for the deeper ingress and the register
+# bridge's mend, whose difference is written out in the expected file; the
+# bad case compares with release 2.0.1's RTL, whose difference must not match
 SOURCE_BAD_COMMIT := f7705e4
 SOURCE_EXPECTED   := tests/cases/source/rtl_from_release30.diff
 

@@ -74,10 +74,9 @@ module ivh_mgmt_bridge
   // ================================================================ management domain
 
   // ---------------------------------------------------------------- fabric reset watch
-  // A fabric reset that asserts while an access is under way may come after
-  // the fabric has performed it, so the access is sent again. The watch
-  // covers the synchronized reset up to the edge at which the requester
-  // samples reg_ack, three cycles after it is raised.
+  // A fabric reset may come after the fabric has performed an access, so an
+  // access whose acknowledge crosses with the reset, or up to the edge at
+  // which the requester samples reg_ack, is sent again once.
   ivh_sync u_fabric_reset_sync (
     .clk      (mgmt_clk),
     .reset_n  (mgmt_reset_n),
@@ -132,6 +131,11 @@ module ivh_mgmt_bridge
               port_state  <= PORT_CHECK;
               check_count <= '0;
             end
+          end else if (reset_since) begin
+            // A reset seen before any acknowledge has reset the fabric side
+            // too, so it performs the raised request once after its holdoff.
+            // Clearing the watch lets that acknowledge end the access.
+            fabric_reset_seen <= 1'b0;
           end
         end
         PORT_CHECK: begin
