@@ -576,7 +576,7 @@ A fabric reset alone drops the messages and epochs in flight, returns the
 registers to their reset values (ports disabled, credit limits 0) and
 restarts epoch numbering at 0, while the management domain keeps its state.
 An access pending at the reset, or presented during it, is performed after
-the release and then acknowledged. An access acknowledged up to 3
+the release, once, and then acknowledged. An access acknowledged up to 3
 ``mgmt_clk`` cycles after ``rst_n`` asserts is performed again after the
 release, so it may be performed twice (Gossamer-IVH interface
 specification, section 7.1). Bring-up then continues from step 3 of
@@ -1337,8 +1337,9 @@ The points below are open or were found and left as they are.
   the queue register file's read enable stuck on, the reset of the
   acknowledge synchronizer, and the reset of one scoreboard's complete
   bits.
-- A register access caught by a fabric reset may be performed twice
-  (Gossamer-IVH interface specification, section 7.1).
+- A register access acknowledged within 3 ``mgmt_clk`` cycles of the
+  assertion of ``rst_n`` is performed again after the release, so it may
+  be performed twice (Gossamer-IVH interface specification, section 7.1).
 - The pipeline model leaves out the liveness of every sync, and neither
   model covers credits, the register port's write rules or resets
   (Gossamer-IVH specification, section 14.3).

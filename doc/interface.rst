@@ -576,13 +576,18 @@ performs no register access in the 17 ``clk`` cycles that begin at edges 1
 to 17. An access that is pending, or whose request reaches the fabric side
 by edge 17, is performed in the cycle that begins at edge 18, so a write
 takes effect at edge 19. A request that reaches the fabric side later is
-performed in the cycle after it arrives.
+performed in the cycle after it arrives. Such an access is acknowledged as
+in section 6.1, at the fourth ``mgmt_clk`` edge after the ``clk`` edge that
+ends its cycle.
 
 The acknowledge reaches ``mgmt_clk`` through a synchronizer, so an access
 can be acknowledged up to 3 ``mgmt_clk`` cycles after ``rst_n`` asserts.
 Such an access is performed again after the release, so a write so
 acknowledged takes effect, a read returns the value from before the reset,
-and the access may be performed twice.
+and the access may be performed twice. A request that follows an access
+acknowledged within 3 ``mgmt_clk`` cycles of the assertion is taken once
+that access has been performed again. Every other access pending at the
+reset, or presented during it, is performed once after the release.
 
 The minimum assertion of ``rst_n`` is 4 ``clk`` cycles. The release is
 asynchronous, so the synchronizer takes it at the first or second ``clk``

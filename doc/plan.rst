@@ -437,15 +437,47 @@ since the reset is disabled and has sent nothing, so its acks are dropped as
 on a disabled port and its credits as credits with none outstanding.
 
 The management domain keeps its state, and an access in flight stays
-requested and is performed after the release on the reset values. The fabric
-side's holdoff counter ignores the request for 15 ``clk`` cycles after the
-synchronized release, so no access is performed in the 17 cycles that begin
-at the edge at which the synchronizer takes the release, and a pending access
-is performed in the 18th (Gossamer-IVH interface specification, section
-7.1). This gives an acknowledge that reached the management side just
-before the reset time to drop the request, so no access is performed twice. The management side
-watches the fabric reset and sends an access again if the reset came while it
-was under way, so it is acknowledged only after the release.
+requested and is performed after the release on the reset values. The
+fabric side's holdoff counter ignores the request for 15 ``clk`` cycles
+after the synchronized release, so no access is performed in the 17 cycles
+that begin at the edge at which the synchronizer takes the release, and a
+pending access is performed in the 18th (Gossamer-IVH interface
+specification, section 7.1). The holdoff gives the management side time to
+see the reset and settle the request before the fabric side samples it.
+
+The management side watches the fabric reset through a two-stage
+synchronizer on ``mgmt_clk`` and acts on what it has seen of the access's
+acknowledge when the reset appears. An acknowledge raised before the reset
+is seen no later than the reset, because the reset clears it within one
+``clk`` cycle of the assertion and lasts longer than a ``mgmt_clk`` period
+(section 8.3). The cases are listed below.
+
+.. table:: Register access met by a fabric reset
+
+   ==================================  ==========================================  =====================
+   Acknowledge seen                    Bridge                                      Performed after the
+                                                                                   release
+   ==================================  ==========================================  =====================
+   not yet                             keeps the request raised and clears its     once, at edge 18 if
+                                       watch, and the acknowledge that follows     raised by then
+                                       ends the access
+   in the cycle in which the reset     lowers the request and raises it again      once, at edge 18
+   appears                             once the acknowledge has fallen, since
+                                       the fabric may have performed the access
+                                       just before the reset
+   up to 3 cycles before the reset     has raised ``reg_ack``, replays the         again, and the port
+   appears                             access without a second ``reg_ack``         takes no new request
+                                                                                   until then
+   earlier                             has ended the access                        not at all
+   ==================================  ==========================================  =====================
+
+In the second case the reset and the acknowledge were sampled at one
+``mgmt_clk`` edge, which lies within one ``clk`` cycle after the assertion,
+and the replayed request is raised three edges later, within 13 ns of the
+assertion. The fabric side performs at edge 18 a request that its
+synchronizer samples high at edge 16, which comes at least 17.3 ns after
+the assertion of a reset of the minimum length, so the replay too is
+performed at edge 18.
 
 8.2 Management reset alone
 --------------------------
