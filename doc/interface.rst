@@ -124,7 +124,9 @@ until the end of the cycle in which it is granted. ``ingN_ready`` is high in
 each cycle in which the port is enabled, is out of reset and holds fewer
 than 130 messages. It falls only in the cycle after the transfer of the
 130th message, and rises in the cycle after a grant. Before release 5.0 the
-buffer holds 64 messages and the port 66.
+buffer holds 64 messages and the port 66. ``ingN_ready`` does not depend on
+``ingN_valid``, and a source may lower ``ingN_valid`` or change ``ingN_msg``
+in any cycle without a transfer.
 
 Messages are ordered when the arbiter grants them. Messages from one
 ingress port keep their arrival order. Between ports the order is the
@@ -145,10 +147,10 @@ modulo 256). An epoch therefore holds 0 to 15 invalidations and at most
 one sync, and a sync that follows an epoch closed by count is alone in its
 epoch.
 
-An epoch is outstanding from the grant of the message that opens it until
-its slot is released, after it has retired (section 4.4). At most 64 epochs
-are outstanding. A message that would open a 65th waits at the arbiter
-until a slot is released, and messages behind it wait too.
+An epoch is outstanding from the cycle after the grant of the message that
+opens it until its slot is released, after it has retired (section 4.4). At
+most 64 epochs are outstanding. A message that would open a 65th waits at
+the arbiter until a slot is released, and messages behind it wait too.
 
 4.3 Acknowledgements
 --------------------
@@ -173,8 +175,9 @@ A dropped ack is never counted, not even as the earlier of two acks to one
 epoch in consecutive cycles. An invalidation counts as issued from about
 the cycle in which it leaves the ordered queue, which is before its
 ``mcP_valid`` and can be well before it while the port's skid holds it. An
-ack that arrives ahead of its invalidation's delivery can therefore be
-counted, and agents must never send one.
+ack may arrive in the cycle in which its invalidation is on ``mcP_valid``,
+or later. One that arrives earlier can still be counted, and agents must
+never send one.
 
 4.4 Retirement and sync completion
 ----------------------------------
@@ -205,12 +208,14 @@ message accepted at ingress in cycle 0 appears on every enabled ``mcP_valid``
 by cycle 10 (6 cycles planned). Without contention, a sync completes at most
 8 cycles after the last ack that makes its epoch and every earlier one
 complete arrives on an ``ackP`` port, also when that ack is for an earlier
-epoch than the sync's. Completions leave one a cycle, so when k syncs become
-complete in one cycle the last of them completes k - 1 cycles later.
-While credits allow and the window is not full, one message a cycle is
-ordered and multicast. With agents acknowledging every epoch at the rate
-of one ack per agent port a cycle, at least 15 messages are delivered in
-every 16 cycles, averaged over whole epochs closed by count.
+epoch than the sync's. When the sync itself is ordered after that last ack,
+the bound counts from the cycle in which the sync appears on ``mcP_valid``.
+Completions leave one a cycle, so when k syncs become complete in one cycle
+the last of them completes k - 1 cycles later. While credits allow and the
+window is not full, one message a cycle is ordered and multicast. With
+agents acknowledging every epoch at the rate of one ack per agent port a
+cycle, at least 15 messages are delivered in every 16 cycles, averaged over
+whole epochs closed by count.
 
 5. Multicast and credits
 ========================
@@ -218,8 +223,14 @@ every 16 cycles, averaged over whole epochs closed by count.
 A multicast port sends ``mcP_valid`` with ``mcP_msg`` for one cycle per
 message. It sends only while its outstanding credit count is below its
 credit limit. Each message raises the outstanding count by one, and each
-cycle with ``mcP_credit`` high lowers it by one. A credit that arrives with
-no credit outstanding is dropped and sets bit P of ``CREDIT_ERROR``.
+cycle with ``mcP_credit`` high lowers it by one. A credit is judged against
+the count at the port in its own cycle, which is the number of messages that
+have appeared on ``mcP_valid`` up to and including that cycle, less the
+credits counted before it. A credit may therefore arrive in the cycle in
+which its message is on ``mcP_valid``, or later. A credit that finds the
+count at 0 is dropped and sets bit P of ``CREDIT_ERROR``. ``CREDIT_OUT_P``
+includes a message from the cycle in which it appears on ``mcP_valid``, and
+a counted credit from the second cycle after its cycle on ``mcP_credit``.
 Credits are accepted while a port is disabled, so that messages sent
 before the port was disabled can return theirs. A disabled port takes no
 new message and no part in the issue decision.
@@ -255,14 +266,17 @@ The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_ack`` is high. ``reg_rdata`` is valid in that cycle. The requester may
 present the next request in the cycle after ``reg_ack``.
 
-At the specified clocks an access to an idle port takes exactly five
+At the specified clocks an access to an idle port takes five
 ``mgmt_clk`` cycles, counting the one in which ``reg_req`` rises. The port
 takes the request at the first ``mgmt_clk`` edge that samples ``reg_req``
 high, and not before the fourth edge after the one that sampled the last
 ``reg_ack``. The fabric side performs the access in the ``clk`` cycle that
 ends at the fourth ``clk`` edge after the taking edge, and ``reg_ack`` is
 sampled at the fourth ``mgmt_clk`` edge after it. Outside a fabric reset
-these figures hold at every phase of ``mgmt_clk`` against ``clk``.
+these figures hold at every phase of ``mgmt_clk`` against ``clk``, with one
+exception at 1.0 GHz. Where the ``clk`` edge that ends the access's cycle
+falls on a ``mgmt_clk`` edge, the acknowledge synchronizer can take the
+acknowledge at that edge or at the next, so the access may take six cycles.
 
 Every register is 32 bits
 wide at a byte address that is a multiple of 4, and the full 16-bit address is decoded.
@@ -283,16 +297,23 @@ The registers are listed below. Bits not listed read 0 and ignore writes.
    0x0004   ``STATUS``            RO      0 idle (no message held and no epoch outstanding)
    0x0008   ``WRITE_ERROR``       RW1C    0 refused write
    0x000C   ``ACK_ERROR``         RW1C    7:0 dropped ack, one bit a port
-   0x0010   ``CREDIT_ERROR``      RW1C    7:0 credit with none outstanding, one bit a port
+   0x0010   ``CREDIT_ERROR``      RW1C    7:0 dropped credit, one bit a port
    0x0014   ``EPOCH``             RO      7:0 next epoch to open, 15:8 oldest outstanding epoch,
+                                          equal to bits 7:0 when none is outstanding,
                                           22:16 outstanding epochs (0 to 64)
-   0x0018   ``QUEUE_LEVEL``       RO      7:0 ordered queue occupancy (0 to 130)
+   0x0018   ``QUEUE_LEVEL``       RO      7:0 messages from the cycle after their grant until
+                                          the end of the cycle in which they leave the
+                                          ordered queue (0 to 130)
    0x001C   ``INGRESS_LEVEL``     RO      7:0, 15:8, 23:16, 31:24 ingress 0 to 3 occupancy (0 to 130)
    0x0020   ``CREDIT_LIMIT_P``    RW      7:0 credit limit of port P, at 0x0020 + 4P
    0x0040   ``CREDIT_OUT_P``      RO      7:0 outstanding credits of port P, at 0x0040 + 4P
    0x0060   ``PORT_FLUSH``        WO      7:0 flush of agent port P, one bit a port (release 2.1);
                                           reads 0 and holds no state
    =======  ====================  ======  ========================================================
+
+``STATUS.idle`` is registered. In each cycle it shows whether the hub was
+idle in the cycle before, and the write rules of section 6.3 use that
+registered value.
 
 Before release 2.1, 0x0060 is unlisted: a read returns 0 and a write is
 ignored. In release 2.1 a read still returns 0, and a write follows the
@@ -301,7 +322,8 @@ port is refused and sets ``WRITE_ERROR``.
 
 Each field of ``INGRESS_LEVEL`` gives the messages that its port holds
 (section 4.1). Before release 5.0 a field reads 0 to 66, so its bit 7
-reads 0.
+reads 0. A message transferred in cycle a without contention is counted in
+``QUEUE_LEVEL`` in cycles a + 3 and a + 4.
 
 6.3 Write rules
 ---------------
@@ -336,12 +358,15 @@ refused whole, so neither the other agent port enables nor the ingress
 enables are written, and a refused write sets ``WRITE_ERROR``.
 
 A write of 1 to an error bit clears it. An error bit set by an event in the
-same cycle as its clearing write stays set. The fabric performs each access
-once, in a ``clk`` cycle that ends more than two ``mgmt_clk`` cycles before
-``reg_ack`` rises, because the acknowledge returns through a two-stage
-synchronizer and a register. An error event after that cycle sets its bit
-again, also while the clearing write still waits for ``reg_ack``. The
-exception of an access that a fabric reset meets is given in section 7.1.
+same cycle as its clearing write stays set. The error event of a dropped ack
+falls in the third cycle after its cycle on ``ackP``, and that of a dropped
+credit in the cycle after its cycle on ``mcP_credit``. The fabric performs
+each access once, in a ``clk`` cycle that ends more than two ``mgmt_clk``
+cycles before ``reg_ack`` rises, because the acknowledge returns through a
+two-stage synchronizer and a register. An error event after that cycle sets
+its bit again, also while the clearing write still waits for ``reg_ack``.
+The exception of an access that a fabric reset meets is given in section
+7.1.
 
 Software reaches the idle state by stopping its requesters, sending a final
 sync, disabling the ingress ports, waiting for the sync's completion, and
@@ -497,8 +522,8 @@ at 0.
    ================  ==================================================================================
    Credit in cycle   Outcome
    ================  ==================================================================================
-   W or earlier      judged in the next cycle against the count of that cycle, as in section 5; the
-                     count is 0 at the end of cycle W + 1 whatever the credit did
+   W or earlier      judged as in section 5; the count is 0 at the end of cycle W + 1 whatever the
+                     credit did
    W + 1 or later    dropped, and sets bit P of ``CREDIT_ERROR``, until the port is enabled again and
                      sends (the flag reads 1 from cycle W + 3 for a credit in W + 1)
    ================  ==================================================================================
@@ -639,7 +664,7 @@ statement that the order is free.
    Ack for a retired or not yet opened epoch             dropped, ``ACK_ERROR`` set
    Two syncs in a row                                    the second is alone in its epoch and completes after the first
    Sync after 15 invalidations                           the 15th closes the epoch, the sync is alone in the next
-   Credit and a send on one port in one cycle            both counted, outstanding unchanged
+   Credit and ``mcP_valid`` on one port in one cycle     both counted, the count at the port unchanged
    Register write to ``CTRL`` while traffic flows        a write that changes only ingress enables takes effect before
                                                          ``reg_ack``, and one that would change an agent enable is
                                                          refused whole and sets ``WRITE_ERROR``, except that release
