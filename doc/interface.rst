@@ -322,7 +322,9 @@ port is refused and sets ``WRITE_ERROR``.
 
 Each field of ``INGRESS_LEVEL`` gives the messages that its port holds
 (section 4.1). Before release 5.0 a field reads 0 to 66, so its bit 7
-reads 0. A message transferred in cycle a without contention is counted in
+reads 0.
+
+A message transferred in cycle a without contention is counted in
 ``QUEUE_LEVEL`` in cycles a + 3 and a + 4.
 
 6.3 Write rules
