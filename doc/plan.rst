@@ -2047,11 +2047,14 @@ built each gate and its buffer are found by query from the macro pin that
 they drive, kept from repair, and placed in front of the macro's pin edge,
 ``rclk``'s stage half a row above its pin and ``wclk``'s half a row below.
 Each gate is then tapped from the register tree buffer within 130 um whose
-arrival at SS, plus the stage's delay and 0.5 ps a um of wire, brings the
+arrival at SS, plus the stage's delay and 0.25 ps a um of wire, brings the
 macro pin nearest the registers' mean less 10 ps, as release 2.0.1 did with
-one leaf buffer for each macro (section 12). The first pass takes 60 ps for
-the stage, and two more passes take each stage's delay as placed. The
-aim is that the macros' 50 ps hold (with the 10% derate) at FF and their
+one leaf buffer for each macro (section 12). The first pass takes 85 ps for
+the stage, and two more passes take each stage's delay as placed, from its
+gate's clock pin to the macro pin. Each stage then keeps the tap that
+brought its pin nearest the target in any pass. The stage delays of 81 to
+90 ps and the tap wires of 0.12 to 0.60 ps a um, 0.3 ps a um in the middle,
+were read at SS on layout deep-3 (run record 16). The aim is that the macros' 50 ps hold (with the 10% derate) at FF and their
 read data paths at SS see the skew of release 2.0.1 or better. Within
 80 um the west ingress macros of port 1 found no tap early enough for the
 longer stage and came about 50 ps late, so the radius is 130 um. Run

@@ -307,20 +307,39 @@ foreach {macro pin gate buffer} $gates {
 }
 estimate_parasitics -placement
 
-# Later passes take each stage's own delay as placed, less the wire that
-# its tap reaches it by
+# The tap that has brought each pin nearest the target so far
+proc keep_best_taps {} {
+  global gates target best_tap_of best_error_of
+  foreach {macro pin gate buffer} $gates {
+    set error [expr {abs([clock_arrival [get_pins [$macro getName]/$pin] slow clk] - $target)}]
+    if {![info exists best_error_of($gate)] || $error < $best_error_of($gate)} {
+      set best_error_of($gate) $error
+      set best_tap_of($gate) [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    }
+  }
+}
+keep_best_taps
+
+# Later passes take each stage's own delay as placed, from its gate's clock
+# pin rather than from its tap, whose wire the estimate judges coarsely
 for {set pass 1} {$pass < $flow(macro_tap_passes)} {incr pass} {
   foreach {macro pin gate buffer} $gates {
-    set tap   [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
     set delay [expr {[clock_arrival [get_pins [$macro getName]/$pin] slow clk] -
-                     [clock_arrival [get_pins [$tap getName]/Y] slow clk] -
-                     $flow(macro_tap_wire) * [tap_distance $tap $gate]}]
+                     [clock_arrival [get_pins [$gate getName]/CLK] slow clk]}]
     set tap [best_tap $gate $delay]
     [$gate findITerm CLK] disconnect
     [$gate findITerm CLK] connect [[$tap findITerm Y] getNet]
   }
   estimate_parasitics -placement
+  keep_best_taps
 }
+
+# The passes can swing between two taps, so each stage ends on its best
+foreach {macro pin gate buffer} $gates {
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [[$best_tap_of($gate) findITerm Y] getNet]
+}
+estimate_parasitics -placement
 
 # The stages stay as the RTL gives them through the repairs
 foreach {macro pin gate buffer} $gates {

@@ -156,10 +156,10 @@ set flow(clock_max_slew)       60
 # tree where the arrival plus the stage's own delay comes a little ahead of
 # the registers' mean, which eases the macros' 50 ps hold. Taps are sought
 # within a radius, their wire priced in ps a um.
-set flow(macro_gate_delay)     60
+set flow(macro_gate_delay)     85
 set flow(macro_clock_lead)     10
 set flow(macro_tap_radius)     130.0
-set flow(macro_tap_wire)       0.5
+set flow(macro_tap_wire)       0.25
 set flow(macro_tap_passes)     3
 
 # ---------------------------------------------------------------- spare cells
