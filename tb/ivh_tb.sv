@@ -814,9 +814,13 @@ module ivh_tb;
     end
   endtask
 
-  // assert now, hold for length_ns; acks and credits toggle while it is held
   task automatic fabric_reset(input real length_ns);
     avoid_clock_edges();
+    hold_fabric_reset(length_ns);
+  endtask
+
+  // assert now, hold for length_ns; acks and credits toggle while it is held
+  task automatic hold_fabric_reset(input real length_ns);
     rst_n = 1'b0;
     fabric_assert_time = $realtime;
     $display("fabric reset asserted at %0t for %0.1f ns", $realtime, length_ns);
@@ -1340,6 +1344,9 @@ module ivh_tb;
 
     // register access at the end of the holdoff
     for (int arrival = 16; arrival <= 18; arrival++) holdoff_boundary(arrival);
+
+    // error clears met by the reset at each phase of the access
+    reset_meets_clears();
     check_registers();
   endtask
 
@@ -1402,6 +1409,145 @@ module ivh_tb;
     if (ready_edge != expected) begin
       fail($sformatf("holdoff: request in the fabric at edge %0d, ing0_ready from edge %0d, expected %0d", arrival,
                      ready_edge, expected));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Error clears met by a fabric reset
+  // --------------------------------------------------------------------------
+
+  // The port takes each clear at an edge 0.8 ns after a clk edge, so the
+  // fabric performs it in the clk cycle from 1.93 to 2.84 ns after the taking
+  // edge. A reset asserted from 2.84 to 3.75 ns clears the acknowledge at the
+  // clk edge of 3.75 ns, before the mgmt_clk edge of 4.0 ns can sample it.
+  localparam real CLEAR_TAKE_PHASE = 0.8;
+
+  // Port P sends one stale credit and one stale ack at edge 19 + 3P, which
+  // is the edge that ends the access's cycle or later. Every event has been
+  // flagged by edge 50.
+  localparam int STALE_FIRST_EDGE = FIRST_ACCESS_EDGE + 1;
+  localparam int STALE_SPACING    = 3;
+  localparam int STALE_SETTLED    = 50;
+
+  // called at the release; an event due at cycle N is driven after edge N
+  // and sampled at the next
+  function automatic void queue_stale_events();
+    for (int p = 0; p < PORTS; p++) begin
+      longint due;
+      due = now + STALE_FIRST_EDGE - 1 + STALE_SPACING * p;
+      agent[p].credit_due.push_back(due);
+      agent[p].inject(p, 8'h00, 1, due, 1'b0);
+    end
+  endfunction
+
+  task automatic reset_meets_clear(logic [15:0] address, real offset);
+    logic [15:0] other;
+    int          flag;
+    string       what;
+    int          number;
+    real         period;
+    real         lead;
+    real         apart;
+    realtime     take_at;
+    realtime     edge_time;
+    int          edge_mgmt;
+    int          acknowledged;
+    bit          early;
+    logic [31:0] cleared;
+    logic [31:0] untouched;
+    logic [31:0] again;
+    bit          suffix;
+    other = address == CREDIT_ERROR ? ACK_ERROR : CREDIT_ERROR;
+    flag  = address == CREDIT_ERROR ? ivh_ref_model::FLAG_CREDIT : ivh_ref_model::FLAG_ACK;
+    what  = $sformatf("%s clear, fabric reset at %0.2f ns from the taking edge", register_name(address), offset);
+    port_quiet();
+    number = requests;
+    fork
+      write_register(address, 32'h0000_00FF, ACCEPT);
+      begin
+        // the presenting edge is placed so that the taking edge follows at CLEAR_TAKE_PHASE
+        period = clk_period_measured();
+        lead   = MGMT_PERIOD_NS - period * $floor(MGMT_PERIOD_NS / period);
+        mgmt_rise_at_phase(CLEAR_TAKE_PHASE >= lead ? CLEAR_TAKE_PHASE - lead : CLEAR_TAKE_PHASE - lead + period);
+        take_at = $realtime + MGMT_PERIOD_NS / 2.0 + mgmt_stretch_ns + MGMT_PERIOD_NS;
+        #(take_at + offset - $realtime);
+
+        apart = $realtime - clk_rise_last;
+        apart = apart - period / 2.0 * $floor(apart / (period / 2.0));
+        if (apart < 0.05 || apart > period / 2.0 - 0.05 || offset - MGMT_PERIOD_NS * $floor(offset / MGMT_PERIOD_NS) < 0.05
+            || offset - MGMT_PERIOD_NS * $floor(offset / MGMT_PERIOD_NS) > MGMT_PERIOD_NS - 0.05) begin
+          fail($sformatf("bench: %s asserted within 50 ps of a clock edge", what));
+        end
+        hold_fabric_reset(4.0 * period_ns);
+        queue_stale_events();
+
+        repeat (STALE_FIRST_EDGE) @(posedge clk);
+        edge_time = $realtime;
+        edge_mgmt = mgmt_edge;
+        apart     = (edge_time - take_at) - MGMT_PERIOD_NS * $floor((edge_time - take_at) / MGMT_PERIOD_NS);
+        if (apart < 0.02 || apart > MGMT_PERIOD_NS - 0.02) begin
+          fail($sformatf("bench: %s, a mgmt_clk edge within 20 ps of edge %0d", what, STALE_FIRST_EDGE));
+        end
+      end
+    join
+    early        = result_early[number % 64];
+    acknowledged = ack_edge - edge_mgmt;
+
+    // acknowledge of an access performed after the release
+    if (!early && acknowledged != 4) begin
+      fail($sformatf("%s: reg_ack at mgmt_clk edge %0d after edge %0d, expected the 4th", what, acknowledged,
+                     STALE_FIRST_EDGE));
+    end
+
+    // every event after the clear stays flagged
+    while (edges_after_release < STALE_SETTLED) @(negedge clk);
+    if (!early) begin
+      read_register(address, cleared);
+      if (cleared[7:0] != 8'hFF) begin
+        fail($sformatf("%s: %s read %08h, expected 000000ff from events at edges %0d to %0d", what,
+                       register_name(address), cleared, STALE_FIRST_EDGE,
+                       STALE_FIRST_EDGE + STALE_SPACING * (PORTS - 1)));
+      end
+    end else begin
+      // An access acknowledged as the reset asserted is performed again
+      // among the stale events, at a cycle that the model cannot place, so
+      // its bits are left to the first read. The ports whose events came
+      // after the repeated clear stay set, and a later read finds the same.
+      for (int b = 0; b < PORTS; b++) begin
+        model.flag_first[flag][b]  = -1;
+        model.flag_window[flag][b] = 1'b1;
+      end
+      read_register(address, cleared);
+      read_register(other, untouched);
+      read_register(address, again);
+      suffix = 1'b0;
+      for (int k = 0; k <= PORTS; k++) suffix |= cleared[7:0] == 8'(8'hFF << k);
+      if (!suffix || again != cleared) begin
+        fail($sformatf("%s: %s read %08h, then %08h, acknowledged as the reset asserted", what, register_name(address),
+                       cleared, again));
+      end
+      if (untouched[7:0] != 8'hFF) begin
+        fail($sformatf("%s: %s read %08h, every port sent a stale event", what, register_name(other), untouched));
+      end
+    end
+    $display("%s: %s, %s read %08h", what,
+             early ? "acknowledged as the reset asserted" : $sformatf("reg_ack at mgmt_clk edge %0d after edge %0d",
+                                                                      acknowledged, STALE_FIRST_EDGE),
+             register_name(address), cleared);
+  endtask
+
+  // The reset is asserted at each offset below from the taking edge: before
+  // the presenting edge, before the take, in each stage of the request
+  // synchronizer, during the access, after it with the acknowledge lost,
+  // after it with the acknowledge and the reset sampled at one mgmt_clk
+  // edge, and after that edge has sampled the acknowledge.
+  task automatic reset_meets_clears();
+    real offsets [9];
+    offsets = '{-4.7, -2.0, -0.5, 0.3, 1.2, 2.2, 3.1, 3.87, 4.5};
+    set_agents(ivh_agent_model::ACK_MANUAL, 0, 0, 0, 1, 1);
+    foreach (offsets[k]) begin
+      reset_meets_clear(CREDIT_ERROR, offsets[k]);
+      reset_meets_clear(ACK_ERROR, offsets[k]);
     end
   endtask
 
