@@ -132,7 +132,8 @@ reason = "one tester clock source for both clocks and reset bypass in test mode;
 # ---------------------------------------------------------------- faults
 # Each patch undoes the RTL fix of one serious design review case, or one
 # rule of agent port isolation, of the agent port flush, of register file
-# clock gating or of the ingress depth
+# clock gating, of the ingress depth or of a register access met by a
+# fabric reset
 
 [[fault]]
 patch = "tests/faults/retire_ignores_epoch_state.patch"
@@ -209,3 +210,7 @@ fails = "bench:run/test=random,seed=11"
 [[fault]]
 patch = "tests/faults/ingress_ready_at_66.patch"
 fails = "bench:run/test=window,seed=7"
+
+[[fault]]
+patch = "tests/faults/reset_watch_kept.patch"
+fails = "bench:run/test=fabric_reset,seed=3"
