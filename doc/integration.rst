@@ -28,7 +28,8 @@ the flush ECO of release 2.1 changes, section 14 what the low-power
 build of release 3.0 changes, section 15 what moves with the compact build
 of release 4.0, whose die is 38.88 um narrower, and section 16 what the
 deep-ingress build of release 5.0 changes, whose ingress ports hold 130
-messages and whose die is 13.392 um wider than release 3.0's.
+messages and whose die is 13.392 um wider than release 3.0's, and section
+17 what release 5.0.1 changes at the register port and in the views.
 
 1. Block
 ========
@@ -1305,7 +1306,42 @@ Chain 3 keeps its lockup latch, and the spare flops and the four reset
 synchronizer stages are on no chain. A load takes 1,699 shift cycles,
 17.0 us at 100 MHz.
 
-17. Known weaknesses
+17. Release 5.0.1
+=================
+
+Release 5.0.1 is release 5.0 with the register bridge mended
+(Gossamer-IVH specification, section 23). A register access pending when
+``rst_n`` asserts, or presented during the fabric reset, is performed once
+after the release and acknowledged at the fourth ``mgmt_clk`` edge after
+the ``clk`` edge that ends its cycle (Gossamer-IVH interface specification,
+section 7.1). A clear of ``ACK_ERROR`` or ``CREDIT_ERROR`` so met no longer
+erases the flags that stale acks and credits set after it, which software
+watches in step 3 of the bring-up (section 7.2). Only an access
+acknowledged within 3 ``mgmt_clk`` cycles of the assertion is performed
+again.
+
+The outline, every pin, the supply straps, the scan chains' lengths and
+polarities and every other port, register and cycle are release 5.0's. The
+views are new, from layout deep-4 (run record 16), and the figures that
+the die takes from them are listed below.
+
+.. table:: Figures of release 5.0.1 for die integration
+
+   =================================  ===============================  ===============================
+   Figure                             Release 5.0                      Release 5.0.1
+   =================================  ===============================  ===============================
+   ``clk`` arrival at SS, route log   mean 244.8 ps, port registers    mean 244.0 ps, port registers
+                                      within 47.7 ps                   within 38.9 ps
+   ``clk`` arrival at FF, route log   mean 144.9 ps, port registers    mean 144.7 ps, port registers
+                                      within 27.4 ps                   within 22.5 ps
+   ``mgmt_clk`` arrival at SS         mean 131.0 ps                    mean 131.3 ps
+   decap at TT                        48,393 cells, 145.0 pF           48,070 cells, 145.7 pF
+   static IR drop                     1.29% VDD, 1.08% VSS             1.33% VDD, 1.37% VSS
+   power, workload, TT                103.2 mW                         103.0 mW
+   hold slack at FF                   +13.8 ps                         +13.7 ps
+   =================================  ===============================  ===============================
+
+18. Known weaknesses
 ====================
 
 The points below are open or were found and left as they are.

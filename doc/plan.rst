@@ -16,9 +16,10 @@ hub is one flat ASAP7 block with 18 SRAM macros and about 50,000 standard
 cells. Its ports, registers and ordering rules are given in the
 Gossamer-IVH interface specification and are not repeated here.
 
-At this revision the hub is release 5.0, the deep-ingress build of release
-3.0, the low-power build of the 1100 speed grade, whose fabric clock runs
-at 1.1 GHz (sections 17, 20 and 22). Release 1.0 ran the same design at
+At this revision the hub is release 5.0.1, release 5.0 with its register
+bridge mended. Release 5.0 is the deep-ingress build of release 3.0, the
+low-power build of the 1100 speed grade, whose fabric clock runs at 1.1 GHz
+(sections 17, 20, 22 and 23). Release 1.0 ran the same design at
 1.0 GHz, and release 1.1 kept its layout and added the isolation of an
 agent port through a metal-only change on spare cells (section 16). The
 1100 grade has the function of release 1.1 in its RTL and the footprint of
@@ -30,7 +31,9 @@ the routed layout of release 2.0.1 (section 19). Release 3.0 has release
 in the cycles that access it, to draw less power (section 20). Release 4.0,
 the compact build, is release 3.0 laid out again in a die of 85% of its
 area (section 21). Release 5.0 deepens each ingress buffer of release 3.0
-to 128 messages, in a die sized again for it (section 22).
+to 128 messages, in a die sized again for it (section 22). Release 5.0.1
+performs a register access met by a fabric reset once after the release
+(section 23).
 
 1. Design
 =========
@@ -2772,3 +2775,111 @@ builds release 5.0 from a clean checkout to GDS and its views, and runs
 sign-off on level ``ivh_hub_deep`` and the project's scripts, ``make
 check-source``, ``make check-pin-offsets``, ``make gate-slack``, ``make
 power-groups-backlog`` and ``make power-groups-release30`` among them.
+
+23. Release 5.0.1
+=================
+
+23.1 Change
+-----------
+
+Release 5.0.1 is release 5.0 with one change to the register bridge. A
+register access pending when ``rst_n`` asserts, or presented during the
+fabric reset, is performed once after the release, in the cycle that
+begins at edge 18 when its request is raised by then, and acknowledged as
+any other access (Gossamer-IVH interface specification, section 7.1).
+Release 5.0 performed such an access a second time about 29 cycles later,
+because the management side kept the request raised through the reset and
+then replayed it. A second performance of a clear of ``CREDIT_ERROR`` or
+``ACK_ERROR`` erased the flags that stale credits and acks had set between
+the two. Section 8.1 gives the bridge as built. The RTL is release 5.0's
+but for ``rtl/ivh_mgmt_bridge.sv``, in which a reset seen before any
+acknowledge clears the reset watch and leaves the request raised. The
+level, the locked limits, the outline, the pins and the floorplan are
+release 5.0's.
+
+23.2 Testbench
+--------------
+
+The fabric reset run (``test=fabric_reset,seed=3``) gained a case in which
+a write of 0xFF to ``CREDIT_ERROR`` and, separately, to ``ACK_ERROR`` is
+met by a fabric reset of the minimum length. The port takes the write
+0.8 ns after a ``clk`` edge, and the reset is asserted at nine offsets from
+the taking edge, listed below. Each agent port, none enabled since the
+reset, then sends one stale credit and one stale ack at edge 19 + 3P.
+
+.. table:: Offsets of the fabric reset from the taking edge
+
+   ==============  ================================================  ================================
+   Offset (ns)     Reset meets                                       Checked
+   ==============  ================================================  ================================
+   -4.70 to -0.50  the request presented during the reset, or        ``reg_ack`` at the fourth
+                   before the take                                   ``mgmt_clk`` edge after edge 19,
+                                                                     the register then 0xFF
+   0.30, 1.20      the request in the first or second stage of its   as above
+                   synchronizer
+   2.20            the fabric's access                               as above
+   3.10            the access performed, its acknowledge cleared     as above
+                   before any ``mgmt_clk`` edge samples it
+   3.87            the acknowledge and the reset sampled at one      as above
+                   ``mgmt_clk`` edge
+   4.50            the access acknowledged within 3 ``mgmt_clk``     the flags of the later ports set,
+                   cycles of the assertion                           the earlier clear, a second read
+                                                                     equal, the other register 0xFF
+   ==============  ================================================  ================================
+
+On release 5.0's bridge the run fails with 28 errors, ``reg_ack`` six
+cycles late and the register read 0 at each of the first seven offsets for
+both registers. The planted fault ``reset_watch_kept`` puts that bridge
+back, and sign-off's faults check requires the run to fail on it. The case
+adds about 2 us of simulated time to the run. The testbench sees the
+fabric's access only through ``reg_ack`` and the flags, which bound its
+cycle to a few cycles around edge 19 rather than pin it to the cycle that
+begins at edge 18, and it checks no second performance of a ``CTRL``,
+limit or ``PORT_FLUSH`` write.
+
+23.3 Layout
+-----------
+
+The mended RTL was laid out again from synthesis, since the flow takes
+about 3.5 minutes from synthesis to GDS, and the three runs of this
+release share one placement. The first run tapped one gated macro clock stage from a
+far, early tree buffer, because the tap search priced wire at 0.5 ps a um,
+where the tap wires measure 0.12 to 0.60 ps a um. The search now takes the
+values of section 20.4, and layout deep-4 is the release layout (run
+record 16).
+
+23.4 Results
+------------
+
+The figures of release 5.0.1 are listed below beside release 5.0's. They
+come from layout deep-4 and sign-off's run on it (run record 16). The ECO
+stage found no end to mend.
+
+.. table:: Results of release 5.0.1
+
+   ==============================  ====================  ==================  ==================
+   Figure                          Target                Release 5.0         Release 5.0.1
+   ==============================  ====================  ==================  ==================
+   die area                        at most 28,755 um2    27,994 um2          27,994 um2
+   synthesized cells               at most 100,000       37,898              37,763
+   cells after routing                                   54,586              54,592
+   worst setup at SS, ``func``     0 ps or more          +49.5 ps            +31.9 ps
+   worst hold, every corner        10 ps or more         +13.8 ps at FF      +13.7 ps at FF
+   static IR drop, VDD             2.55%                 1.29%               1.33%
+   static IR drop, VSS             2.30%                 1.08%               1.37%
+   power at the workload, TT       at most 140 mW        103.2 mW            103.0 mW
+   SLVT share of cells             at most 25%           2.5%                2.4%
+   routed wire                                           583,954 um          576,995 um
+   decap at TT                                           145.0 pF            145.7 pF
+   slew at the 36 macro pins       60 ps at TT           21.7 ps TT,         22.1 ps TT,
+                                                         31.8 ps SS          32.2 ps SS
+   macro pin latency at SS         registers' mean       -15.2 to +7.1 ps    -17.8 to +12.8 ps
+   ==============================  ====================  ==================  ==================
+
+The worst setup path at SS runs from ``ing2_valid`` to that port's
+occupancy counter, at +31.9 ps within the port's input budget, and the
+worst hold path at FF is a scan link between two skid entries of agent
+port 3, at +13.7 ps. The macro pins lie within release 2.0.1's early bound
+of 17.0 ps but for the ordered queue's, 0.8 ps beyond it, and up to 8.7 ps
+beyond its late bound of 4.1 ps, at the scoreboard of port 2, with timing
+met.

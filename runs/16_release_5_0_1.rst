@@ -181,6 +181,9 @@ gate-slack``.
    worst register file gate enable         +102.4 ps            +71.3 ps
    ======================================  ===================  ===================
 
+``make power-groups`` counts 103.29 mW at the workload with the fixed
+register file adder (release 5.0: 103.46 mW), and sign-off 103.0 mW.
+
 The worst setup path at SS runs from ``ing2_valid`` to bit 5 of that
 port's occupancy counter, within the port's input budget. Its capture
 register is clocked 40 ps before the mean that the budget counts from, and
@@ -201,13 +204,113 @@ plan is +79.8 ps, on the grant to the ingress heads.
    ... (signoff, func, FF, hold)
                                                              0.0137   slack (MET)
 
-@@TESTS@@
+5. Testbench, faults and mutants
+================================
 
-@@VERDICTS@@
+The fabric reset run (``test=fabric_reset,seed=3``) gained one case and
+nothing else of the testbench changed (specification, section 23.2). A
+write of 0xFF to ``CREDIT_ERROR`` and, separately, to ``ACK_ERROR`` is met
+by a 4-cycle fabric reset at nine offsets from the taking edge, and each
+agent port then sends one stale credit and one stale ack at edge 19 + 3P.
+Internal probes in a copy of the testbench that was not committed showed
+the bridge's path at each offset: up to 3.10 ns the access is performed
+once, at edge 18; at 3.87 ns the acknowledge and the reset are sampled at
+one ``mgmt_clk`` edge and the replay is performed once, at edge 18; at
+4.50 ns the access was acknowledged within 3 ``mgmt_clk`` cycles and is
+performed again, at about edge 25, so ``CREDIT_ERROR`` reads 0xFC.
 
-@@VIEWS@@
+On release 5.0's bridge, built from the commit before the mend, the run
+failed with 28 errors, two a register at each of the seven offsets up to
+3.10 ns, and the other eleven runs passed. The four-state simulator gave
+the same 28 errors.
 
-9. Not run or not checked
+.. code-block:: text
+
+   CREDIT_ERROR clear, fabric reset at -4.70 ns from the taking edge: reg_ack at mgmt_clk edge 10 after edge 19, expected the 4th
+   CREDIT_ERROR clear, fabric reset at -4.70 ns from the taking edge: CREDIT_ERROR read 00000000, expected 000000ff from events at edges 19 to 40
+
+The planted fault ``tests/faults/reset_watch_kept.patch`` removes the
+clearing of the reset watch, and sign-off's faults check requires the
+fabric reset run to fail on it. The twelve runs took 33.7 s and 36.9 s on
+the mended RTL as the machine's load varied (31.2 s before the case), with
+the fabric reset run at 3.7 to 4.0 s and 20 us of simulated time.
+
+Sign-off's mutants check on the merged testbench caught 28 of the 30
+mutants of the release draw and 20 of the 20 in control logic, as on
+release 5.0. The survivors are release 5.0's: mutant 15 (the acknowledge
+synchronizer's second stage without its reset), which ``make formal``
+proves equal to the design on the mended bridge in both modes, and mutant
+25 (port 7's complete bits without their reset). The draws of seeds 1 and 2
+were not run on this RTL.
+
+Coverage is 100% of 628 lines and 241 of 242 branches. The branch left is
+the bridge's wait in its replay state while the acknowledge is still high:
+a replay now starts only once the acknowledge has crossed with the reset or
+before it, and by the replay's first cycle the acknowledge has fallen, so
+no run reaches it (specification, section 8.1).
+
+6. Verdicts
+===========
+
+6.1 Runs before the release commit
+----------------------------------
+
+The whole sign-off of layout deep-4 (``signoff run
+signoff/ivh_hub_deep.toml -j 8 --record``, 26 December 2026, 14:35 to 15:27
+UTC) ended in SIGNOFF PASS and wrote its figures to ``runs/signoff.csv``.
+An earlier run of the layout groups alone on the same layout (``--only``,
+13:13 to 13:36 UTC) had passed every check that it ran, its goals aside,
+which need the testbench's figures. The frozen pin order passed against
+release 3.0's rebuilt layout.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       1 of 1 items passed, 149 s
+   PASS  slack        45 of 45 items passed, 194 s
+   PASS  coverage     3 of 3 items passed, 955 s
+   PASS  bench        16 of 16 items passed, 1063 s
+   PASS  gatesim      24 of 24 items passed, 1230 s
+   PASS  drc          3 of 3 items passed, 1279 s
+   PASS  ir           2 of 2 items passed, 1310 s
+   PASS  mutants      2 of 2 items passed, 1490 s
+   PASS  faults       20 of 20 items passed, 1328 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ivh_hub_deep: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The own checks run on deep-4 before the release commit were ``make
+check-source``, ``check-floorplan``, ``check-macro-clocks``,
+``check-bus-plan``, ``check-pin-offsets``, ``check-ir-rails``,
+``check-slvt``, ``decap-total``, ``gate-slack``, ``power-groups`` and
+``formal``, and all passed.
+
+7. Hand-off views
+=================
+
+``make handoff`` wrote the eleven views of release 5.0.1 below from layout
+deep-4, in ``build/ivh_hub/handoff``, each corner's timing view in a
+session of its own. The abstract equals release 5.0's byte for byte, and
+every other view is new.
+
+.. table:: Hand-off views of release 5.0.1
+
+   ==========================  ================================================================
+   View                        sha256
+   ==========================  ================================================================
+   ``ivh_hub.gds``             8197640f32fbe0d15a814c29904af9beff61fc2b67b3dbea322137fee1a49156
+   ``ivh_hub.lef``             a11f575f5f55b6846f432641abc645be4ea91a072f3a43d06bc899ef8882e49d
+   ``ivh_hub.v``               eba477f82db7f9cc96a213b2387354e2c4d39edc6c33a41b6c3c4cee2707aaa4
+   ``ivh_hub_func.sdc``        fb4b20016ec49c737f9055ab84202c853c6e265eae70ad155b8855a3c2aff9cf
+   ``ivh_hub_shift.sdc``       c4c7a02110b514ff53e2cb074b745f8ef729672d3d9aedbdd817fdbbe4f0f120
+   ``ivh_hub_slow.lib``        71da2fd8577b6d716f3284edcd5d13bf79385702c834129bdcd7497dde2c5aac
+   ``ivh_hub_typical.lib``     6c85667cbd6675cec7f4c7c640fc637ec47cb78781f38558597645fe73e96124
+   ``ivh_hub_fast.lib``        97f1ea6f7bb56e1bed0af334a1e3c59f031f6803b57057032a0906b5d42c54ba
+   ``ivh_hub_slow.spef``       8ace485170de27c9ec681228518b39bde43c4143668444038107a1955f8e9993
+   ``ivh_hub_typical.spef``    a01e67798c00a44231d7f9e2f57ece559ab6bf68de4c622e88b5ba7d25f72574
+   ``ivh_hub_fast.spef``       3ade87be50e1a5a44e8da0987061701c1a8e363f91ffd192b3e9a4fdd05bd453
+   ==========================  ================================================================
+
+8. Not run or not checked
 =========================
 
 The power figures rest on the register files' typical-only Liberty and on

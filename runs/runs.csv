@@ -48,3 +48,6 @@ compact-2-eco2,2026-12-25 19:05,compact-2-eco1 with repair_design at a 10% margi
 release-4.0,2026-12-25 21:23,clean clone of 8349bde (release 4.0) in make signoff THREADS=8,final,21.0,0.0,16.7,none; 2589 edges over adjusted capacity with free tracks,0,8834.4,every hand-off view byte for byte layout compact-2-eco2's; make signoff SIGNOFF PASS exit 0 in 2862 s
 deep-1,2026-12-26 00:25,39a708f (release 5.0 floorplan: die 270.000 x 103.680 um at 46% of the freeze netlist),final,42.2,0.0,14.5,none; 471 edges over adjusted capacity with free tracks,0,8780.7,release layout; zones 36.7 44.4 48.5 41.4%; ECO found nothing to mend; whole sign-off all but record PASS (setup +49.5 ps and hold +13.8 ps at sign-off; 103.2 mW)
 release-5.0,2026-12-26 03:12,clean clone of f79d7a4 (release 5.0) in make signoff THREADS=8,final,49.5,0.0,13.8,none; 471 edges over adjusted capacity with free tracks,0,8780.7,every hand-off view byte for byte layout deep-1's; make signoff SIGNOFF PASS exit 0 in 4144 s; --release SIGNOFF PASS in 2450 s
+deep-2,2026-12-26 12:55,3c9ab93 (mended register bridge; release 5.0's floorplan and flow),final,42.4,0.0,14.8,none; 473 edges over adjusted capacity with free tracks,0,n/a,not signed off; port 3's scoreboard rclk 70.4 ps before its launch registers at SS (tap priced at 0.5 ps a um)
+deep-3,2026-12-26 13:04,3c9ab93 with later tap passes timed from the gate clock pin and the best tap kept,final,14.5,0.0,14.4,none; 426 edges over adjusted capacity with free tracks,0,n/a,not signed off; port 2's scoreboard wclk 47.3 ps early at the tree
+deep-4,2026-12-26 13:09,96fa16d (tap wire at 0.25 ps a um; first pass at 85 ps a stage),final,22.3,0.0,14.7,none; 501 edges over adjusted capacity with free tracks,0,8780.0,release layout; zones 36.8 44.6 48.6 41.3%; ECO found nothing to mend; macro pins -17.8 to +12.8 ps at SS; sign-off setup +31.9 ps and hold +13.7 ps (103.0 mW)

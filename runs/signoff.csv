@@ -50,19 +50,19 @@ ivh_hub_compact,wire_length_um,563661
 ivh_hub_deep,bench_ingress_latency_cycles,6
 ivh_hub_deep,bench_messages_per_16_cycles,15
 ivh_hub_deep,bench_sync_latency_cycles,7
-ivh_hub_deep,cell_area_um2,8780.69
+ivh_hub_deep,cell_area_um2,8780.02
 ivh_hub_deep,core_area_um2,26398
 ivh_hub_deep,die_area_um2,27993.6
 ivh_hub_deep,excepted_endpoints,152
 ivh_hub_deep,exceptions,12
-ivh_hub_deep,hold_slack_ns,0.013756
+ivh_hub_deep,hold_slack_ns,0.013713
 ivh_hub_deep,max_delays_ns,0.909
 ivh_hub_deep,period_ns,0.909
-ivh_hub_deep,power_mw,103.194
-ivh_hub_deep,setup_slack_ns,0.049471
-ivh_hub_deep,synth_cells,37898
+ivh_hub_deep,power_mw,103.041
+ivh_hub_deep,setup_slack_ns,0.031934
+ivh_hub_deep,synth_cells,37763
 ivh_hub_deep,timed_endpoints,73777
-ivh_hub_deep,wire_length_um,583954
+ivh_hub_deep,wire_length_um,576995
 ivh_hub_flush,bench_ingress_latency_cycles,6
 ivh_hub_flush,bench_messages_per_16_cycles,15
 ivh_hub_flush,bench_sync_latency_cycles,7
