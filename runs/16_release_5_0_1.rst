@@ -284,6 +284,52 @@ check-source``, ``check-floorplan``, ``check-macro-clocks``,
 ``check-slvt``, ``decap-total``, ``gate-slack``, ``power-groups`` and
 ``formal``, and all passed.
 
+6.2 Runs on the release commit
+------------------------------
+
+Release 5.0.1 is commit ff4e1b8. A clean clone of it in a folder beside the
+locked limits, started 15:28 UTC on 26 December 2026 with a home folder of
+its own, ran ``make signoff THREADS=8`` and then ``signoff run
+signoff/ivh_hub_deep.toml --release -j 8`` in the same folder. ``make
+signoff`` rebuilt release 3.0's layout and abstract from 144e40a, then
+release 5.0.1 to GDS and its views, whose eleven files equal those of
+section 7 byte for byte. Sign-off ended in SIGNOFF PASS with the lock check
+passed, faults 20 of 20 and record 18 of 18, and every own check passed,
+each bad case failing as it must. ``make power-groups`` gave 103.29 mW at
+the workload and ``make power-groups-backlog`` 84.80 mW in the backlog run
+(release 5.0: 103.46 and 84.95 mW; release 3.0 on its own layout: 102.99
+and 80.66 mW), and ``make formal`` proved mutant 15 equal on the mended
+bridge, its bad task failing. No item is pending: ``signoff/pending`` does
+not exist. ``.ci/run`` passed on another clean clone of the same commit,
+with an empty home folder, beside ``make signoff``.
+
+.. table:: Runs on the release commit
+
+   ======================================  ========  =============================================
+   Run                                     Time      Verdict
+   ======================================  ========  =============================================
+   ``make signoff``                        5,171 s   SIGNOFF PASS, lock passed, faults 20 of 20,
+                                                     record 18 of 18, every own check passing,
+                                                     exit 0
+   ``signoff run ... --release -j 8``      3,185 s   SIGNOFF PASS, lock passed, mutants 28 of 30
+                                                     and 20 of 20, faults 20 of 20, exit 0
+   ``.ci/run`` (``make ci``), clean clone  896 s     passed, exit 0, beside ``make signoff``
+   ======================================  ========  =============================================
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       1 of 1 items passed, 166 s
+   PASS  slack        45 of 45 items passed, 241 s
+   PASS  bench        16 of 16 items passed, 1002 s
+   PASS  gatesim      24 of 24 items passed, 1472 s
+   PASS  drc          3 of 3 items passed, 1554 s
+   PASS  mutants      2 of 2 items passed, 1638 s
+   PASS  faults       20 of 20 items passed, 1525 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ivh_hub_deep: 31 passed; not applicable: antenna, rebuilt, levels   (make signoff)
+   SIGNOFF PASS ivh_hub_deep: 31 passed; not applicable: antenna, rebuilt, levels   (--release)
+
 7. Hand-off views
 =================
 

@@ -51,3 +51,4 @@ release-5.0,2026-12-26 03:12,clean clone of f79d7a4 (release 5.0) in make signof
 deep-2,2026-12-26 12:55,3c9ab93 (mended register bridge; release 5.0's floorplan and flow),final,42.4,0.0,14.8,none; 473 edges over adjusted capacity with free tracks,0,n/a,not signed off; port 3's scoreboard rclk 70.4 ps before its launch registers at SS (tap priced at 0.5 ps a um)
 deep-3,2026-12-26 13:04,3c9ab93 with later tap passes timed from the gate clock pin and the best tap kept,final,14.5,0.0,14.4,none; 426 edges over adjusted capacity with free tracks,0,n/a,not signed off; port 2's scoreboard wclk 47.3 ps early at the tree
 deep-4,2026-12-26 13:09,96fa16d (tap wire at 0.25 ps a um; first pass at 85 ps a stage),final,22.3,0.0,14.7,none; 501 edges over adjusted capacity with free tracks,0,8780.0,release layout; zones 36.8 44.6 48.6 41.3%; ECO found nothing to mend; macro pins -17.8 to +12.8 ps at SS; sign-off setup +31.9 ps and hold +13.7 ps (103.0 mW)
+release-5.0.1,2026-12-26 15:28,clean clone of ff4e1b8 (release 5.0.1) in make signoff THREADS=8,final,31.9,0.0,13.7,none; 501 edges over adjusted capacity with free tracks,0,8780.0,every hand-off view byte for byte layout deep-4's; make signoff SIGNOFF PASS exit 0 in 5171 s; --release SIGNOFF PASS in 3185 s
