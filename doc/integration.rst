@@ -577,11 +577,12 @@ A fabric reset alone drops the messages and epochs in flight, returns the
 registers to their reset values (ports disabled, credit limits 0) and
 restarts epoch numbering at 0, while the management domain keeps its state.
 An access pending at the reset, or presented during it, is performed after
-the release, once, and then acknowledged. An access acknowledged up to 3
-``mgmt_clk`` cycles after ``rst_n`` asserts is performed again after the
-release, so it may be performed twice (Gossamer-IVH interface
-specification, section 7.1). Bring-up then continues from step 3 of
-section 7.2.
+the release, once, and then acknowledged. An access whose ``reg_ack`` is
+sampled at one of the first three ``mgmt_clk`` edges after ``rst_n``
+asserts is performed again after the release, so it may be performed
+twice, and the port takes the next request once the repeat is done
+(Gossamer-IVH interface specification, section 7.1). Bring-up then
+continues from step 3 of section 7.2.
 
 7.5 Enable and limit changes
 ----------------------------
@@ -1316,9 +1317,9 @@ after the release and acknowledged at the fourth ``mgmt_clk`` edge after
 the ``clk`` edge that ends its cycle (Gossamer-IVH interface specification,
 section 7.1). A clear of ``ACK_ERROR`` or ``CREDIT_ERROR`` so met no longer
 erases the flags that stale acks and credits set after it, which software
-watches in step 3 of the bring-up (section 7.2). Only an access
-acknowledged within 3 ``mgmt_clk`` cycles of the assertion is performed
-again.
+watches in step 3 of the bring-up (section 7.2). Only an access whose
+``reg_ack`` is sampled at one of the first three ``mgmt_clk`` edges after
+the assertion is performed again.
 
 The outline, every pin, the supply straps, the scan chains' lengths and
 polarities and every other port, register and cycle are release 5.0's. The
@@ -1373,9 +1374,10 @@ The points below are open or were found and left as they are.
   the queue register file's read enable stuck on, the reset of the
   acknowledge synchronizer, and the reset of one scoreboard's complete
   bits.
-- A register access acknowledged within 3 ``mgmt_clk`` cycles of the
-  assertion of ``rst_n`` is performed again after the release, so it may
-  be performed twice (Gossamer-IVH interface specification, section 7.1).
+- A register access whose ``reg_ack`` is sampled at one of the first three
+  ``mgmt_clk`` edges after ``rst_n`` asserts is performed again after the
+  release, so it may be performed twice (Gossamer-IVH interface
+  specification, section 7.1).
 - The pipeline model leaves out the liveness of every sync, and neither
   model covers credits, the register port's write rules or resets
   (Gossamer-IVH specification, section 14.3).

@@ -273,10 +273,14 @@ high, and not before the fourth edge after the one that sampled the last
 ``reg_ack``. The fabric side performs the access in the ``clk`` cycle that
 ends at the fourth ``clk`` edge after the taking edge, and ``reg_ack`` is
 sampled at the fourth ``mgmt_clk`` edge after it. Outside a fabric reset
-these figures hold at every phase of ``mgmt_clk`` against ``clk``, with one
-exception at 1.0 GHz. Where the ``clk`` edge that ends the access's cycle
+these figures hold at every phase of ``mgmt_clk`` against ``clk``, with two
+exceptions. At 1.0 GHz, where the ``clk`` edge that ends the access's cycle
 falls on a ``mgmt_clk`` edge, the acknowledge synchronizer can take the
 acknowledge at that edge or at the next, so the access may take six cycles.
+Where a ``clk`` edge falls within the request register's clock-to-output
+time after the taking edge, the request synchronizer can take the request
+one ``clk`` edge later, so the access is performed one cycle later and, at
+1.0 GHz, takes six cycles.
 
 Every register is 32 bits
 wide at a byte address that is a multiple of 4, and the full 16-bit address is decoded.
@@ -607,14 +611,31 @@ performed in the cycle after it arrives. Such an access is acknowledged as
 in section 6.1, at the fourth ``mgmt_clk`` edge after the ``clk`` edge that
 ends its cycle.
 
-The acknowledge reaches ``mgmt_clk`` through a synchronizer, so an access
-can be acknowledged up to 3 ``mgmt_clk`` cycles after ``rst_n`` asserts.
-Such an access is performed again after the release, so a write so
-acknowledged takes effect, a read returns the value from before the reset,
-and the access may be performed twice. A request that follows an access
-acknowledged within 3 ``mgmt_clk`` cycles of the assertion is taken once
-that access has been performed again. Every other access pending at the
-reset, or presented during it, is performed once after the release.
+The acknowledge reaches ``mgmt_clk`` through a synchronizer, so an
+access's ``reg_ack`` can still be sampled at one of the first three
+``mgmt_clk`` edges after ``rst_n`` asserts. Such an access is performed
+again after the release, so a write so acknowledged takes effect, a read
+returns the value from before the reset, and the access may be performed
+twice. The port requests it again at the third ``mgmt_clk`` edge after the
+one that sampled ``reg_ack``, and the fabric performs it as an access taken
+at that edge, but not before the cycle that begins at edge 18. No
+``reg_ack`` follows the repeat. The next request is taken at the seventh
+``mgmt_clk`` edge after the ``clk`` edge that ends that cycle, or later.
+Every other access pending at the reset, or presented during it, is
+performed once after the release.
+
+For example, with ``clk`` at 0.909 ns, a write to ``CTRL`` taken at
+``mgmt_clk`` edge M is performed about 3.6 ns later, and ``rst_n`` is
+asserted 1 ns after that cycle for 6 ns. ``reg_ack`` is sampled at M + 4,
+the third edge after the assertion. The write is requested again at M + 7
+and performed again in the cycle that ends at the fourth ``clk`` edge after
+M + 7. A read presented meanwhile is taken at M + 14 and acknowledged at
+M + 18.
+
+Where the ``clk`` edge that ends an access's cycle falls on a ``mgmt_clk``
+edge, the acknowledge synchronizer can take the acknowledge at that
+``mgmt_clk`` edge, and each figure of this section that counts
+``mgmt_clk`` edges from that ``clk`` edge is then one edge less.
 
 The minimum assertion of ``rst_n`` is 4 ``clk`` cycles. The release is
 asynchronous, so the synchronizer takes it at the first or second ``clk``

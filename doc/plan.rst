@@ -2822,9 +2822,9 @@ reset, then sends one stale credit and one stale ack at edge 19 + 3P.
                    before any ``mgmt_clk`` edge samples it
    3.87            the acknowledge and the reset sampled at one      as above
                    ``mgmt_clk`` edge
-   4.50            the access acknowledged within 3 ``mgmt_clk``     the flags of the later ports set,
-                   cycles of the assertion                           the earlier clear, a second read
-                                                                     equal, the other register 0xFF
+   4.50            the access whose ``reg_ack`` is sampled at one    the flags of the later ports set,
+                   of the first three ``mgmt_clk`` edges after the   the earlier clear, a second read
+                   assertion                                         equal, the other register 0xFF
    ==============  ================================================  ================================
 
 On release 5.0's bridge the run fails with 28 errors, ``reg_ack`` six
